@@ -1,0 +1,163 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began, by reviewers who
+had no part in it and worked from the requirements and the plan alone. Each
+row below is a fault that was shown with a concrete failing case, the fix now
+in the specification, and the test or run that covers it. Rows R14 to R16 come
+from a second review of the plan and the requirements. The status column says
+what has been run and what is still missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 25 20 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The single-port check-bit macro takes a write and a read per line, so at
+       full rate, with the ports one cycle apart, the block ran at 2/3 line per
+       cycle.
+     - high
+     - The staging reads one beat per cycle from the data row that the ingress
+       is not writing, and reads the check word in the cycle before the
+       line's first beat. Each push port holds a one-line buffer.
+     - bench run ``workload`` (``line_rate_pct`` = 100)
+     - open
+   * - R2
+     - A CONFIG disabling a window followed two cycles later by a paste: the
+       paste read the bank before the write landed, and its write-back
+       restored the enable. A size change in two back-to-back packets lost
+       the new size through the bypass.
+     - high
+     - The mode is held in flop vectors beside the banks and is part of the
+       accept rule. The bypass forwards the whole bank word. Size is written
+       only by configuration.
+     - bench run ``config``
+     - open
+   * - R3
+     - Header and first beat in cycle 0, second beat in cycle 8: the line was
+       accepted at edge 5 and read for push at edge 8, with the slot's
+       previous second beat.
+     - medium
+     - A slot is eligible for push only after both beats and its check bits
+       are written, and takes its poison flag then.
+     - bench run ``framing``
+     - open
+   * - R4
+     - Both ports paste one window at full rate. All of staging 0's lines go
+       to push 0 and staging 1's to push 1, and a push port that strictly
+       alternates between stagings waits forever.
+     - medium
+     - Every two cycles the crossbar pairs stagings with push ports, taking
+       turns over the stagings that hold a line for each port.
+     - bench run ``one_window``
+     - open
+   * - R5
+     - ``rst_n`` sampled low at edge 1: the ready and valid flops stay high in
+       cycle 1, a beat is accepted and lost, and a push line is torn after its
+       first beat.
+     - high
+     - Ready and valid flops clear at the first edge that samples reset, the
+       rest one edge later. The fabric stop shares ``rst_n``. First-beat
+       markers ``ingN_first`` and ``pushN_first`` are added.
+     - bench run ``reset``
+     - open
+   * - R6
+     - Push 0 has 8 lines out and no credits. Reset sets the counter to 8 and
+       credits returned after initialization take it to 16.
+     - high
+     - The fabric stop is reset with the block, and credits are counted from
+       the end of reset.
+     - bench run ``reset`` (fabric model reset with the block, credits at
+       zero)
+     - open
+   * - R7
+     - Under the later rule on returns to disabled windows, the accumulator
+       coalesces returns to a disabled window and can count only one.
+     - medium
+     - The mode vectors sit beside the accumulator, so a return's window can
+       be checked on arrival.
+     - the late change's own tests
+     - not built yet
+   * - R8
+     - Push 0 blocked with 128 lines accepted on port 0: their descriptors need
+       128 x 64 bits a staging, which the plan had not budgeted.
+     - medium
+     - Each slot keeps window, FIFO index and poison (25 bits) in flops. Base
+       and target are read from the port's context copy at push time.
+     - bench run ``blocked``; flop count at synthesis
+     - open
+   * - R9
+     - Two returns of 65,536 to one window in one cycle wrap a 17-bit
+       accumulator entry to zero.
+     - medium
+     - Accumulator entries saturate.
+     - bench run ``credits``
+     - open
+   * - R10
+     - Bypass mux, add, clamp, accept and subtract in series, then the bank
+       write: about 1,080 ps at SS in LVT against 888 ps.
+     - high
+     - count + amount - 0, - 1 and - 2 in parallel, limits and bypass select
+       precomputed, bank written from the result flop a cycle later with a
+       three-deep bypass, SLVT on the loop.
+     - placed timing at the slow corner on the merge loop
+     - open
+   * - R11
+     - A return added in the cycle after its pin flop needs a 256:1 select, an
+       add and a write-back in one cycle, about 990 ps.
+     - high
+     - The accumulator reads and registers in one cycle and adds and writes in
+       the next, with forwarding. A return counts for headers from the next
+       cycle on.
+     - pipeline model; bench run ``bank``; placed timing
+     - open
+   * - R12
+     - The flop subtotals added to 14,900, not 14,000, and several groups of
+       cells were missing: about 52,000 to 58,000 instances.
+     - medium
+     - Bottom-up estimate of about 53,000 instances, core near 313 x 157 um
+       until the first synthesis.
+     - cell count at the first synthesis
+     - open
+   * - R13
+     - In shift mode ``scan_en`` = 1 holds every clock gate's test enable at 1,
+       so the flow leaves the gated registers untimed for hold.
+     - medium
+     - The flow's constraints leave ``scan_en`` free, and only the sign-off
+       shift mode holds it at 1.
+     - sign-off hold in shift mode at the fast corner
+     - open
+   * - R14
+     - A window with lines outstanding is disabled before reconfiguration.
+       Under the later rule its returns are dropped, the count never reaches
+       the size, and lines still in staging would be pushed to a new base.
+     - high
+     - A closed mode rejects pastes and still applies returns. Software closes
+       the window, waits for a full count, and only then disables it.
+     - protocol model; bench run ``config``
+     - open
+   * - R15
+     - A CONFIG packet with two flipped bits in the word holding the base page
+       was still applied, so later pastes went to a wrong page as normal
+       writes.
+     - high
+     - A CONFIG is applied only when all its words were clean on entry and the
+       line was not broken. Otherwise it changes nothing, is rejected and
+       counted.
+     - bench run ``ecc``
+     - open
+   * - R16
+     - An empty 64-line window gets a surplus return of 1 and a paste in the
+       next cycle: clamping after the paste is subtracted leaves 64 credits
+       with one slot in use.
+     - high
+     - The returned credits are clamped at the FIFO size before accepted
+       pastes are subtracted.
+     - pipeline model; bench run ``credits``
+     - open

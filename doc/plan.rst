@@ -1,0 +1,231 @@
+Alliston-CPS design plan
+========================
+
+Alliston-CPS is the coherent paste receive switchboard of the server
+processor. Cores paste 64-byte lines to a window number on two ingress ports.
+The block admits each line against the credits of its window, answers accept
+or reject, stages accepted lines in SRAM and pushes each one as a coherent
+full-line write to the tail slot of the window's receive FIFO, through two
+push ports. The consumers of the FIFOs return credits on two return ports.
+The chip carries two copies, one for each accelerator complex.
+
+This document is the specification of the implementation: units, pipeline,
+memories, floorplan, clocking and the main sizes and margins. What is seen at
+the ports and registers is specified in the Alliston-CPS interface
+specification, which this document doesn't repeat.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Clock
+     - 1.125 GHz (888 ps), one domain
+   * - Corner
+     - SS, 0.63 V, 100 C, with 5% OCV; hold also at FF
+   * - Uncertainty
+     - setup 27 ps, hold 8 ps
+   * - Throughput
+     - one line per cycle across both ports (72 GB/s), pushes split evenly
+   * - Response
+     - accept or reject at the pins within 6 cycles of the header, without
+       contention
+   * - Size
+     - about 48,000 instances and 16 SRAM macros, flat
+   * - SLVT share
+     - at most 32% of cells
+   * - Outline
+     - a 2:1 rectangle, long edge south, from 53% utilization at RTL freeze
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - 3% per rail
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Module
+     - Copies
+     - Function
+   * - ``cps_ingress``
+     - 2
+     - pin flops, beat framing, SEC-DED check and correct, header queue,
+       slot request
+   * - ``cps_secded_dec``, ``cps_secded_enc``
+     - several
+     - (72,64) check and correct, and encode
+   * - ``cps_staging``
+     - 2
+     - 128 line slots in four data macros and one check-bit macro, slot
+       state and metadata, beat schedule, recheck on read
+   * - ``cps_context``
+     - 2
+     - one 256 x 64 copy of the window contexts for each port
+   * - ``cps_credit_engine``
+     - 1
+     - bank arbiter, mode vectors, return accumulator, merge with bypass,
+       decision, responses
+   * - ``cps_push``
+     - 2
+     - line buffer, arbiter over both stagings, fabric credit counter, pin
+       flops
+   * - ``cps_config``
+     - 1
+     - CONFIG packet decode, status counters, read reply line
+   * - ``cps_reset``
+     - 1
+     - reset retiming and the initialization sweep
+   * - wrappers
+     -
+     - ``cps_sram_64x256``, ``cps_sram_128x64``, ``cps_sram_256x64``,
+       ``cps_rf_credit``, ``cps_clock_gate``
+
+Data flow
+---------
+
+A line arrives on an ingress port as two beats. The ingress checks and
+corrects each 72-bit word, takes a free slot of its port's staging, and sends
+the header to the credit engine as soon as the first beat is in. Beat b of
+every slot is written to data row b of the staging (two macros a row, split by
+slot number), and the line's 64 check bits are written to the check-bit macro
+in the cycle of its second beat. The engine answers in cycle 5 and tells the
+staging whether the line was accepted and at which FIFO index. A rejected
+line frees its slot once its second beat is in. An accepted line becomes
+eligible for push once both beats and its check bits are written.
+
+The staging reads one beat per cycle, always from the data row that the
+ingress is not writing in that cycle, so a read never waits for a write. It
+reads a line's check word in the cycle before the line's first beat, when the
+check-bit macro is idle. Each beat is checked again and corrected on the way
+out. The base page and target come from the port's context copy. Each push port
+takes lines whose line address bit 0 matches its number, holds one line in a
+buffer and sends its two beats on consecutive cycles, as long as it holds a
+fabric credit.
+
+Credit engine pipeline
+----------------------
+
+A window lives in bank ``w mod CREDIT_BANKS`` at entry ``w / CREDIT_BANKS``.
+A bank word holds count (17 bits), tail (16) and size (4). The window modes
+are two 256-bit flop vectors beside the banks (enable and open). Credit
+returns go into a return accumulator of 256 saturating 17-bit entries, which
+every read-modify-write of a window takes and clears. A bank without a paste
+or configuration request drains one pending entry.
+
+With the header at the pins in cycle 0 and edge n at the end of cycle n - 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Stage
+     - Action
+   * - 1
+     - I
+     - header captured at the pin
+   * - 2
+     - A
+     - per bank, one window chosen among configuration, both ports' pastes and
+       a drain
+   * - 3
+     - R
+     - bank read address captured, accumulator entry read and cleared
+   * - 4
+     - D
+     - bank data, amount and mode registered, bypass select and clamp limits
+       precomputed
+   * - 5
+     - M
+     - merge and decision into the result flop, which drives the response
+   * - 6
+     - W
+     - bank write from the result flop
+
+The bank read misses the writes of the three merges just before it, so the
+merge takes the whole word from the newest of the bank's last three results
+whose window matches. The merge forms L - 0, L - 1 and L - 2 in parallel,
+where L is count + amount clamped at the FIFO size, and picks one by the
+number of accepted pastes. This loop cannot be pipelined further and gets
+SLVT cells first.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 10 40
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - fakeram7_64x256
+     - 33.25 x 46.80
+     - 8
+     - line data, four for each port
+   * - fakeram7_128x64
+     - 16.72 x 21.60
+     - 2
+     - check bits, one for each port
+   * - fakeram_256x64
+     - 16.72 x 42.00
+     - 2
+     - window context copies
+   * - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 4
+     - credit banks (two-port)
+
+The macro area is 15,512 um2. With ``CREDIT_BANKS`` = 2 the banks are
+fakeregfile_128x64, with 8 they are fakeregfile_32x46. The macros' timing
+views are typical only, so every figure of a path through a macro is an
+estimate, and the constraints derate the macros by 10%.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - External delay
+     - Time left at 888 ps, 27 ps uncertainty
+   * - credit return pin to its flop
+     - 490 ps
+     - 371 ps
+   * - ingress pin to its flop
+     - 400 ps
+     - 461 ps
+   * - push flop to pin
+     - 400 ps
+     - 461 ps
+   * - response flop to pin
+     - 355 ps
+     - 506 ps
+
+Reset and modes
+---------------
+
+``rst_n`` is synchronous and reaches the fabric stop on the same edges. The
+ready and valid flops clear at the first edge that samples it low, and the
+rest of the logic takes a retimed copy one edge later through a buffered tree.
+After reset the initialization sweep writes every context word and bank word
+to zero over 256 cycles and clears the accumulator, while the ready and valid
+outputs stay low and returns are ignored.
+
+In scan shift mode ``scan_en`` = 1 drives the scan multiplexers and the test
+enable of every clock gate. The flow's own constraints leave ``scan_en`` free,
+so shift paths get hold repair, and only the sign-off shift mode holds it at
+1. Every flop is a scan flop, swapped after the floorplan and stitched by
+location after the first global placement into 16 chains of about equal
+length.
