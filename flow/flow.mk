@@ -1,0 +1,130 @@
+# Layout flow through placement
+
+FLOW_DIR      = build/flow
+FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/cps/base
+FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/cps/base
+FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/cps/base
+FLOW_STAMPS   = $(FLOW_DIR)/stamps
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+STAMP         = flow/stamp.sh
+
+# Pinned so that runs repeat exactly
+FLOW_CORES    = 4
+
+# Design inputs
+CREDIT_BANKS ?= 4
+RTL_FILES    ?= $(strip $(file < rtl/files.f))
+FLOW_SDC      = constraints/cps_flow.sdc
+PIN_ORDER     = flow/cps.pins
+FLOW_CONFIG   = flow/config.mk
+
+BANK_MACRO    = $(if $(filter 2,$(CREDIT_BANKS)),fakeregfile_128x64,$(if $(filter 8,$(CREDIT_BANKS)),fakeregfile_32x46,fakeregfile_64x64))
+MACROS        = fakeram7_64x256 fakeram7_128x64 fakeram_256x64 $(BANK_MACRO)
+MACRO_LIBS    = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The stock flow, one stage at a time. The platform sets DONT_USE_CELLS,
+# so the list goes on the command line: DFFHQx4 and the other flops without a
+# scan twin are barred, and the scan flops are free for resizing.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL* DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) CREDIT_BANKS=$(CREDIT_BANKS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_HOOKS     = flow/scan_stitch.tcl
+
+.PHONY: synth floorplan gplace place eqcheck early fpcheck flow-ci pins flow-checks timing-place
+
+# Synthesis
+synth:
+	@$(STAMP) $(FLOW_STAMPS)/synth $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl -- \
+	env SYNTH_OUT_DIR=$(FLOW_DIR)/synth PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=cps_top \
+	    CREDIT_BANKS=$(CREDIT_BANKS) SYNTH_RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	    SYNTH_MACRO_LIBS="$(MACRO_LIBS)" NUM_CORES=$(FLOW_CORES) \
+	flow/run_logged.sh $(FLOW_DIR)/synth/synth.log $(SYNTH_RUN)
+
+# Pin order from the RTL port list
+pins:
+	python3 flow/pin_order.py rtl/cps_top.sv $(PIN_ORDER)
+
+# Floorplan: outline, pins, scan flops, macros, taps, grid
+floorplan: synth
+	@python3 flow/pin_order.py rtl/cps_top.sv $(FLOW_DIR)/cps.pins > /dev/null
+	@cmp -s $(FLOW_DIR)/cps.pins $(PIN_ORDER) || { echo "floorplan: $(PIN_ORDER) differs from the RTL's port list (make pins)"; exit 1; }
+	@$(STAMP) $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/synth $(FLOW_CONFIG) $(FLOORPLAN_HOOKS) $(PIN_ORDER) -- \
+	$(ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	        do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# Global placement, then the scan chains by location
+gplace: floorplan
+	@$(STAMP) $(FLOW_STAMPS)/gplace $(FLOW_STAMPS)/floorplan $(PLACE_HOOKS) -- \
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+place: gplace
+	@$(STAMP) $(FLOW_STAMPS)/place $(FLOW_STAMPS)/gplace -- \
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Run a script of flow/ in the flow's setting; it must print its pass line
+ORFS_RUN = flow/orfs_run.sh $(FLOW_LOGS)/$(1).log "$(2)" $(ORFS) run RUN_SCRIPT=flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
+
+# DEF and netlist of global and detailed placement
+EXPORT_DIR = $(FLOW_DIR)/export
+gplace-export: gplace
+	@$(STAMP) $(FLOW_STAMPS)/gplace_export $(FLOW_STAMPS)/gplace flow/export.tcl -- \
+	$(call ORFS_RUN,export,export:) CPS_EXPORT_STAGE=3_3_place_gp CPS_EXPORT_DIR=$(EXPORT_DIR)
+place-export: place
+	@$(STAMP) $(FLOW_STAMPS)/place_export $(FLOW_STAMPS)/place flow/export.tcl -- \
+	$(call ORFS_RUN,export,export:) CPS_EXPORT_STAGE=3_place CPS_EXPORT_DIR=$(EXPORT_DIR)
+
+# Checks of the placed design: constraints of every mode, endpoints, macros, supplies
+MODE_SDCS = constraints/cps_func.sdc constraints/cps_shift.sdc
+flow-checks: gplace
+	@$(call ORFS_RUN,ci_checks,check: all passed) CPS_CHECK_STAGE=3_3_place_gp CPS_CHECK_SDC=$(FLOW_SDC) CPS_CHECK_LAYOUT=1
+	@for sdc in $(MODE_SDCS); do \
+	  $(call ORFS_RUN,ci_checks,check: all passed) CPS_CHECK_STAGE=3_3_place_gp CPS_CHECK_SDC=$$sdc CPS_CHECK_LAYOUT=0 || exit 1; \
+	done
+
+# Setup timing at placement
+timing-place: place
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc
+
+# Equivalence of the globally placed netlist with the RTL, scan held off
+EQUIV_DIR  = $(FLOW_DIR)/equivalence
+EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+             $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
+eqcheck: gplace-export
+	@env EQ_DIR=$(EQUIV_DIR) EQ_NETLIST=$(EXPORT_DIR)/3_3_place_gp.v EQ_RTL_FILES="$(RTL_FILES)" \
+	    EQ_CREDIT_BANKS=$(CREDIT_BANKS) EQ_LIBS="$(EQUIV_LIBS)" EQ_STAGES=$(FLOW_DIR)/synth/stages \
+	    EQ_THREADS=$(FLOW_CORES) EQ_BUDGET=600 \
+	$(EQUIV_RUN)
+
+# Floorplan and scan check of the globally placed design
+FPCHECK_RUN = flow/orfs_run.sh $(FLOW_LOGS)/check_floorplan.log "fpcheck: PASS" $(ORFS) run \
+	RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan OPENROAD_EXE="$(VIEW_EXE)"
+fpcheck: gplace-export
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_3_place_gp.def FPCHECK_LEGAL=0
+
+# Early sign-off of the globally placed design
+EARLY_DIR = $(FLOW_DIR)/early
+early: gplace-export
+	$(SIGNOFF_RUN) signoff/cps.toml --early $(EXPORT_DIR)/3_3_place_gp.def --out $(EARLY_DIR) -j $(FLOW_CORES)
+
+# Checks after detailed placement, and a picture of it
+PICTURE = $(FLOW_DIR)/cps_place.png
+place-checks: place-export timing-place
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_place.def FPCHECK_LEGAL=1
+picture: place-export
+	@env PICTURE_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	    PICTURE_DEF=$(EXPORT_DIR)/3_place.def PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=0.2 \
+	$(VIEW_RUN) flow/picture.tcl | grep "^picture:"
+
+# CI: the flow through global placement, then its checks; the long early
+# sign-off runs beside the others
+flow-ci: gplace-export
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target early flow-ci-checks
+
+.PHONY: flow-ci-checks gplace-export place-export place-checks picture
+flow-ci-checks: flow-checks eqcheck fpcheck
