@@ -1,0 +1,44 @@
+# Alliston-CPS sign-off, one flat level
+
+include = "signoff/cps.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/cps_top.v"
+def = "build/flow/export/6_final.def"
+gds = "build/flow/results/asap7/cps/base/6_final.gds"
+
+# Kit macros: line data, check bits, window contexts, credit banks
+[[macro]]
+name = "fakeram7_64x256"
+
+[[macro]]
+name = "fakeram7_128x64"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+
+# Functional mode: scan muxes and clock gates' test pins held off
+[[mode]]
+name = "func"
+sdc = ["constraints/cps_func.sdc"]
+
+# Scan shift at 100 MHz: scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/cps_shift.sdc"]
+
+# Credit bank power for IR analysis, by shape
+[power]
+macro_mw.fakeregfile_64x64 = 2.0
+macro_mw.fakeregfile_32x46 = 1.2
+
+# Scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL only declares the scan ports"
