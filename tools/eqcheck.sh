@@ -31,6 +31,14 @@ open(sys.argv[2], "w").write(head + ";" + rest)
 PYTHON
 
 cp -r "$EQ_STAGES" "$work/in/stages"
+
+# An x or an undriven net of the RTL may take any value that serves
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+  golden_x=dont_care
+  echo "eqcheck: the RTL leaves values open, which may take any value:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found" | sed 's/^/  /'
+fi
 lib_list=$(printf "'%s', " $EQ_LIBS)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -40,7 +48,7 @@ verilog_design1_top: 'cps_top'
 verilog_design2_top: 'cps_top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
