@@ -46,12 +46,12 @@ while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
 }
 set strip [expr {[$core dx] / $chains}]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set offsets [dict create scan_en -2400 clk 0 rst_n 2400]
+set offsets [dict create scan_en -2.4 clk 0 rst_n 2.4]
 foreach name [dict get $pins north] {
   if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> kind chain]} {
-    set x [expr {[$core xMin] + ($chain + 0.5) * $strip + ($kind eq "in" ? -960 : 960)}]
+    set x [expr {[$core xMin] + ($chain + 0.5) * $strip + ($kind eq "in" ? -0.96 : 0.96) * $dbu}]
   } else {
-    set x [expr {$centre + [dict get $offsets $name]}]
+    set x [expr {$centre + [dict get $offsets $name] * $dbu}]
   }
   set x [on_track $x]
   place_pin -pin_name $name -layer M5 -location [list [expr {double($x) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -force_to_die_boundary

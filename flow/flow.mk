@@ -51,6 +51,7 @@ pins:
 
 # Floorplan: outline, pins, scan flops, macros, taps, grid
 floorplan: synth
+	@mkdir -p $(FLOW_DIR)
 	@python3 flow/pin_order.py rtl/cps_top.sv $(FLOW_DIR)/cps.pins > /dev/null
 	@cmp -s $(FLOW_DIR)/cps.pins $(PIN_ORDER) || { echo "floorplan: $(PIN_ORDER) differs from the RTL's port list (make pins)"; exit 1; }
 	@$(STAMP) $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/synth $(FLOW_CONFIG) $(FLOORPLAN_HOOKS) $(PIN_ORDER) -- \
@@ -104,13 +105,15 @@ eqcheck: gplace-export
 # Floorplan and scan check of the globally placed design
 FPCHECK_RUN = flow/orfs_run.sh $(FLOW_LOGS)/check_floorplan.log "fpcheck: PASS" $(ORFS) run \
 	RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan OPENROAD_EXE="$(VIEW_EXE)"
+FPCHECK_DEF ?= $(EXPORT_DIR)/3_3_place_gp.def
 fpcheck: gplace-export
-	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_3_place_gp.def FPCHECK_LEGAL=0
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(FPCHECK_DEF) FPCHECK_LEGAL=0
 
 # Early sign-off of the globally placed design
 EARLY_DIR = $(FLOW_DIR)/early
+SIGNOFF_CONFIG ?= signoff/cps.toml
 early: gplace-export
-	$(SIGNOFF_RUN) signoff/cps.toml --early $(EXPORT_DIR)/3_3_place_gp.def --out $(EARLY_DIR) -j $(FLOW_CORES)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(EXPORT_DIR)/3_3_place_gp.def --out $(EARLY_DIR) -j $(FLOW_CORES)
 
 # Checks after detailed placement, and a picture of it
 PICTURE = $(FLOW_DIR)/cps_place.png
