@@ -20,14 +20,16 @@ proc macros_of {master} {
   return [lsort -dictionary $found]
 }
 
+# Size in microns
 proc size_of {master} {
   set lef [[ord::get_db] findMaster $master]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr {double([$lef getWidth]) / $dbu}] [expr {double([$lef getHeight]) / $dbu}]]
 }
 
-# Every macro has its pins on the left edge: MY turns them to face east, R0 west
-# A hard blockage over each macro and its halo keeps global placement out of the keep-out
+# Every macro has its pins on the left edge, so MY turns them to face east and
+# R0 west. A hard blockage over the macro and its halo keeps global placement
+# out of the keep-out, where detailed placement finds no rows.
 proc put {name x y orientation} {
   set block [ord::get_db_block]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
