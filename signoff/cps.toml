@@ -11,15 +11,19 @@ gds = "build/flow/results/asap7/cps/base/6_final.gds"
 # Kit macros: line data, check bits, window contexts, credit banks
 [[macro]]
 name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # Functional mode: scan muxes and clock gates' test pins held off
 [[mode]]
