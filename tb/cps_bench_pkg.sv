@@ -72,6 +72,7 @@ package cps_bench_pkg;
     // Drop what the fabric side holds, as the fabric stop does in reset
     function void flush_drivers();
       for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < beats[p].size(); i++) first_beats_dropped += int'(beats[p][i].first);
         beats[p].delete();
         return_queue[p].delete();
         fabric_due[p].delete();
@@ -257,6 +258,8 @@ package cps_bench_pkg;
     int drive_tag [2];
     int accepted_port [2];
     int rejected_port [2];
+    int first_beats_sent;
+    int first_beats_dropped;
 
     function void clear_bench_state();
       lines.delete();
@@ -852,6 +855,7 @@ package cps_bench_pkg;
 
     task send_words(int port, logic [47:0] header, line_words_t words, int gap = 0, int beat_gap = 0, int unsigned not_before = 0);
       beat_t beat;
+      first_beats_sent++;
       beat.first = 1;
       beat.header = header;
       beat.data = words[3:0];
@@ -867,6 +871,7 @@ package cps_bench_pkg;
 
     task send_beat(int port, bit first, logic [47:0] header, logic [287:0] data, int gap = 0, int unsigned not_before = 0);
       beat_t beat;
+      first_beats_sent += int'(first);
       beat.first = first;
       beat.header = header;
       beat.data = data;
@@ -937,6 +942,18 @@ package cps_bench_pkg;
       end
       if (waited >= limit) fail($sformatf("headers still unanswered after %0d cycles (%0d and %0d waiting, %0d and %0d beats queued)", limit, pending[0].size(), pending[1].size(), beats[0].size(), beats[1].size()));
     endtask
+
+    // Accepted lines of one ingress port that wait for one push port
+    function int waiting(int ingress, int push);
+      int n;
+      n = 0;
+      foreach (expected[a]) begin
+        for (int i = 0; i < expected[a].size(); i++) begin
+          if (lines[expected[a][i]].kind == KIND_PASTE && lines[expected[a][i]].port == ingress && int'(a[0]) == push) n++;
+        end
+      end
+      return n;
+    endfunction
 
     function int outstanding();
       int n;
@@ -1063,6 +1080,8 @@ package cps_bench_pkg;
         rejected_port[p] = 0;
       end
       for (int w = 0; w < WINDOWS; w++) consumer_on[w] = 1'b0;
+      first_beats_sent = 0;
+      first_beats_dropped = 0;
       clear_bench_state();
     endfunction
 
@@ -1077,6 +1096,12 @@ package cps_bench_pkg;
         $display("BENCH FAIL");
         $finish;
       end
+    endfunction
+
+    // Every first beat the drivers offered was taken as a header, unless a
+    // reset dropped it before it transferred
+    function void check_headers();
+      if (headers + first_beats_dropped != first_beats_sent) fail($sformatf("%0d first beats sent, %0d taken as headers and %0d dropped by reset", first_beats_sent, headers, first_beats_dropped));
     endfunction
 
     function void summary();

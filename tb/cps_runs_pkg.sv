@@ -651,7 +651,8 @@ package cps_runs_pkg;
         if (pins.ing_ready[0] === 1'b0 && beats[0].size() > 0) low_cycles++;
         else low_cycles = 0;
       end
-      $display("[%0d] ingress 0 stopped with %0d lines held, push 0 sent %0d, push 1 sent %0d", cycle, held[0], pushed_port[0] - pushed_before[0], pushed_port[1] - pushed_before[1]);
+      $display("[%0d] ingress 0 stopped with %0d lines held (%0d for push 0, %0d for push 1), push 0 sent %0d, push 1 sent %0d",
+               cycle, held[0], waiting(0, 0), waiting(0, 1), pushed_port[0] - pushed_before[0], pushed_port[1] - pushed_before[1]);
       if (low_cycles < 60) fail("ingress 0 never stopped while push 0 was blocked");
       if (held[0] < 128 || held[0] > 129) fail($sformatf("ingress 0 stopped with %0d lines held, the staging has 128 slots", held[0]));
       check_equal("lines on blocked push 0", pushed_port[0] - pushed_before[0], 8);
@@ -940,6 +941,7 @@ package cps_runs_pkg;
       if (failures != 0) fail($sformatf("reference model self-test: %0d failures", failures));
       else $display("reference model self-test passed");
       run_test(test_name);
+      check_headers();
       summary();
       finished = 1;
       if (errors == 0) begin
