@@ -24,6 +24,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macros: M5 straps over each one reach its M4 supply pins
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 1 -grid_over_pg_pins
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
