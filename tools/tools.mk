@@ -3,9 +3,8 @@
 # Synthesis
 SYNTH_RUN = gatesyn tools/synth.tcl
 
-# Place and route, with OpenROAD's commands and the ORFS scripts
+# Place and route, run as OPENROAD_EXE by the ORFS scripts
 PNR_EXE = /usr/local/bin/laypnr
-PNR_RUN = $(PNR_EXE) -exit
 
 # Equivalence check of a layout netlist against the RTL
 EQUIV_RUN = tools/eqcheck.sh
