@@ -1,9 +1,7 @@
 # Layout flow through placement
 
 FLOW_DIR      = build/flow
-FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/cps/base
 FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/cps/base
-FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/cps/base
 FLOW_STAMPS   = $(FLOW_DIR)/stamps
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
