@@ -216,7 +216,7 @@ package cps_bench_pkg;
 
     line_t lines [int];
     logic [63:0] reply_values [int][$];
-    int drive_id = 0;
+    int next_id = 0;
     int open_line [2];
     int pending [2][$];
     int expected [logic [47:0]][$];
@@ -255,7 +255,7 @@ package cps_bench_pkg;
     int merges = 0;
     int uncertain = 0;
     int held [2];
-    int drive_tag [2];
+    int next_tag [2];
     int accepted_port [2];
     int rejected_port [2];
     int first_beats_sent;
@@ -283,15 +283,15 @@ package cps_bench_pkg;
     // Monitor
 
     function void observe(int unsigned c);
-      bit reset_now;
+      bit resetting;
       bit first_ready;
-      reset_now = (pins.rst_n !== 1'b1);
-      if (!reset_now && in_reset) begin
+      resetting = (pins.rst_n !== 1'b1);
+      if (!resetting && in_reset) begin
         in_reset = 0;
         release_cycle = c;
       end
-      check_quiet(c, reset_now);
-      if (reset_now) begin
+      check_quiet(c, resetting);
+      if (resetting) begin
         if (!in_reset) begin
           resets++;
           $display("[%0d] reset sampled", c);
@@ -319,7 +319,7 @@ package cps_bench_pkg;
     endfunction
 
     // Ready and valid stay low from the first reset edge to the end of the sweep
-    function void check_quiet(int unsigned c, bit reset_now);
+    function void check_quiet(int unsigned c, bit resetting);
       if (!quiet) return;
       for (int p = 0; p < 2; p++) begin
         if (pins.push_valid[p] !== 1'b0) fail($sformatf("push%0d_valid is %b during reset or initialization", p, pins.push_valid[p]));
@@ -328,12 +328,12 @@ package cps_bench_pkg;
       for (int p = 0; p < 2; p++) begin
         if (ready_risen[p]) continue;
         if (pins.ing_ready[p] === 1'b1) begin
-          if (reset_now) fail($sformatf("ing%0d_ready is 1 in a reset cycle", p));
+          if (resetting) fail($sformatf("ing%0d_ready is 1 in a reset cycle", p));
           else if (c < release_cycle + 256) fail($sformatf("ing%0d_ready rose %0d cycles after reset, before the 256-cycle initialization", p, c - release_cycle));
           ready_risen[p] = 1;
         end else if (pins.ing_ready[p] !== 1'b0) begin
           fail($sformatf("ing%0d_ready is %b during reset or initialization", p, pins.ing_ready[p]));
-        end else if (!reset_now && c > release_cycle + 300) begin
+        end else if (!resetting && c > release_cycle + 300) begin
           fail($sformatf("ing%0d_ready still low 300 cycles after reset", p));
           ready_risen[p] = 1;
         end
@@ -401,7 +401,7 @@ package cps_bench_pkg;
             open_line[p] = -1;
           end
 
-          id = drive_id++;
+          id = next_id++;
           opcode = int'(drive_ing_hdr[p][3:0]);
           line = blank_line();
           line.port = p;
@@ -634,7 +634,7 @@ package cps_bench_pkg;
     function void expect_reply(int unsigned c, line_t line, logic [63:0] values [$]);
       line_t reply;
       int id;
-      id = drive_id++;
+      id = next_id++;
       reply = blank_line();
       reply.kind = KIND_REPLY;
       reply.port = 0;
@@ -848,8 +848,8 @@ package cps_bench_pkg;
 
     function int take_tag(int port);
       int tag;
-      tag = drive_tag[port];
-      drive_tag[port] = (drive_tag[port] + 1) & 16'hffff;
+      tag = next_tag[port];
+      next_tag[port] = (next_tag[port] + 1) & 16'hffff;
       return tag;
     endfunction
 
@@ -1074,7 +1074,7 @@ package cps_bench_pkg;
         drive_push_credit[p] = 1'b0;
         last_beat[p] = 0;
         fabric_hold[p] = 1'b0;
-        drive_tag[p] = 0;
+        next_tag[p] = 0;
         pushed_port[p] = 0;
         accepted_port[p] = 0;
         rejected_port[p] = 0;
