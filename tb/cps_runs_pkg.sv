@@ -52,6 +52,7 @@ package cps_runs_pkg;
       rate = 100.0 * real'(end_count - begin_count) / 2000.0;
       $display("[%0d] lines pushed from cycle %0d to %0d: %0d", cycle, start + 400, start + 2400, end_count - begin_count);
       $display("FIGURE line_rate_pct %0.1f", rate);
+      if (end_count - begin_count < 2000) fail($sformatf("%0d lines pushed in 2000 cycles, the block pushes one line per cycle", end_count - begin_count));
 
       wait_idle();
       check_equal("workload pastes rejected", rejected_port[0] + rejected_port[1], 0);
@@ -63,6 +64,7 @@ package cps_runs_pkg;
     // Both ports on one window, one bank, and returns next to pastes
 
     task test_shared();
+      int begin_count;
       int unsigned start;
       int accepted_before [2];
       int rejected_before [2];
@@ -79,6 +81,10 @@ package cps_runs_pkg;
         paste(0, 10, 0, 0, (i == 0) ? start : 0);
         paste(1, 10, 0, 0, (i == 0) ? start + 1 : 0);
       end
+      while (cycle < start + 60) tick();
+      begin_count = pushed;
+      while (cycle < start + 260) tick();
+      check_equal("lines pushed in 200 cycles with both ports on one window", pushed - begin_count, 200);
       wait_idle();
       expect_pastes("one window", accepted_before, rejected_before, 150, 0, 150, 0);
 
@@ -633,35 +639,39 @@ package cps_runs_pkg;
       int pushed_before [2];
       start_run();
 
-      phase("push 0 without fabric credits until ingress 0 stops");
+      phase("configure a window for each ingress port");
       configure(80, page_of(80), 3, 80);
       configure(81, page_of(81), 3, 81);
       consumer_on[80] = 1;
       consumer_on[81] = 1;
       wait_responses();
-      fabric_hold[0] = 1;
-      pushed_before = pushed_port;
-      for (int i = 0; i < 300; i++) paste(0, 80);
-      for (int i = 0; i < 150; i++) paste(1, 81, 1);
-      low_cycles = 0;
-      waited = 0;
-      while (low_cycles < 60 && waited < 2000) begin
-        tick();
-        waited++;
-        if (pins.ing_ready[0] === 1'b0 && beats[0].size() > 0) low_cycles++;
-        else low_cycles = 0;
+
+      for (int port = 0; port < 2; port++) begin
+        phase($sformatf("push %0d without fabric credits until ingress %0d stops", port, port));
+        fabric_hold[port] = 1;
+        pushed_before = pushed_port;
+        for (int i = 0; i < 300; i++) paste(port, 80 + port);
+        for (int i = 0; i < 150; i++) paste(1 - port, 81 - port, 1);
+        low_cycles = 0;
+        waited = 0;
+        while (low_cycles < 60 && waited < 2000) begin
+          tick();
+          waited++;
+          if (pins.ing_ready[port] === 1'b0 && beats[port].size() > 0) low_cycles++;
+          else low_cycles = 0;
+        end
+        $display("[%0d] ingress %0d stopped with %0d lines held (%0d for push 0, %0d for push 1), push 0 sent %0d, push 1 sent %0d", cycle, port,
+                 held[port], waiting(port, 0), waiting(port, 1), pushed_port[0] - pushed_before[0], pushed_port[1] - pushed_before[1]);
+        if (low_cycles < 60) fail($sformatf("ingress %0d never stopped while push %0d was blocked", port, port));
+        if (held[port] < 128 || held[port] > 129) fail($sformatf("ingress %0d stopped with %0d lines held, the staging has 128 slots", port, held[port]));
+        check_equal($sformatf("lines on blocked push %0d", port), pushed_port[port] - pushed_before[port], 8);
+        if (pushed_port[1 - port] - pushed_before[1 - port] < 180) fail($sformatf("push %0d sent only %0d lines while push %0d was blocked", 1 - port, pushed_port[1 - port] - pushed_before[1 - port], port));
+        fabric_hold[port] = 0;
+        wait_idle(3000);
+        tick(20);
       end
-      $display("[%0d] ingress 0 stopped with %0d lines held (%0d for push 0, %0d for push 1), push 0 sent %0d, push 1 sent %0d",
-               cycle, held[0], waiting(0, 0), waiting(0, 1), pushed_port[0] - pushed_before[0], pushed_port[1] - pushed_before[1]);
-      if (low_cycles < 60) fail("ingress 0 never stopped while push 0 was blocked");
-      if (held[0] < 128 || held[0] > 129) fail($sformatf("ingress 0 stopped with %0d lines held, the staging has 128 slots", held[0]));
-      check_equal("lines on blocked push 0", pushed_port[0] - pushed_before[0], 8);
-      if (pushed_port[1] - pushed_before[1] < 180) fail($sformatf("push 1 sent only %0d lines while push 0 was blocked", pushed_port[1] - pushed_before[1]));
-      fabric_hold[0] = 0;
-      wait_idle(3000);
 
       phase("push 1 at zero fabric credits, push 0 goes on");
-      tick(20);
       fabric_hold[1] = 1;
       pushed_before = pushed_port;
       for (int i = 0; i < 60; i++) begin
@@ -823,6 +833,44 @@ package cps_runs_pkg;
     endtask
 
     // ------------------------------------------------------------------
+    // Every window, every accumulator row and both context copies
+
+    task test_windows();
+      int unsigned start;
+      int accepted_before [2];
+      int rejected_before [2];
+      start_run();
+
+      phase("open all 256 windows with no credits");
+      for (int w = 0; w < WINDOWS; w++) send_config(context_packet(w, page_of(w), 0, w, MODE_OPEN));
+      wait_responses(4000);
+
+      phase("one credit on return port 0 and two on port 1 for every window");
+      start = cycle + 2;
+      for (int w = 0; w < WINDOWS; w++) begin
+        return_at(0, w, 1, start + w);
+        return_at(1, (w + 128) % WINDOWS, 2, start + w);
+      end
+      tick(WINDOWS + 8);
+
+      phase("two pastes from each port to every window");
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      for (int round = 0; round < 2; round++) begin
+        for (int w = 0; w < WINDOWS; w++) begin
+          paste(0, w);
+          paste(1, (w + 64) % WINDOWS);
+        end
+      end
+      wait_idle(3000);
+      check_equal("pastes accepted over all windows", accepted_port[0] + accepted_port[1] - accepted_before[0] - accepted_before[1], 3 * WINDOWS);
+      check_equal("pastes rejected over all windows", rejected_port[0] + rejected_port[1] - rejected_before[0] - rejected_before[1], WINDOWS);
+
+      phase("read back a few windows");
+      for (int w = 0; w < WINDOWS; w += 51) expect_credit(w, 0, 3, 0);
+    endtask
+
+    // ------------------------------------------------------------------
     // Random traffic from a seed
 
     task test_random();
@@ -921,6 +969,10 @@ package cps_runs_pkg;
         "reset": begin
           cycle_limit = 8000;
           test_reset();
+        end
+        "windows": begin
+          cycle_limit = 8000;
+          test_windows();
         end
         "random": begin
           cycle_limit = 8000;
