@@ -408,9 +408,6 @@ package cps_runs_pkg;
       paste(0, 52, 0, 0);
       wait_idle();
 
-      phase("every status counter");
-      for (int n = 0; n < STATUS_COUNTERS; n++) send_config(read_packet(OP_READ_STATUS, 0, n));
-      wait_idle();
     endtask
 
     // ------------------------------------------------------------------
@@ -650,7 +647,10 @@ package cps_runs_pkg;
         phase($sformatf("push %0d without fabric credits until ingress %0d stops", port, port));
         fabric_hold[port] = 1;
         pushed_before = pushed_port;
-        for (int i = 0; i < 300; i++) paste(port, 80 + port);
+        for (int i = 0; i < 300; i++) begin
+          paste(port, 80 + port);
+          if (i % 8 == 0) paste(port, 200);
+        end
         for (int i = 0; i < 150; i++) paste(1 - port, 81 - port, 1);
         low_cycles = 0;
         waited = 0;
@@ -922,15 +922,12 @@ package cps_runs_pkg;
           int port;
           port = random.below(2);
           fabric_hold[port] = 1;
-          tick(random.between(10, 60));
+          tick(random.chance(25) ? random.between(100, 300) : random.between(10, 60));
           fabric_hold[port] = 0;
         end
       end
       wait_idle(3000);
 
-      phase("every status counter");
-      for (int n = 0; n < STATUS_COUNTERS; n++) send_config(read_packet(OP_READ_STATUS, 0, n));
-      wait_idle();
     endtask
 
     task run_test(string name);
@@ -980,7 +977,12 @@ package cps_runs_pkg;
         end
         default: fail($sformatf("no run named %s", name));
       endcase
-      if (name != "selftest") wait_idle();
+      if (name != "selftest") begin
+        wait_idle();
+        phase("every status counter");
+        for (int n = 0; n < STATUS_COUNTERS; n++) send_config(read_packet(OP_READ_STATUS, 0, n));
+        wait_idle();
+      end
     endtask
 
     function new(virtual cps_pins pins, string test_name, int seed);
