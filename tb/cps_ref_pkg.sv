@@ -413,6 +413,7 @@ package cps_ref_pkg;
       bit uncontended;
       int must;
       int upper;
+      bit unfit;
 
       outcome.delete();
       replies.delete();
@@ -441,13 +442,13 @@ package cps_ref_pkg;
           current.push_back(state);
         end
       end
-      if (current.size() == 0) begin
+      unfit = current.size() == 0;
+      if (unfit) begin
         // keep going from the least folded state after a reported fault
         credit_state_t state;
         state = states[window][0];
         state.cut = max_int(state.folded, must);
         current.push_back(state);
-        outcome.push_back('{ok: 0, could_accept: 0, could_reject: 0, fifo_index: -1, address: '0, target: 0});
       end
 
       foreach (group[g]) begin
@@ -556,6 +557,11 @@ package cps_ref_pkg;
         current = next;
       end
 
+      if (unfit) begin
+        outcome[0].ok = 0;
+        outcome[0].could_accept = 0;
+        outcome[0].could_reject = 0;
+      end
       states[window] = merge(current);
       if (states[window].size() > widest) widest = states[window].size();
       if (states[window].size() > state_limit) begin
