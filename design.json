@@ -3,6 +3,7 @@
   "files": [
     "rtl/cps_secded_enc.sv",
     "rtl/cps_secded_dec.sv",
+    "rtl/cps_decoder.sv",
     "rtl/cps_first_one.sv",
     "rtl/cps_count_ones.sv",
     "rtl/cps_clock_gate.sv",
@@ -57,6 +58,7 @@
       "+test=ecc",
       "+test=blocked",
       "+test=reset",
+      "+test=windows",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
