@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = cps
 export PLATFORM        = asap7
 
 # Synthesis runs ahead of the flow (flow/flow.mk)
-export SYNTH_NETLIST_FILES = build/flow/synth/cps_top.v
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/cps_top.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 export SDC_FILE            = constraints/cps_flow.sdc
 
@@ -45,6 +45,7 @@ export POST_FLOORPLAN_TCL  = flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export CPS_SOUTH_BAND      = 30
 export CPS_STAGING_CHANNEL = 27.5
+export CPS_STACK_GAP       = 1.08
 export CPS_BANK_CHANNEL    = 20
 
 # Keep-outs: rows are cut, and placement blocked, this far round each macro
@@ -59,6 +60,14 @@ export PDN_TCL             = flow/pdn.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
+# Placement: a low density in the centre of the pin band, which the push
+# outputs of both ports cross, and in the staging channels
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/pin_band.tcl
+export CPS_BAND_ROOM_HEIGHT   = 20
+export CPS_BAND_ROOM_DENSITY  = 35
+export CPS_CHANNEL_ROOM_DENSITY = 50
+export PRE_RESIZE_TCL         = flow/pin_band_off.tcl
+
 # Placement, then the scan chains by location
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
@@ -68,3 +77,6 @@ export CPS_SCAN_CHAINS        = 16
 
 # Most that scripts/check_floorplan.tcl lets placement fill
 export CPS_MAX_UTILIZATION    = 70
+
+# Clock tree to GDS
+include flow/config_route.mk

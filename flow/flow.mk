@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 FLOW_DIR      = build/flow
 FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/cps/base
@@ -9,10 +9,22 @@ STAMP         = flow/stamp.sh
 
 # Pinned so that runs repeat exactly
 FLOW_CORES    = 4
+ROUTE_CORES   = 8
 
 # Design inputs
 CREDIT_BANKS ?= 4
 RTL_FILES    ?= $(strip $(file < rtl/files.f))
+RTL_TOP       = rtl/cps_top.sv
+
+# The RTL of a commit in place of the work tree, so that edits under way don't
+# move a run (make RTL_COMMIT=HASH ...)
+RTL_COMMIT   ?=
+ifneq ($(RTL_COMMIT),)
+RTL_TREE      = $(FLOW_DIR)/rtl_$(RTL_COMMIT)
+RTL_FILES     = $(addprefix $(RTL_TREE)/,$(shell git show $(RTL_COMMIT):rtl/files.f))
+RTL_TOP       = $(RTL_TREE)/rtl/cps_top.sv
+$(shell mkdir -p $(RTL_TREE) && git archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_TREE))
+endif
 FLOW_SDC      = constraints/cps_flow.sdc
 PIN_ORDER     = flow/cps.pins
 FLOW_CONFIG   = flow/config.mk
@@ -31,9 +43,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_HOOKS     = flow/scan_stitch.tcl
+PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place eqcheck early fpcheck flow-ci pins flow-checks timing-place
+.PHONY: cts groute route final gds skew congestion timing layout-picture
 
 # Synthesis
 synth:
@@ -50,7 +63,7 @@ pins:
 # Floorplan: outline, pins, scan flops, macros, taps, grid
 floorplan: synth
 	@mkdir -p $(FLOW_DIR)
-	@python3 flow/pin_order.py rtl/cps_top.sv $(FLOW_DIR)/cps.pins > /dev/null
+	@python3 flow/pin_order.py $(RTL_TOP) $(FLOW_DIR)/cps.pins > /dev/null
 	@cmp -s $(FLOW_DIR)/cps.pins $(PIN_ORDER) || { echo "floorplan: $(PIN_ORDER) differs from the RTL's port list (make pins)"; exit 1; }
 	@$(STAMP) $(FLOW_STAMPS)/floorplan $(FLOW_STAMPS)/synth $(FLOW_CONFIG) $(FLOORPLAN_HOOKS) $(PIN_ORDER) -- \
 	$(ORFS) do-yosys do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
@@ -63,8 +76,49 @@ gplace: floorplan
 
 # Repair and detailed placement
 place: gplace
-	@$(STAMP) $(FLOW_STAMPS)/place $(FLOW_STAMPS)/gplace -- \
+	@$(STAMP) $(FLOW_STAMPS)/place $(FLOW_STAMPS)/gplace flow/pin_band_off.tcl -- \
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock trees of clk and scan_en, then repair with the budgets that follow the tree
+CTS_INPUTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)
+cts: place
+	@$(STAMP) $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/place $(CTS_INPUTS) -- \
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route and repair on its wires
+GROUTE_INPUTS = flow/config_route.mk flow/groute_pre.tcl
+groute: cts
+	@$(STAMP) $(FLOW_STAMPS)/groute $(FLOW_STAMPS)/cts $(GROUTE_INPUTS) -- \
+	$(ORFS) do-5_1_grt
+
+# Detailed route and fill cells
+route: groute
+	@$(STAMP) $(FLOW_STAMPS)/route $(FLOW_STAMPS)/groute flow/config_route.mk -- \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database and report, and its DEF and netlist for sign-off
+final: route
+	@$(STAMP) $(FLOW_STAMPS)/final $(FLOW_STAMPS)/route flow/final_pre.tcl flow/export.tcl -- \
+	sh -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	       $(call ORFS_RUN,export,export:) CPS_EXPORT_STAGE=6_final CPS_EXPORT_DIR=$(EXPORT_DIR)'
+
+# GDS with the kit's cells merged
+gds: final
+	@$(STAMP) $(FLOW_STAMPS)/gds $(FLOW_STAMPS)/final -- \
+	$(ORFS) do-gds
+
+# Picture of the routed design for the documents
+LAYOUT_PICTURE = doc/layout.png
+layout-picture: final
+	@env PICTURE_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	    PICTURE_DEF=$(EXPORT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_RESOLUTION=0.5 \
+	$(VIEW_RUN) flow/picture.tcl | grep "^picture:"
+
+# Port register arrivals against the mean, at a stage
+SKEW_STAGE ?= 4_cts
+SKEW_LIMIT_PCT ?= 5
+skew:
+	@$(call ORFS_RUN,port_skew,skew: PASS) CPS_SKEW_STAGE=$(SKEW_STAGE) CPS_SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT)
 
 # Run a script of flow/ in the flow's setting; it must print its pass line
 ORFS_RUN = flow/orfs_run.sh $(FLOW_LOGS)/$(1).log "$(2)" $(ORFS) run RUN_SCRIPT=flow/$(1).tcl RUN_LOG_NAME_STEM=$(1)
@@ -88,7 +142,12 @@ flow-checks: gplace
 
 # Setup timing at placement
 timing-place: place
-	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=3_place
+
+# Timing of a later stage
+TIMING_STAGE ?= 4_cts
+timing:
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=$(TIMING_STAGE)
 
 # Equivalence of the globally placed netlist with the RTL, scan held off
 EQUIV_DIR  = $(FLOW_DIR)/equivalence
@@ -117,6 +176,17 @@ early: gplace-export
 PICTURE = $(FLOW_DIR)/cps_place.png
 place-checks: place-export timing-place
 	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_place.def FPCHECK_LEGAL=1
+
+# Congestion map of a stage's placement, from a global route of its own
+CONGESTION_STAGE ?= 4_cts
+congestion:
+	@$(call ORFS_RUN,export,export:) CPS_EXPORT_STAGE=$(CONGESTION_STAGE) CPS_EXPORT_DIR=$(EXPORT_DIR)
+	@env PICTURE_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
+	    PICTURE_DEF=$(EXPORT_DIR)/$(CONGESTION_STAGE).def PICTURE_PNG=$(FLOW_DIR)/congestion_$(CONGESTION_STAGE).png \
+	    PICTURE_REPORT=$(FLOW_DIR)/congestion_$(CONGESTION_STAGE).rpt PICTURE_RESOLUTION=0.25 \
+	$(VIEW_RUN) flow/congestion.tcl > $(FLOW_LOGS)/congestion_$(CONGESTION_STAGE).log 2>&1; \
+	grep "^picture:\|^M[0-9] \|^Total" $(FLOW_LOGS)/congestion_$(CONGESTION_STAGE).log
+
 picture: place-export
 	@env PICTURE_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
 	    PICTURE_DEF=$(EXPORT_DIR)/3_place.def PICTURE_PNG=$(PICTURE) PICTURE_RESOLUTION=0.2 \

@@ -52,7 +52,13 @@ set band $::env(CPS_SOUTH_BAND)
 set channel $::env(CPS_STAGING_CHANNEL)
 set block_width [expr {2 * $data_width + $channel}]
 set block_bottom [expr {$core_bottom + $band}]
-set block_top [expr {$block_bottom + 2 * $data_height}]
+
+# The upper macro of a column stands a little above the lower one: its lowest
+# pin (rd_out[0]) is 48 nm over its edge, and abutted, no wire reaches it
+# clear of the lower macro's M4 obstruction
+set stack_gap $::env(CPS_STACK_GAP)
+set upper_bottom [expr {$block_bottom + $data_height + $stack_gap}]
+set block_top [expr {$upper_bottom + $data_height}]
 if {[llength $data] != 8} {
   utl::error FLW 910 "expected 8 data macros, found [llength $data]"
 }
@@ -60,9 +66,9 @@ foreach port {0 1} {
   set left [expr {$port == 0 ? $core_left : $core_right - $block_width}]
   lassign [lrange $data [expr {4 * $port}] [expr {4 * $port + 3}]] west_low west_high east_low east_high
   put $west_low $left $block_bottom MY
-  put $west_high $left [expr {$block_bottom + $data_height}] MY
+  put $west_high $left $upper_bottom MY
   put $east_low [expr {$left + $data_width + $channel}] $block_bottom R0
-  put $east_high [expr {$left + $data_width + $channel}] [expr {$block_bottom + $data_height}] R0
+  put $east_high [expr {$left + $data_width + $channel}] $upper_bottom R0
 }
 
 # Check bits at the north end of each channel, pins towards the centre

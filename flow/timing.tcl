@@ -1,19 +1,37 @@
-# Setup timing at placement: slow corner, functional mode
+# Timing of a stage in functional mode: setup at the slow corner, hold at the fast one
 
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(CPS_TIMING_STAGE)
+load_design $stage.odb $stage.sdc
+
+# Behind the tree, port budgets count from the mean clock arrival
+if {![string match 3_* $stage]} {
+  set ::clock_tree_built 1
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
 read_sdc $::env(CPS_FUNC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {![string match 3_* $stage]} {
+  set_propagated_clock [all_clocks]
+}
 
-set report $::env(REPORTS_DIR)/3_timing_func_slow.rpt
+# Parasitics as far as the stage has wires
+if {[string match 3_* $stage] || [string match 4_* $stage]} {
+  estimate_parasitics -placement
+} elseif {$stage eq "5_1_grt"} {
+  global_route
+  estimate_parasitics -global_routing
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+set report $::env(REPORTS_DIR)/${stage}_timing_func.rpt
 report_wns > $report
 report_tns >> $report
+report_worst_slack -min >> $report
 report_checks -path_delay max -group_path_count 40 -format summary >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $report
-puts "timing: [format {WNS %.1f ps, TNS %.1f ps} [sta::worst_slack -max] [sta::total_negative_slack -max]], report in $report"
+report_checks -path_delay min -group_path_count 20 -format summary >> $report
+report_checks -path_delay min -group_path_count 3 >> $report
+puts "timing: [format {WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps} [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]], report in $report"
 
 # SLVT share of the standard cells
 set block [ord::get_db_block]
@@ -21,7 +39,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
   incr cells
   if {[string match *_SL [$master getName]]} {
     incr slvt
