@@ -1,5 +1,6 @@
 # Testbench runs
 
+BUILD ?= build
 TB_BUILD := $(BUILD)/tb
 TB_TOP := tb
 TB_FILES := tb/cps_pins.sv tb/cps_ref_pkg.sv tb/cps_bench_pkg.sv tb/cps_runs_pkg.sv tb/cps_tb.sv
