@@ -4,6 +4,9 @@
 -- that drains its FIFO and the software that reconfigures it. FIFO sizes
 -- are 1 and 2 lines instead of 64 << s. Each core has one paste in flight,
 -- each return port one return, and software one configuration packet.
+-- The switchboard decides each message at once, so the pipeline timing,
+-- the clamp and the return accumulator are left to the engine model, and
+-- other windows, reset in operation and the status counters are left out.
 
 const
   -- Drop returns to a disabled window (the late change) instead of applying them
