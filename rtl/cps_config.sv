@@ -107,20 +107,47 @@ module cps_config #(
   assign packet_accept = packet_clean & fields_ok;
   assign packet_window = window_q[newest];
   assign drop = packet_last & !packet_accept;
-  assign capture_at = head_q ^ (held_q == 2'd1 && !drop);
+  assign capture_at = head_q ^ ((held_q - 2'(drop)) == 2'd1);
 
-  // Capture words 0 to 3 from the first beat
-  always_ff @(posedge clk) begin
-    if (packet_first) begin
-      op_q[capture_at] <= packet_data[3:0];
-      window_q[capture_at] <= packet_data[11:4];
-      counter_q[capture_at] <= packet_data[19:12];
-      context_q[capture_at] <= packet_data[119:64];
-      count_q[capture_at] <= packet_data[144:128];
-      tail_q[capture_at] <= packet_data[160:145];
-      address_q[capture_at] <= packet_data[239:192];
-      target_q[capture_at] <= packet_data[247:240];
+  // Capture words 0 to 3 from the first beat, one clock gate an entry
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    cps_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (packet_first & (capture_at == (e == 1))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [3:0]  op_entry_q;
+    logic [7:0]  window_entry_q;
+    logic [7:0]  counter_entry_q;
+    logic [55:0] context_entry_q;
+    logic [16:0] count_entry_q;
+    logic [15:0] tail_entry_q;
+    logic [47:0] address_entry_q;
+    logic [7:0]  target_entry_q;
+
+    always_ff @(posedge entry_clk) begin
+      op_entry_q <= packet_data[3:0];
+      window_entry_q <= packet_data[11:4];
+      counter_entry_q <= packet_data[19:12];
+      context_entry_q <= packet_data[119:64];
+      count_entry_q <= packet_data[144:128];
+      tail_entry_q <= packet_data[160:145];
+      address_entry_q <= packet_data[239:192];
+      target_entry_q <= packet_data[247:240];
     end
+
+    assign op_q[e] = op_entry_q;
+    assign window_q[e] = window_entry_q;
+    assign counter_q[e] = counter_entry_q;
+    assign context_q[e] = context_entry_q;
+    assign count_q[e] = count_entry_q;
+    assign tail_q[e] = tail_entry_q;
+    assign address_q[e] = address_entry_q;
+    assign target_q[e] = target_entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -172,6 +199,7 @@ module cps_config #(
   logic [6:0]  slot_q;
   logic [63:0] value_q;
   logic [15:0] status [12];
+  logic [15:0] status_read;
 
   assign dec_config = dec_valid & dec_kind == KIND_CONFIG;
   assign is_reply_op = op_q[head_q] == OP_READ_CONTEXT | op_q[head_q] == OP_READ_CREDIT
@@ -185,7 +213,9 @@ module cps_config #(
       read_asked_q <= 1'b0;
       release_q <= 1'b0;
     end else begin
-      release_q <= 1'b0;
+      if (reply_release) begin
+        release_q <= 1'b0;
+      end
       case (run_q)
         RUN_IDLE: begin
           if (dec_config) begin
@@ -263,10 +293,20 @@ module cps_config #(
       if (op_q[head_q] == OP_READ_CREDIT) begin
         value_q <= {27'h0, cfg_result};
       end else begin
-        value_q <= {48'h0, status[counter_q[head_q][3:0]]};
+        value_q <= {48'h0, status_read};
       end
     end else if (run_q == RUN_READ & context_read_done) begin
       value_q <= {8'h00, context_read_data};
+    end
+  end
+
+  // Counter numbers above 11 are refused when the packet is decided
+  always_comb begin
+    status_read = '0;
+    for (int n = 0; n < 12; n++) begin
+      if (counter_q[head_q] == 8'(n)) begin
+        status_read = status[n];
+      end
     end
   end
 
@@ -275,7 +315,7 @@ module cps_config #(
     .check (reply_check)
   );
 
-  assign reply_release = release_q;
+  assign reply_release = release_q & !dec_valid;
   assign reply_slot = slot_q;
   assign reply_value = value_q;
   assign reply_address = address_q[head_q];

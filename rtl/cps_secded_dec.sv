@@ -3,6 +3,7 @@
 module cps_secded_dec (
   input  logic [63:0] data,
   input  logic [7:0]  check,
+  input  logic [7:0]  syndrome,
   output logic [63:0] data_out,
   output logic [7:0]  check_out,
   output logic        corrected,
@@ -21,19 +22,10 @@ module cps_secded_dec (
     8'h1f, 8'h2f, 8'h37, 8'h3b, 8'h3d, 8'h3e, 8'h4f, 8'h57
   };
 
-  logic [7:0]  computed;
-  logic [7:0]  syndrome;
   logic [63:0] flip;
   logic        data_error;
   logic        check_error;
   logic        no_error;
-
-  cps_secded_enc u_enc (
-    .data  (data),
-    .check (computed)
-  );
-
-  assign syndrome = check ^ computed;
 
   // Match the syndrome against every data column
   for (genvar i = 0; i < 64; i++) begin : g_flip
@@ -49,8 +41,9 @@ module cps_secded_dec (
 
   // Correct the data and give check bits that match it. After a data bit
   // is corrected the received check bits are right; after a check bit error,
-  // and for a word that can't be corrected, the computed ones are.
+  // and for a word that can't be corrected, the ones computed from the data
+  // are, which the syndrome gives back.
   assign data_out = data ^ flip;
-  assign check_out = (no_error | data_error) ? check : computed;
+  assign check_out = (no_error | data_error) ? check : check ^ syndrome;
 
 endmodule

@@ -23,6 +23,9 @@ module cps_staging #(
   output logic [6:0]   free_slot,
   output logic [7:0]   free_slots,
   input  logic         slot_take,
+  input  logic         open_waiting,
+  input  logic [6:0]   open_slot,
+  output logic         open_drop,
 
   // check bit error mask
   input  logic         mask_load,
@@ -330,9 +333,31 @@ module cps_staging #(
     .gated_clk   (raw_clk)
   );
 
+  // Form the syndromes before the register, so that only the correction
+  // lies between it and the push line buffers
+  logic [255:0] macro_beat;
+  logic [31:0]  macro_check;
+  logic [31:0]  macro_syndrome;
+  logic [31:0]  raw_syndrome_q;
+
+  assign macro_beat = row_data[macro_second_q][macro_half_q];
+  assign macro_check = macro_second_q ? line_check_q[63:32] : line_check_q[31:0];
+
+  for (genvar j = 0; j < 4; j++) begin : g_syndrome
+    logic [7:0] computed;
+
+    cps_secded_enc u_enc (
+      .data  (macro_beat[64*j +: 64]),
+      .check (computed)
+    );
+
+    assign macro_syndrome[8*j +: 8] = macro_check[8*j +: 8] ^ computed;
+  end
+
   always_ff @(posedge raw_clk) begin
-    raw_data_q <= row_data[macro_second_q][macro_half_q];
-    raw_check_q <= macro_second_q ? line_check_q[63:32] : line_check_q[31:0];
+    raw_data_q <= macro_beat;
+    raw_check_q <= macro_check;
+    raw_syndrome_q <= macro_syndrome;
   end
 
   always_ff @(posedge clk) begin
@@ -355,6 +380,7 @@ module cps_staging #(
     cps_secded_dec u_dec (
       .data          (raw_data_q[64*j +: 64]),
       .check         (raw_check_q[8*j +: 8]),
+      .syndrome      (raw_syndrome_q[8*j +: 8]),
       .data_out      (fixed_data[64*j +: 64]),
       .check_out     (fixed_check[8*j +: 8]),
       .corrected     (fixed_corrected[j]),
@@ -365,95 +391,121 @@ module cps_staging #(
 
   // A reply line carries its value in word 0 and zeros elsewhere. The
   // missing beat of a broken line is pushed as read, without counting its
-  // errors.
-  assign reply_beat = raw_second_q ? 288'h0 : {216'h0, reply_check, reply_value};
-  assign ignore_errors = raw_reply_q | (raw_second_q & raw_broken_q);
-
-  logic       beat_clk;
-  logic [3:0] out_corrected_q;
-  logic [3:0] out_uncorrectable_q;
-  logic       out_reply_q;
+  // errors. The corrected beat goes straight to the push line buffers.
+  logic [3:0] counted_corrected;
+  logic [3:0] counted_uncorrectable;
   logic       out_poison;
   logic       line_errors_q;
 
-  cps_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (raw_valid_q),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
+  assign reply_beat = raw_second_q ? 288'h0 : {216'h0, reply_check, reply_value};
+  assign ignore_errors = !raw_valid_q | raw_reply_q | (raw_second_q & raw_broken_q);
+  assign counted_corrected = fixed_corrected & {4{!ignore_errors}};
+  assign counted_uncorrectable = fixed_uncorrectable & {4{!ignore_errors}};
 
-  always_ff @(posedge beat_clk) begin
-    out_data <= raw_reply_q ? reply_beat : fixed_beat;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= raw_valid_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_second <= raw_second_q;
-    out_port <= raw_port_q;
-    out_reply_q <= raw_reply_q;
-    out_corrected_q <= fixed_corrected & {4{!ignore_errors}};
-    out_uncorrectable_q <= fixed_uncorrectable & {4{!ignore_errors}};
-  end
-
-  assign out_poison = |out_uncorrectable_q;
+  assign out_valid = raw_valid_q;
+  assign out_second = raw_second_q;
+  assign out_port = raw_port_q;
+  assign out_data = raw_reply_q ? reply_beat : fixed_beat;
+  assign out_poison = |counted_uncorrectable;
 
   // Gather the read errors of a line for its command
   always_ff @(posedge clk) begin
-    if (out_valid & !out_second) begin
+    if (raw_valid_q & !raw_second_q) begin
       line_errors_q <= out_poison;
-    end else if (out_valid & out_second) begin
+    end else if (raw_valid_q & raw_second_q) begin
       line_errors_q <= line_errors_q | out_poison;
     end
   end
 
-  assign reply_done = out_valid & out_second & out_reply_q;
+  assign reply_done = raw_valid_q & raw_second_q & raw_reply_q;
 
-  assign corrected_words = 3'(out_corrected_q[0] & out_valid) + 3'(out_corrected_q[1] & out_valid)
-                         + 3'(out_corrected_q[2] & out_valid) + 3'(out_corrected_q[3] & out_valid);
-  assign uncorrectable_words = 3'(out_uncorrectable_q[0] & out_valid) + 3'(out_uncorrectable_q[1] & out_valid)
-                             + 3'(out_uncorrectable_q[2] & out_valid) + 3'(out_uncorrectable_q[3] & out_valid);
+  // Register the counts before they cross to the status counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      corrected_words <= '0;
+      uncorrectable_words <= '0;
+    end else begin
+      corrected_words <= 3'(counted_corrected[0]) + 3'(counted_corrected[1])
+                       + 3'(counted_corrected[2]) + 3'(counted_corrected[3]);
+      uncorrectable_words <= 3'(counted_uncorrectable[0]) + 3'(counted_uncorrectable[1])
+                           + 3'(counted_uncorrectable[2]) + 3'(counted_uncorrectable[3]);
+    end
+  end
 
   // Slot state and metadata
-  slot_state_t state_q [128];
-  logic [7:0]  window_q [128];
-  logic [15:0] index_q [128];
-  logic        poison_q [128];
-  logic        broken_q [128];
+  slot_state_t  state_q [128];
+  logic [7:0]   window_q [128];
+  logic [15:0]  index_q [128];
+  logic         poison_q [128];
+  logic         broken_q [128];
   logic [127:0] free_vector;
   logic [127:0] ready_vector [2];
-  logic [127:0] take_vector;
+  logic [127:0] take_hits;
+  logic [127:0] close_hits;
+  logic [127:0] dec_hits;
+  logic [127:0] release_hits;
+  logic [127:0] pick_hits;
+  logic [127:0] pair_hits;
   logic         dec_take;
   logic         dec_keep;
+  logic [15:0]  record_index;
   logic         reply_armed_q;
   logic [6:0]   reply_slot_q;
 
   assign dec_take = dec_kind == KIND_PASTE & dec_accept;
   assign dec_keep = REPLY_PORT && dec_kind == KIND_CONFIG && dec_hold;
 
+  // Free a rejected line at once when the ingress still waits for its
+  // second beat; the ingress then drops that beat
+  assign open_drop = dec_valid & !dec_take & !dec_keep & open_waiting & dec_slot == open_slot;
+
+  // A reply is pushed on the port that bit 0 of its address selects. It is
+  // never released in a cycle with a decision, so the two share one bus.
+  assign record_index = reply_release ? {15'h0, reply_address[0]} : dec_index;
+
+  cps_decoder u_take_hits (
+    .enable (slot_take),
+    .index  (free_slot),
+    .hits   (take_hits)
+  );
+
+  cps_decoder u_close_hits (
+    .enable (write_close_q),
+    .index  (write_close_slot_q),
+    .hits   (close_hits)
+  );
+
+  cps_decoder u_dec_hits (
+    .enable (dec_valid),
+    .index  (dec_slot),
+    .hits   (dec_hits)
+  );
+
+  cps_decoder u_release_hits (
+    .enable (REPLY_PORT && reply_release),
+    .index  (reply_slot),
+    .hits   (release_hits)
+  );
+
+  cps_decoder u_pick_hits (
+    .enable (pick),
+    .index  (pick_slot),
+    .hits   (pick_hits)
+  );
+
+  cps_decoder u_pair_hits (
+    .enable (1'b1),
+    .index  (pair_slot_q),
+    .hits   (pair_hits)
+  );
+
   for (genvar i = 0; i < 128; i++) begin : g_slot
-    logic take_hit;
     logic close_hit;
     logic dec_hit;
-    logic release_hit;
-    logic pick_hit;
-    logic start_hit;
-    logic skip_hit;
+    logic record_clk;
 
-    assign take_hit = slot_take & free_slot == 7'(i);
-    assign close_hit = write_close_q & write_close_slot_q == 7'(i);
-    assign dec_hit = dec_valid & dec_slot == 7'(i);
-    assign release_hit = REPLY_PORT && reply_release && reply_slot == 7'(i);
-    assign pick_hit = pick & pick_slot == 7'(i);
-    assign start_hit = start & pair_slot_q == 7'(i);
-    assign skip_hit = skip & pair_slot_q == 7'(i);
+    assign close_hit = close_hits[i];
+    assign dec_hit = dec_hits[i];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -461,7 +513,7 @@ module cps_staging #(
       end else begin
         case (state_q[i])
           SLOT_FREE: begin
-            if (take_hit) begin
+            if (take_hits[i]) begin
               state_q[i] <= SLOT_OPEN;
             end
           end
@@ -471,7 +523,7 @@ module cps_staging #(
             end else if (close_hit) begin
               state_q[i] <= SLOT_DONE;
             end else if (dec_hit) begin
-              state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : SLOT_OPEN_DROPPED;
+              state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : (open_drop ? SLOT_FREE : SLOT_OPEN_DROPPED);
             end
           end
           SLOT_OPEN_TAKEN: begin
@@ -490,19 +542,19 @@ module cps_staging #(
             end
           end
           SLOT_READY: begin
-            if (pick_hit) begin
+            if (pick_hits[i]) begin
               state_q[i] <= SLOT_PAIRED;
             end
           end
           SLOT_PAIRED: begin
-            if (start_hit) begin
+            if (start & pair_hits[i]) begin
               state_q[i] <= SLOT_FREE;
-            end else if (skip_hit) begin
+            end else if (skip & pair_hits[i]) begin
               state_q[i] <= SLOT_READY;
             end
           end
           SLOT_HOLD: begin
-            if (release_hit) begin
+            if (release_hits[i]) begin
               state_q[i] <= SLOT_READY;
             end
           end
@@ -513,25 +565,35 @@ module cps_staging #(
       end
     end
 
-    // A reply is pushed on the port that bit 0 of its address selects
+    // Record window and index behind a clock gate for each slot
+    cps_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      ((dec_hit & dec_take) | release_hits[i]),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    logic [7:0]  window_row_q;
+    logic [15:0] index_row_q;
+
+    always_ff @(posedge record_clk) begin
+      window_row_q <= dec_window;
+      index_row_q <= record_index;
+    end
+
+    assign window_q[i] = window_row_q;
+    assign index_q[i] = index_row_q;
+
+    // An accepted configuration line is never poisoned nor broken, so a
+    // reply keeps the flags of its close
     always_ff @(posedge clk) begin
-      if (dec_hit & dec_take) begin
-        window_q[i] <= dec_window;
-        index_q[i] <= dec_index;
-      end else if (release_hit) begin
-        index_q[i] <= {15'h0, reply_address[0]};
-      end
       if (close_hit) begin
         poison_q[i] <= write_close_poison_q;
         broken_q[i] <= write_close_broken_q;
-      end else if (release_hit) begin
-        poison_q[i] <= 1'b0;
-        broken_q[i] <= 1'b0;
       end
     end
 
     assign free_vector[i] = state_q[i] == SLOT_FREE;
-    assign take_vector[i] = take_hit;
     assign ready_vector[0][i] = state_q[i] == SLOT_READY & !index_q[i][0];
     assign ready_vector[1][i] = state_q[i] == SLOT_READY & index_q[i][0];
   end
@@ -539,36 +601,52 @@ module cps_staging #(
   // Next free slot, never the one taken in this cycle
   logic       free_found;
   logic [6:0] free_index;
-  logic [7:0] free_count;
-  logic [7:0] free_count_q;
 
   cps_first_one #(.WIDTH(128), .INDEX_BITS(7)) u_free (
-    .bits  (free_vector & ~take_vector),
+    .bits  (free_vector & ~take_hits),
     .found (free_found),
     .index (free_index)
   );
 
-  cps_count_ones #(.LEVELS(7)) u_free_count (
-    .bits  (free_vector),
-    .count (free_count)
-  );
-
-  logic taken_q;
-
   always_ff @(posedge clk) begin
     free_slot <= free_index;
+  end
+
+  // Count the free slots in two steps, by groups of 16 and then in all
+  logic [4:0] group_count [8];
+  logic [4:0] group_count_q [8];
+  logic [7:0] free_count_q;
+  logic       taken_q;
+  logic       taken_d_q;
+
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    cps_count_ones #(.LEVELS(4)) u_count (
+      .bits  (free_vector[16*g +: 16]),
+      .count (group_count[g])
+    );
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      for (int g = 0; g < 8; g++) begin
+        group_count_q[g] <= '0;
+      end
       free_count_q <= '0;
       taken_q <= 1'b0;
+      taken_d_q <= 1'b0;
     end else begin
-      free_count_q <= free_count;
+      group_count_q <= group_count;
+      free_count_q <= 8'(group_count_q[0]) + 8'(group_count_q[1]) + 8'(group_count_q[2])
+                    + 8'(group_count_q[3]) + 8'(group_count_q[4]) + 8'(group_count_q[5])
+                    + 8'(group_count_q[6]) + 8'(group_count_q[7]);
       taken_q <= slot_take;
+      taken_d_q <= taken_q;
     end
   end
 
-  // The count lags the slot states by one cycle. Take off the slot taken in
-  // that cycle. Slots freed in it are missed for one cycle only.
-  assign free_slots = free_count_q - 8'(taken_q);
+  // The count lags the slot states by two cycles. Take off the slots taken
+  // in them. Slots freed in them are missed for two cycles only.
+  assign free_slots = free_count_q - 8'(taken_q) - 8'(taken_d_q);
 
   // Round robin over the lines ready for each push port
   logic [6:0] pointer_q [2];
@@ -580,7 +658,13 @@ module cps_staging #(
     logic         any_found;
     logic [6:0]   any_index;
 
-    assign upper = ~((128'h1 << pointer_q[p]) - 128'h1);
+    for (genvar i = 0; i < 128; i++) begin : g_upper
+      if (i == 127) begin : g_last
+        assign upper[i] = 1'b1;
+      end else begin : g_compare
+        assign upper[i] = pointer_q[p] <= 7'(i);
+      end
+    end
 
     cps_first_one #(.WIDTH(128), .INDEX_BITS(7)) u_upper (
       .bits  (ready_vector[p] & upper),
@@ -620,13 +704,16 @@ module cps_staging #(
   end
 
   always_ff @(posedge clk) begin
-    if (reply_release) begin
+    if (rst) begin
+      reply_slot_q <= '0;
+    end else if (REPLY_PORT && reply_release) begin
       reply_slot_q <= reply_slot;
     end
   end
 
   // Line metadata, taken in the cycle after pairing and passed on two
-  // cycles later for the command
+  // cycles later for the command. Both load once a frame.
+  logic        frame_clk;
   logic [7:0]  meta_window_q;
   logic [15:0] meta_index_q;
   logic        meta_poison_q;
@@ -634,18 +721,23 @@ module cps_staging #(
   logic        next_poison_q;
   logic        next_reply_q;
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      meta_window_q <= window_q[pair_slot_q];
-      meta_index_q <= index_q[pair_slot_q];
-      meta_poison_q <= poison_q[pair_slot_q];
-      meta_broken_q <= broken_q[pair_slot_q];
-      meta_reply_q <= REPLY_PORT && reply_armed_q && pair_slot_q == reply_slot_q;
-      meta_port_q <= pair_port_q;
-      next_index_q <= meta_index_q;
-      next_poison_q <= meta_poison_q;
-      next_reply_q <= meta_reply_q;
-    end
+  cps_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (phase),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    meta_window_q <= window_q[pair_slot_q];
+    meta_index_q <= index_q[pair_slot_q];
+    meta_poison_q <= poison_q[pair_slot_q];
+    meta_broken_q <= broken_q[pair_slot_q];
+    meta_reply_q <= REPLY_PORT && reply_armed_q && pair_slot_q == reply_slot_q;
+    meta_port_q <= pair_port_q;
+    next_index_q <= meta_index_q;
+    next_poison_q <= meta_poison_q;
+    next_reply_q <= meta_reply_q;
   end
 
   // Read the window context in the cycle after the metadata
@@ -657,37 +749,35 @@ module cps_staging #(
   logic [7:0]  command_target_q;
   logic        command_poison_q;
 
-  always_ff @(posedge clk) begin
-    if (phase) begin
-      if (next_reply_q) begin
-        command_address_q <= reply_address;
-        command_target_q <= reply_target;
-        command_poison_q <= 1'b0;
-      end else begin
-        command_address_q <= {context_base + 42'(next_index_q[15:6]), next_index_q[5:0]};
-        command_target_q <= context_target;
-        command_poison_q <= next_poison_q;
-      end
+  always_ff @(posedge frame_clk) begin
+    if (next_reply_q) begin
+      command_address_q <= reply_address;
+      command_target_q <= reply_target;
+      command_poison_q <= 1'b0;
+    end else begin
+      command_address_q <= {context_base + 42'(next_index_q[15:6]), next_index_q[5:0]};
+      command_target_q <= context_target;
+      command_poison_q <= next_poison_q;
     end
   end
 
-  // Offer the line to its push port in the sixth cycle of its frame
-  logic [4:0] frame_valid_q;
-  logic [4:0] frame_port_q;
+  // Offer the line to its push port in the fifth cycle of its frame
+  logic [3:0] frame_valid_q;
+  logic [3:0] frame_port_q;
   logic       line_poisoned;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_valid_q <= '0;
     end else begin
-      frame_valid_q <= {frame_valid_q[3:0], !phase & (early_q | go_late)};
+      frame_valid_q <= {frame_valid_q[2:0], !phase & (early_q | go_late)};
     end
-    frame_port_q <= {frame_port_q[3:0], pair_port_q};
+    frame_port_q <= {frame_port_q[2:0], pair_port_q};
   end
 
-  assign line_valid = frame_valid_q[4];
-  assign line_port = frame_port_q[4];
-  assign line_poisoned = command_poison_q | line_errors_q | (out_valid & out_second & out_poison);
+  assign line_valid = frame_valid_q[3];
+  assign line_port = frame_port_q[3];
+  assign line_poisoned = command_poison_q | line_errors_q | (raw_valid_q & raw_second_q & out_poison);
   assign line_cmd = {command_address_q, command_target_q, line_poisoned ? 4'd2 : 4'd1};
 
 endmodule

@@ -1,5 +1,6 @@
 rtl/cps_secded_enc.sv
 rtl/cps_secded_dec.sv
+rtl/cps_decoder.sv
 rtl/cps_first_one.sv
 rtl/cps_count_ones.sv
 rtl/cps_clock_gate.sv

@@ -526,7 +526,7 @@ module tb_datapath;
             status_expected[4 + p]++;
           end
           2: send_line(p, 4'd1, 8'd20 + 8'(p), w, no_flips, $urandom_range(1, 12), 0, 1'b0, 1'b0, tag);
-          3: send_line(p, 4'd7, 8'd20 + 8'(p), w, no_flips, $urandom_range(0, 3), 0, 1'b0, 1'b0, tag);
+          3: send_line(p, 4'd7, 8'd20 + 8'(p), w, no_flips, $urandom_range(0, 12), 0, 1'b0, 1'b0, tag);
           default: send_line(p, 4'd1, 8'd20 + 8'(p), w, no_flips, 0, 0, 1'b0, 1'b0, tag);
         endcase
       end

@@ -9,6 +9,7 @@ module tb_secded;
   logic        corrected;
   logic        uncorrectable;
   logic [7:0]  encoded;
+  logic [7:0]  computed;
   int          errors = 0;
 
   cps_secded_enc u_enc (
@@ -16,9 +17,15 @@ module tb_secded;
     .check (encoded)
   );
 
+  cps_secded_enc u_syndrome (
+    .data  (data),
+    .check (computed)
+  );
+
   cps_secded_dec u_dec (
     .data          (data),
     .check         (check),
+    .syndrome      (check ^ computed),
     .data_out      (data_out),
     .check_out     (check_out),
     .corrected     (corrected),
