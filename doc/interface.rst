@@ -338,7 +338,15 @@ and P the number of pastes of the window that are decided together (0, 1 or
   modulo F, and the tail advances by the accepted pastes modulo F.
 
 The clamp is applied before the pastes are subtracted, so the outcome doesn't
-depend on when the returned credits are folded in.
+depend on when the returned credits are folded in. The FIFO size used is the
+one after the operation, so a context write that lowers the size below the
+count, or a credit write above the size, also clamps and is counted. The
+tail is taken modulo the FIFO size at every merge.
+
+The clamp protects a FIFO only from credits that would take its count above
+the size. A surplus return that arrives while lines are outstanding is taken
+as credit, and a later line then overwrites an unread slot. The consumer must
+never return more credits than lines it has consumed.
 
 Credit returns
 ~~~~~~~~~~~~~~
@@ -578,7 +586,9 @@ Requests that meet
    * - a return and a paste to one window in one cycle
      - the return counts from the next cycle's headers
    * - a CONFIG and a paste of port 1 to one window
-     - the CONFIG acts as a port 0 paste in the cycle after its second beat
+     - the CONFIG acts as a port 0 paste in the cycle after its second beat;
+       decided together with a port 1 paste, the CONFIG acts first and its
+       mode and size apply to that paste
    * - two stagings holding lines for one push port
      - every two cycles the crossbar pairs stagings with push ports, taking
        turns between the stagings; no push port waits while a staging holds

@@ -229,3 +229,60 @@ so shift paths get hold repair, and only the sign-off shift mode holds it at
 1. Every flop is a scan flop, swapped after the floorplan and stitched by
 location after the first global placement into 16 chains of about equal
 length.
+
+Protocol and pipeline models
+----------------------------
+
+The credit protocol and the credit engine pipeline are checked with two
+Murphi models in ``model/``, run by ``make model`` outside CI (about ten
+minutes on four threads).
+
+The protocol model holds one window with FIFOs of one and two lines, two
+cores, the switchboard, the consumer and the reconfiguration software, with
+switches for the later rule that drops returns to disabled windows and for
+the order of close and disable. It checks that credits never go negative,
+are never lost or above the size, that no FIFO slot is overwritten while
+unread, that lines are consumed in FIFO order, and that reconfiguration
+always completes. With the close-first sequence of the specification it
+completes under both rules. The older sequence, which disables first and then
+waits for the credits, never completes once returns to disabled windows are
+dropped, because the credits of lines accepted before the disable are lost.
+This is finding R14 of the design review.
+
+The pipeline model runs cycle by cycle with two banks and three windows, two
+of which share a bank, both paste ports and both return ports, the bank
+words, mode vectors, accumulator entries with pending bits, the stage
+registers and the three-deep bypass. Every merge is compared with a
+sequential reference. No state breaks the rules of the specification: every
+response comes exactly five cycles plus its contended cycles after its header,
+credits are conserved and only surplus credits are discarded, no FIFO index is
+given out twice, and each port's responses keep header order. With the merge
+switched to clamp after the subtraction, the model finds a FIFO index given to
+a second line while the first is outstanding (finding R16).
+
+To keep each run under five minutes the pipeline model leaves out reset and
+the first configuration (its windows start configured and open),
+configuration of more than one window, read context and the status counters,
+two returns to different windows in one cycle, and the later rule. It bounds
+the requests inside the engine at one to three per run, checks surplus returns
+only at a window with nothing outstanding, and checks liveness only by bounded
+waits, not by a fairness proof. Its reference uses the same merge function as
+the pipeline, so the merge rule itself rests on the accounting and FIFO
+checks.
+
+The models settled these points, which the RTL follows:
+
+* A configuration operation writes the mode flops at its R edge, when it
+  takes the bank. Written at the merge, a paste decided one cycle later would
+  read the old mode.
+* When a read-modify-write takes a window's returned credits at the edge where
+  a return adds to them, the take gets the value before the add, and the add
+  writes only its own credits.
+* A CONFIG decided together with a port 1 paste of the same window acts
+  first.
+* A bank with no request drains the lowest-numbered pending window. An amount
+  may wait while its bank is busy, but every read-modify-write of its window
+  takes it, so it is never lost.
+* Because a line takes two beats, a port presents a header at most every
+  other cycle, and within the models' limits a paste waits at most one cycle
+  at its bank.
