@@ -955,6 +955,21 @@ package cps_bench_pkg;
       return n;
     endfunction
 
+    // Tags and first-beat cycles of such lines, for reports
+    function string waiting_lines(int ingress, int push);
+      string text;
+      text = "";
+      foreach (expected[a]) begin
+        for (int i = 0; i < expected[a].size(); i++) begin
+          line_t line;
+          line = lines[expected[a][i]];
+          if (line.kind == KIND_PASTE && line.port == ingress && int'(a[0]) == push)
+            text = {text, $sformatf(" tag %h (window %0d, address %h, first beat in cycle %0d)", line.tag[15:0], line.window, a, line.first_cycle)};
+        end
+      end
+      return text;
+    endfunction
+
     function int outstanding();
       int n;
       n = 0;

@@ -448,6 +448,20 @@ package cps_runs_pkg;
       wait_idle();
       expect_pastes("delayed second beats", accepted_before, rejected_before, 14, 0, 14, 0);
 
+      phase("rejected lines whose second beat comes after the decision, more than a staging holds");
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      for (int i = 0; i < 140; i++) begin
+        paste(0, 62, 0, 6);
+        paste(1, 62, 0, 6);
+      end
+      for (int i = 0; i < 4; i++) begin
+        paste(0, 60);
+        paste(1, 61);
+      end
+      wait_idle(3000);
+      expect_pastes("rejected open lines", accepted_before, rejected_before, 4, 140, 4, 140);
+
       phase("a second beat where a first is due");
       send_beat(0, 0, '0, {4{secded_word(64'h1234)}});
       send_beat(1, 0, '0, {4{secded_word(64'h5678)}}, 3);
@@ -480,7 +494,7 @@ package cps_runs_pkg;
       paste(0, 60);
       framing[0]++;
       wait_idle();
-      expect_credit(60, 128, 119, 1);
+      expect_credit(60, 128, 123, 1);
       expect_status(STATUS_CONFIG_REJECT, 1);
       expect_status(STATUS_FRAMING, framing[0]);
       expect_status(STATUS_FRAMING + 1, framing[1]);
@@ -499,7 +513,7 @@ package cps_runs_pkg;
       paste(1, 61, 0, 0);
       wait_idle();
       expect_pastes("other opcodes", accepted_before, rejected_before, 2, 0, 2, 0);
-      expect_credit(61, 128, 119, 1);
+      expect_credit(61, 128, 123, 1);
 
       phase("reserved header bits are ignored");
       send_words(0, make_header(OPCODE_PASTE, 60, take_tag(0), 20'hfffff), encode_line(random_data()));
@@ -664,6 +678,7 @@ package cps_runs_pkg;
                  held[port], waiting(port, 0), waiting(port, 1), pushed_port[0] - pushed_before[0], pushed_port[1] - pushed_before[1]);
         if (low_cycles < 60) fail($sformatf("ingress %0d never stopped while push %0d was blocked", port, port));
         if (held[port] < 128 || held[port] > 129) fail($sformatf("ingress %0d stopped with %0d lines held, the staging has 128 slots", port, held[port]));
+        if (waiting(port, 1 - port) != 0) fail($sformatf("staging %0d still holds %0d lines for push %0d, which has fabric credits:%s", port, waiting(port, 1 - port), 1 - port, waiting_lines(port, 1 - port)));
         check_equal($sformatf("lines on blocked push %0d", port), pushed_port[port] - pushed_before[port], 8);
         if (pushed_port[1 - port] - pushed_before[1 - port] < 180) fail($sformatf("push %0d sent only %0d lines while push %0d was blocked", 1 - port, pushed_port[1 - port] - pushed_before[1 - port], port));
         fabric_hold[port] = 0;
