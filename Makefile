@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
+include scripts/checks.mk
 
 .PHONY: help check ci signoff-early-check
 
@@ -20,6 +21,8 @@ help:
 	@echo "make synth      synthesis of cps_top (CREDIT_BANKS=$(CREDIT_BANKS))"
 	@echo "make place      floorplan and placement"
 	@echo "make flow-ci    placement, equivalence, early sign-off and the floorplan check"
+	@echo "make scan-check scan shift simulation of the layout netlist through every chain"
+	@echo "make reset-check four-state reset simulation of the layout netlist"
 
 # run the function sign-off checks, then the flow through placement
 check:
