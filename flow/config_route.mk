@@ -21,6 +21,10 @@ export HOLD_SLACK_MARGIN      = 5
 # Global route: room on the horizontal layers under the pin band
 export PRE_GLOBAL_ROUTE_TCL   = flow/groute_pre.tcl
 
+# Detailed route, then hold repair on extracted wires
+export POST_DETAIL_ROUTE_TCL  = flow/route_post.tcl
+export CPS_ROUTED_HOLD_MARGIN = 5
+
 # Fill cells after routing, in every flavour placed, the clock gates' RVT
 # included. Decap cells are left out, since their metal can break spacing to
 # routed wires.

@@ -91,9 +91,9 @@ groute: cts
 	@$(STAMP) $(FLOW_STAMPS)/groute $(FLOW_STAMPS)/cts $(GROUTE_INPUTS) -- \
 	$(ORFS) do-5_1_grt
 
-# Detailed route and fill cells
+# Detailed route, repair on its wires, and fill cells
 route: groute
-	@$(STAMP) $(FLOW_STAMPS)/route $(FLOW_STAMPS)/groute flow/config_route.mk -- \
+	@$(STAMP) $(FLOW_STAMPS)/route $(FLOW_STAMPS)/groute flow/config_route.mk flow/route_post.tcl -- \
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and report, and its DEF and netlist for sign-off

@@ -12,7 +12,7 @@ if {[string match 4_* $stage] || [string match 3_* $stage]} {
   global_route
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
 set clock [get_clocks clk]

@@ -20,7 +20,7 @@ if {[string match 3_* $stage] || [string match 4_* $stage]} {
   global_route
   estimate_parasitics -global_routing
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
 
 set report $::env(REPORTS_DIR)/${stage}_timing_func.rpt
