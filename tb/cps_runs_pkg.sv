@@ -377,6 +377,24 @@ package cps_runs_pkg;
       want[55:54] = 2'(MODE_OPEN);
       read_back(OP_READ_CONTEXT, 52, 0, value, want, 1);
 
+      phase("wide base, count and tail values, read back and pasted to");
+      configure(54, 42'h2aa_aaaa_aaaa, 10, 8'h55, MODE_OPEN, 40000, 16'ha5a5);
+      wait_responses();
+      expect_credit(54, 40000, 16'ha5a5, 10);
+      want = '0;
+      want[41:0] = 42'h2aa_aaaa_aaaa;
+      want[45:42] = 4'd10;
+      want[53:46] = 8'h55;
+      want[55:54] = 2'(MODE_OPEN);
+      read_back(OP_READ_CONTEXT, 54, 0, value, want, 1);
+      send_config(credit_packet(54, 25535, 16'hfffe));
+      for (int i = 0; i < 4; i++) paste(0, 54);
+      wait_idle();
+      expect_credit(54, 25531, 2, 10);
+      configure(55, 42'h155_5555_5555, 10, 8'haa, MODE_OPEN, 65536, 16'h5a5a);
+      wait_responses();
+      expect_credit(55, 65536, 16'h5a5a, 10);
+
       phase("invalid packets change nothing");
       packet = context_packet(53, page_of(53), 11, 53, MODE_OPEN);
       send_config(packet);
