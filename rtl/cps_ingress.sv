@@ -26,6 +26,7 @@ module cps_ingress #(
 
   // slot allocation in the staging
   input  logic [6:0]   free_slot,
+  input  logic         free_slot_valid,
   input  logic [7:0]   free_slots,
   output logic         slot_take,
   output logic         open_waiting,
@@ -63,7 +64,8 @@ module cps_ingress #(
   localparam logic [1:0] KIND_REJECT = 2'd2;
   localparam int QUEUE_DEPTH = 4;
 
-  // Pin flops
+  // Pin flops. They hold a first beat that finds no free slot, which only
+  // a beat let in on the chance of a second beat can do (see ready below).
   logic         valid_q;
   logic         first_q;
   logic [47:0]  hdr_q;
@@ -71,8 +73,19 @@ module cps_ingress #(
   logic         ready_q;
   logic         ready_d;
   logic         ready_next;
+  logic         hope_q;
+  logic         hope_next;
+  logic         park;
+  logic         pin_clk;
 
-  always_ff @(posedge clk) begin
+  cps_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (!park),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
     valid_q <= ing_valid;
     first_q <= ing_first;
     hdr_q <= ing_hdr;
@@ -84,9 +97,13 @@ module cps_ingress #(
     if (!rst_n_pin) begin
       ready_q <= 1'b0;
       ready_d <= 1'b0;
+      hope_q <= 1'b0;
     end else begin
       ready_q <= ready_next;
-      ready_d <= ready_q;
+      hope_q <= hope_next;
+      if (!park) begin
+        ready_d <= ready_q;
+      end
     end
   end
 
@@ -106,7 +123,8 @@ module cps_ingress #(
   logic       is_config;
 
   assign transfer = valid_q & ready_d;
-  assign take_first = transfer & first_q;
+  assign park = transfer & first_q & !free_slot_valid;
+  assign take_first = transfer & first_q & free_slot_valid;
   assign take_second = transfer & !first_q & open_q;
   assign drop_second = transfer & !first_q & !open_q;
   assign breaks_line = take_first & open_q;
@@ -132,9 +150,10 @@ module cps_ingress #(
   end
 
   // A line rejected while it waits for its second beat gives up its slot at
-  // once. The staging asks only in a cycle without a beat, so no beat of the
-  // line is behind the pin flops, and the late beat is then not written.
-  assign open_waiting = open_q & !transfer;
+  // once. The staging asks only in a cycle in which no beat is taken, so no
+  // beat of the line is behind the pin flops, and the late beat is then not
+  // written.
+  assign open_waiting = open_q & !take_first & !take_second;
   assign open_slot = open_slot_q;
 
   always_ff @(posedge clk) begin
@@ -367,11 +386,20 @@ module cps_ingress #(
   logic [7:0] slots_needed;
   logic [2:0] entries_needed;
   logic       packet_stop;
+  logic       slot_sure;
+  logic       queue_sure;
 
-  assign slots_needed = 8'd1 + 8'(take_first) + 8'(ready_q);
+  assign slots_needed = 8'd1 + 8'(take_first | park) + 8'(ready_q);
   assign entries_needed = 3'd1 + 3'(take_first) + 3'(ready_q);
+  assign slot_sure = free_slots >= slots_needed;
+  assign queue_sure = count_q + entries_needed <= 3'(QUEUE_DEPTH);
   assign packet_stop = CONFIG_PORT && ((take_second & open_config_q) | packet_last | packet_busy);
-  assign ready_next = live_next & (free_slots >= slots_needed)
-                    & (count_q + entries_needed <= 3'(QUEUE_DEPTH)) & !packet_stop;
+
+  // With no slot to spare, a line that waits for its second beat still
+  // gets ready for one cycle, followed by one without. Should a first beat
+  // come instead and find no slot, it waits in the pin flops, which the
+  // cycle without ready keeps free of a new beat.
+  assign hope_next = !slot_sure & (open_q | take_first) & !take_second & !hope_q & !park;
+  assign ready_next = live_next & queue_sure & !packet_stop & !park & (slot_sure | hope_next);
 
 endmodule

@@ -21,6 +21,7 @@ module cps_staging #(
 
   // slot allocation
   output logic [6:0]   free_slot,
+  output logic         free_slot_valid,
   output logic [7:0]   free_slots,
   input  logic         slot_take,
   input  logic         open_waiting,
@@ -610,6 +611,11 @@ module cps_staging #(
 
   always_ff @(posedge clk) begin
     free_slot <= free_index;
+    if (rst) begin
+      free_slot_valid <= 1'b0;
+    end else begin
+      free_slot_valid <= free_found;
+    end
   end
 
   // Count the free slots in two steps, by groups of 16 and then in all

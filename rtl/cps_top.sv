@@ -84,6 +84,7 @@ module cps_top #(
   logic [15:0]  hdr_tag [2];
   logic [6:0]   hdr_slot [2];
   logic [6:0]   free_slot [2];
+  logic         free_slot_valid [2];
   logic [7:0]   free_slots [2];
   logic         slot_take [2];
   logic         open_waiting [2];
@@ -184,6 +185,7 @@ module cps_top #(
     .hdr_tag             (hdr_tag[0]),
     .hdr_slot            (hdr_slot[0]),
     .free_slot           (free_slot[0]),
+    .free_slot_valid     (free_slot_valid[0]),
     .free_slots          (free_slots[0]),
     .slot_take           (slot_take[0]),
     .open_waiting        (open_waiting[0]),
@@ -228,6 +230,7 @@ module cps_top #(
     .hdr_tag             (hdr_tag[1]),
     .hdr_slot            (hdr_slot[1]),
     .free_slot           (free_slot[1]),
+    .free_slot_valid     (free_slot_valid[1]),
     .free_slots          (free_slots[1]),
     .slot_take           (slot_take[1]),
     .open_waiting        (open_waiting[1]),
@@ -325,6 +328,7 @@ module cps_top #(
       .close_poison        (close_poison[s]),
       .close_broken        (close_broken[s]),
       .free_slot           (free_slot[s]),
+      .free_slot_valid     (free_slot_valid[s]),
       .free_slots          (free_slots[s]),
       .slot_take           (slot_take[s]),
       .open_waiting        (open_waiting[s]),

@@ -8,7 +8,7 @@ set -u
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 cd "$root"
 out=${OUT:-build/rtl_datapath/unit}
-tests=${TESTS:-"rate window framing secded reset random full config"}
+tests=${TESTS:-"rate window framing secded reset random full park config"}
 mkdir -p "$out"
 
 # Collect the sources

@@ -757,6 +757,42 @@ module tb_datapath;
     drain(20000);
   endtask
 
+  // A first beat let in for a second beat, with no slot left, waits in the
+  // pin flops until a slot frees
+  task automatic run_park();
+    logic [15:0] tag;
+    logic [15:0] open_tag;
+    logic [63:0] w [8];
+    int parked;
+    setup_windows(8'd90, 1, 4'd3);
+    drain(2000);
+    credit_hold = 1;
+    open_tag = 0;
+    for (int n = 0; n < 200; n++) begin
+      random_words(w);
+      if (open_tag != 0) begin
+        lines[open_tag].broken = 1'b1;
+        lines[open_tag].poisoned = 1'b1;
+      end
+      send_line(0, 4'd1, 8'd90, w, no_flips, 0, 0, 1'b1, 1'b0, tag);
+      lines[tag].broken = 1'b0;
+      lines[tag].poisoned = 1'b0;
+      open_tag = tag;
+    end
+    paste(0, 8'd90, 0, 0, tag);
+    lines[open_tag].broken = 1'b1;
+    lines[open_tag].poisoned = 1'b1;
+    parked = 0;
+    repeat (600) begin
+      @(posedge clk);
+      if (dut.u_ingress0.park) parked++;
+    end
+    $display("a first beat waited %0d cycles in the pin flops", parked);
+    if (parked == 0) fail("no first beat had to wait for a slot");
+    credit_hold = 0;
+    drain(20000);
+  endtask
+
   initial begin
     rst_n = 1'b0;
     scan_en = 1'b0;
@@ -781,6 +817,7 @@ module tb_datapath;
       "config": run_config();
       "window": run_window();
       "full": run_full();
+      "park": run_park();
       default: fail("unknown test");
     endcase
     $display("lines pushed %0d, responses %0d and %0d", pushed_lines, responses[0], responses[1]);
