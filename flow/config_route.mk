@@ -27,8 +27,9 @@ export CPS_ROUTED_HOLD_MARGIN = 5
 
 # Fill cells after routing, in every flavour placed, the clock gates' RVT
 # included. Decap cells are left out, since their metal can break spacing to
-# routed wires.
-export FILL_CELLS             = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# routed wires; override keeps the platform from adding those of the second
+# flavour to the list.
+override export FILL_CELLS    = $(foreach vt,L SL R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # Final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL   = flow/final_pre.tcl

@@ -111,7 +111,7 @@ gds: final
 LAYOUT_PICTURE = doc/layout.png
 layout-picture: final
 	@env PICTURE_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
-	    PICTURE_DEF=$(EXPORT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_RESOLUTION=0.5 \
+	    PICTURE_DEF=$(EXPORT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_RESOLUTION=0.65 \
 	$(VIEW_RUN) flow/picture.tcl | grep "^picture:"
 
 # Port register arrivals against the mean, at a stage
