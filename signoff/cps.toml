@@ -3,10 +3,14 @@
 include = "signoff/cps.limits.toml"
 design = "design.json"
 
+# The flow's folder; a trial layout elsewhere is signed off with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/cps_top.v"
-def = "build/flow/export/6_final.def"
-gds = "build/flow/results/asap7/cps/base/6_final.gds"
+synth = "$flow/synth/cps_top.v"
+def = "$flow/export/6_final.def"
+gds = "$flow/results/asap7/cps/base/6_final.gds"
 
 # Kit macros: line data, check bits, window contexts, credit banks
 [[macro]]
@@ -35,10 +39,10 @@ sdc = ["constraints/cps_func.sdc"]
 name = "shift"
 sdc = ["constraints/cps_shift.sdc"]
 
-# Credit bank power for IR analysis, by shape
+# Credit bank power for IR analysis. Only a macro of the layout may be named:
+# with CREDIT_BANKS = 8 the banks are fakeregfile_32x46 at 1.2 mW.
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
-macro_mw.fakeregfile_32x46 = 1.2
 
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
