@@ -920,7 +920,9 @@ package cps_runs_pkg;
       fabric_delay_min = random.between(1, 3);
       fabric_delay_max = fabric_delay_min + random.between(1, 8);
       foreach (windows[i]) begin
-        configure(windows[i], page_of(windows[i]), random.below(2), random.below(256));
+        int size;
+        size = random.below(2);
+        configure(windows[i], page_of(windows[i]), size, random.below(256), MODE_OPEN, random.between(1, 8));
         consumer_on[windows[i]] = 1;
       end
       wait_responses();
