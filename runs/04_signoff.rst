@@ -1,0 +1,75 @@
+Sign-off of the routed layouts
+==============================
+
+Every sign-off run read the layout of the RTL at commit c534b52. By the time
+the runs started, the work tree's RTL and bench had moved on, and the checks
+that compare with them (``rtl``, ``gatesim``) ran against the newer files.
+
+First attempt
+-------------
+
+The first whole run, on layout L1, stopped at reading the layout::
+
+   ERROR (DEFPARS-6543): The defined BLOCKAGES PLACEMENT statement has either
+   COMPONENT, PUSHDOWN, SOFT or PARTIAL defined.
+
+The soft blockages that steer global placement in the pin band were also
+partial, which a DEF can't hold, and every layout and timing check failed on
+it. The run was stopped after eight minutes. The blockages are now removed
+before repair and legalization (``flow/pin_band_off.tcl``), which they never
+served.
+
+Whole run on L2
+---------------
+
+``signoff run signoff/cps.toml -D flow=build/flow/b --out build/signoff/full -j 8``
+ran on L2 (the SRAMs on clock buffers of their own, before hold repair on
+the routed wires). It took over 80 minutes, and its main process reached
+19 GB beside other work on the machine.
+
+===========  ======  ===========================================================
+Check        Result  Figure or first failing item
+===========  ======  ===========================================================
+lock         PASS
+design       PASS
+size         PASS
+structure    FAIL    40 unread inputs (``ing0_hdr[28]`` and on)
+bench        PASS
+coverage     PASS
+crossings    PASS
+equiv        PASS    scan_en held at 0
+placement    PASS
+grid         PASS
+lvs          PASS    SRAMs as black boxes
+macros       PASS
+gatesim      FAIL    ``test=blocked`` on both netlists, cycle 980
+parasitics   PASS
+corners      PASS
+slack        PASS    36 of 36 items, setup and hold, both modes, SS/TT/FF
+electrical   FAIL    6 scan outputs joined to logic with no buffer
+power        ERROR   ``macro_mw`` named fakeregfile_32x46, absent from the layout
+ir           ERROR   same
+drc          FAIL    M7.W.2 (161 markers), V6.S.1-2-3 (1,704), in the grid's via stacks
+rtl          FAIL    4,185 of 16,978 registers differ from the newer RTL
+mutants      FAIL    83.3% caught, 85% needed
+antenna      N/A     ASAP7 has no antenna rules
+===========  ======  ===========================================================
+
+Fixes
+-----
+
+The drc markers stood at the grid's stacks from M6 to M9. The grid now joins
+M6 to M7 straps of 0.544 um under the M9 straps, with V6 cuts 0.34 by 0.08 um
+apart, and M7 to M8 and M8 to M9 with a pitch of 0.114 um. A buffer now
+stands at every output port that shares its net with logic, kept from
+repair, and the configuration names only the credit bank macro of the
+layout. These went into L4, with the hold repair on the routed wires of L3.
+
+Open
+----
+
+``structure``, ``gatesim``, ``rtl`` and ``mutants`` concern the RTL and the
+bench, not the layout. The flow's own drop analysis reads 7 to 8% on both
+rails, worst beside the west check-bit macro and beside the east staging
+block, against the 3% limit. Sign-off's ``power`` and ``ir`` have not run on
+any layout yet.

@@ -1,0 +1,16 @@
+stage,run,rtl_commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+cts,C1,d039cf2+edits,-42.6,-826.1,-2.9,,,,123498,taps included; scan_en setup into clock gates timed at speed; repair gave up early; 14450 hold buffers
+cts,C2,d039cf2+edits,27.4,0.0,-4.0,,,,117264,taps included; scan_en setup false path in the flow; HB hold cells freed; hold margin 5 ps; 7940 hold buffers
+groute,G1,d039cf2+edits,25.3,0.0,,132,,32477,,platform layer adjustment 0.25; overflow under the centre of the pin band
+groute,G2,d039cf2+edits,13.9,0.0,,17,,32470,,M4 and M6 adjustment 0.15
+groute,G3,d039cf2+edits,27.9,0.0,,14,,32800,,push and response registers in regions; the placer fenced the band; taken back
+groute,G4,c534b52,18.4,0.0,,3,,32388,,soft blockage at 35% in the centre of the pin band
+groute,G5,c534b52,45.8,0.0,-4.0,2,,32715,,staging channels at 50% as well
+groute,G6,c534b52,,,,7,,,,M5 and M7 adjustment 0.15 as well; taken back
+route,R1,c534b52,,,,2,4,32715,,G5 routed; M4 spacing at rd_out[0] of the upper data macros where the columns abut
+groute,G7,c534b52,30.1,0.0,,3,,32585,,data macro columns 1.08 um apart; SRAM clocks one level above the leaves
+route,L1,c534b52,33.2,0.0,-1.5,3,0,32585,114162,G7 routed; the banks' eight clock pins slowed one branch; port skew failed (responses +53.4 ps)
+groute,G8,c534b52,45.0,0.0,,4,,32540,,each SRAM clocked by a buffer of its own
+route,L2,c534b52,50.2,0.0,-4.8,4,0,32540,114025,G8 routed; port skew passed (worst 12.6 ps); whole sign-off run
+route,L3,c534b52,50.2,0.0,7.3,4,0,32710,116924,L2 with hold repair on the routed wires (2899 cells); port skew passed (worst 12.6 ps)
+route,L4,c534b52,17.6,0.0,7.9,5,0,32695,116878,M7 grid straps under M9 with wider V6 pitch; scan outputs buffered; no decap fill; port skew passed (worst 10.7 ps); flow drop 8.0%
