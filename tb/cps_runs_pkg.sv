@@ -18,6 +18,27 @@ package cps_runs_pkg;
       return 42'h400 + 42'(window) * 42'h40 + 42'(generation) * 42'h10_0000;
     endfunction
 
+    // Check that each planned header went in exactly in its cycle. Call it
+    // before the first of them is answered, while all are still pending.
+    task expect_first_beats(string what, int ports [$], int unsigned at [$]);
+      int unsigned latest;
+      latest = 0;
+      foreach (at[i]) if (at[i] > latest) latest = at[i];
+      while (cycle <= latest) tick();
+      foreach (at[i]) begin
+        bit found;
+        found = 0;
+        for (int k = 0; k < pending[ports[i]].size(); k++) if (lines[pending[ports[i]][k]].first_cycle == at[i]) found = 1;
+        if (!found) fail($sformatf("%s: no header on port %0d in cycle %0d", what, ports[i], at[i]));
+      end
+    endtask
+
+    task read_clamps(output int count);
+      logic [63:0] value;
+      read_back(OP_READ_STATUS, 0, STATUS_CLAMP, value);
+      count = int'(value[15:0]);
+    endtask
+
     // ------------------------------------------------------------------
     // Sustained workload: both ports at full rate, one cycle apart
 
@@ -172,6 +193,71 @@ package cps_runs_pkg;
       wait_idle();
       expect_pastes("return beside a paste", accepted_before, rejected_before, 0, 1, 1, 0);
       expect_credit(36, 0, 1, 0);
+
+      phase("one credit, port 1 pastes three cycles apart");
+      configure(70, page_of(70), 0, 70, MODE_OPEN, 1);
+      wait_idle();
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      start = cycle + 4;
+      paste(1, 70, 0, 0, start);
+      paste(1, 70, 0, 0, start + 3);
+      expect_first_beats("port 1 three cycles apart", '{1, 1}, '{start, start + 3});
+      wait_idle();
+      expect_pastes("port 1 three cycles apart", accepted_before, rejected_before, 0, 0, 1, 1);
+      expect_credit(70, 0, 1, 0);
+
+      phase("one credit, port 1 then port 0 one cycle later");
+      send_config(credit_packet(70, 1, 1));
+      wait_idle();
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      start = cycle + 4;
+      paste(1, 70, 0, 0, start);
+      paste(0, 70, 0, 0, start + 1);
+      expect_first_beats("port 1 then port 0", '{1, 0}, '{start, start + 1});
+      wait_idle();
+      expect_pastes("port 1 then port 0", accepted_before, rejected_before, 0, 1, 1, 0);
+      expect_credit(70, 0, 2, 0);
+
+      phase("one credit, port 0 then port 1 two cycles later");
+      send_config(credit_packet(70, 1, 2));
+      wait_idle();
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      start = cycle + 4;
+      paste(0, 70, 0, 0, start);
+      paste(1, 70, 0, 0, start + 2);
+      expect_first_beats("port 0 then port 1", '{0, 1}, '{start, start + 2});
+      wait_idle();
+      expect_pastes("port 0 then port 1", accepted_before, rejected_before, 1, 0, 0, 1);
+      expect_credit(70, 0, 3, 0);
+
+      phase("empty window with a line outstanding, return then paste a cycle later");
+      configure(71, page_of(71), 0, 71, MODE_OPEN, 1);
+      paste(0, 71);
+      wait_idle();
+      expect_credit(71, 0, 1, 0);
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      start = cycle + 4;
+      return_at(0, 71, 1, start);
+      paste(0, 71, 0, 0, start + 1);
+      expect_first_beats("return then paste", '{0}, '{start + 1});
+      wait_idle();
+      expect_pastes("return then paste", accepted_before, rejected_before, 1, 0, 0, 0);
+      expect_credit(71, 0, 2, 0);
+
+      phase("empty window with two lines outstanding, return and paste in one cycle");
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      start = cycle + 4;
+      return_at(0, 71, 1, start);
+      paste(1, 71, 0, 0, start);
+      expect_first_beats("return beside a port 1 paste", '{1}, '{start});
+      wait_idle();
+      expect_pastes("return beside a port 1 paste", accepted_before, rejected_before, 0, 0, 0, 1);
+      expect_credit(71, 1, 2, 0);
     endtask
 
     // ------------------------------------------------------------------
@@ -179,6 +265,8 @@ package cps_runs_pkg;
 
     task test_credits();
       int unsigned start;
+      int clamps_before;
+      int clamps_after;
       int accepted_before [2];
       int rejected_before [2];
       start_run();
@@ -260,6 +348,57 @@ package cps_runs_pkg;
 
       phase("read the clamp counter");
       expect_status(STATUS_CLAMP, 7);
+
+      phase("surplus return of 2 to a full window, pastes of both ports a cycle later");
+      configure(64, page_of(64), 0, 64);
+      wait_idle();
+      read_clamps(clamps_before);
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      start = cycle + 4;
+      return_at(0, 64, 2, start);
+      paste(0, 64, 0, 0, start + 1);
+      paste(1, 64, 0, 0, start + 1);
+      expect_first_beats("clamp before subtract", '{0, 1}, '{start + 1, start + 1});
+      wait_idle();
+      expect_pastes("clamp before subtract", accepted_before, rejected_before, 1, 0, 1, 0);
+      expect_credit(64, 62, 2, 0);
+      read_clamps(clamps_after);
+      check_equal("clamps from the surplus return of 2", clamps_after - clamps_before, 1);
+
+      phase("two lines outstanding, returns of 1 on return port 0 in consecutive cycles");
+      configure(65, page_of(65), 0, 65);
+      wait_responses();
+      paste(0, 65);
+      paste(1, 65);
+      wait_idle();
+      expect_credit(65, 62, 2, 0);
+      read_clamps(clamps_before);
+      start = cycle + 4;
+      return_at(0, 65, 1, start);
+      return_at(0, 65, 1, start + 1);
+      tick(8);
+      expect_credit(65, 64, 2, 0);
+      read_clamps(clamps_after);
+      check_equal("clamps from returns that fill the window exactly", clamps_after - clamps_before, 0);
+
+      phase("64 lines outstanding, returns of 65,536 on both ports in one cycle");
+      configure(66, page_of(66), 0, 66);
+      wait_responses();
+      for (int i = 0; i < 32; i++) begin
+        paste(0, 66);
+        paste(1, 66);
+      end
+      wait_idle();
+      expect_credit(66, 0, 0, 0);
+      read_clamps(clamps_before);
+      start = cycle + 4;
+      return_at(0, 66, 65536, start);
+      return_at(1, 66, 65536, start);
+      tick(8);
+      expect_credit(66, 64, 0, 0);
+      read_clamps(clamps_after);
+      check_equal("clamps from two saturating returns in one cycle", clamps_after - clamps_before, 1);
     endtask
 
     // ------------------------------------------------------------------
