@@ -29,9 +29,6 @@ module cps_ingress #(
   input  logic         free_slot_valid,
   input  logic [7:0]   free_slots,
   output logic         slot_take,
-  output logic         open_waiting,
-  output logic [6:0]   open_slot,
-  input  logic         open_drop,
 
   // beats to the staging, one stage ahead of its write register
   output logic         second_ahead,
@@ -113,7 +110,6 @@ module cps_ingress #(
   logic       open_q;
   logic [6:0] open_slot_q;
   logic       open_config_q;
-  logic       open_dropped_q;
   logic       transfer;
   logic       take_first;
   logic       take_second;
@@ -135,26 +131,14 @@ module cps_ingress #(
     if (rst) begin
       open_q <= 1'b0;
       open_config_q <= 1'b0;
-      open_dropped_q <= 1'b0;
     end else if (take_first) begin
       open_q <= 1'b1;
       open_config_q <= is_config;
-      open_dropped_q <= 1'b0;
     end else if (take_second) begin
       open_q <= 1'b0;
       open_config_q <= 1'b0;
-      open_dropped_q <= 1'b0;
-    end else if (open_drop) begin
-      open_dropped_q <= 1'b1;
     end
   end
-
-  // A line rejected while it waits for its second beat gives up its slot at
-  // once. The staging asks only in a cycle in which no beat is taken, so no
-  // beat of the line is behind the pin flops, and the late beat is then not
-  // written.
-  assign open_waiting = open_q & !take_first & !take_second;
-  assign open_slot = open_slot_q;
 
   always_ff @(posedge clk) begin
     if (take_first) begin
@@ -194,8 +178,6 @@ module cps_ingress #(
   logic       keep_beat;
   logic       beat_clk;
   logic       d_break_q;
-  logic       d_broken_q;
-  logic       d_counted_q;
   logic [6:0] d_break_slot_q;
   logic       d_break_config_q;
   logic       d_config_q;
@@ -205,7 +187,7 @@ module cps_ingress #(
   logic       line_poison_q;
   logic       beat_poison;
 
-  assign keep_beat = take_first | (take_second & !open_dropped_q);
+  assign keep_beat = take_first | take_second;
 
   cps_clock_gate u_beat_gate (
     .clk         (clk),
@@ -224,17 +206,13 @@ module cps_ingress #(
       beat_valid <= 1'b0;
       beat_second <= 1'b0;
       d_break_q <= 1'b0;
-      d_broken_q <= 1'b0;
-      d_counted_q <= 1'b0;
       d_break_config_q <= 1'b0;
       d_config_q <= 1'b0;
       d_drop_q <= 1'b0;
     end else begin
       beat_valid <= keep_beat;
       beat_second <= take_second;
-      d_break_q <= breaks_line & !open_dropped_q;
-      d_broken_q <= breaks_line;
-      d_counted_q <= take_first | take_second;
+      d_break_q <= breaks_line;
       d_break_config_q <= breaks_line & open_config_q;
       d_config_q <= take_first ? is_config : open_config_q;
       d_drop_q <= drop_second;
@@ -267,13 +245,13 @@ module cps_ingress #(
   logic [3:0] counted_corrected;
   logic [3:0] counted_uncorrectable;
 
-  assign counted_corrected = d_corrected_q & {4{d_counted_q}};
-  assign counted_uncorrectable = d_uncorrectable_q & {4{d_counted_q}};
+  assign counted_corrected = d_corrected_q & {4{beat_valid}};
+  assign counted_uncorrectable = d_uncorrectable_q & {4{beat_valid}};
   assign corrected_words = 3'(counted_corrected[0]) + 3'(counted_corrected[1])
                          + 3'(counted_corrected[2]) + 3'(counted_corrected[3]);
   assign uncorrectable_words = 3'(counted_uncorrectable[0]) + 3'(counted_uncorrectable[1])
                              + 3'(counted_uncorrectable[2]) + 3'(counted_uncorrectable[3]);
-  assign framing_error = d_drop_q | d_broken_q;
+  assign framing_error = d_drop_q | d_break_q;
 
   // A configuration packet is decided when its second beat is in the
   // register, or when a first beat breaks it

@@ -39,7 +39,7 @@ module cps_reset (
 
   // Open the block once the sweep is over. The raw pin closes it at the
   // first edge that samples reset, together with the ready and valid flops.
-  assign live_next = rst_n_pin & done_q & !rst;
+  assign live_next = rst_n_pin & done_q;
 
   always_ff @(posedge clk) begin
     live <= live_next;

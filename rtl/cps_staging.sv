@@ -24,9 +24,6 @@ module cps_staging #(
   output logic         free_slot_valid,
   output logic [7:0]   free_slots,
   input  logic         slot_take,
-  input  logic         open_waiting,
-  input  logic [6:0]   open_slot,
-  output logic         open_drop,
 
   // check bit error mask
   input  logic         mask_load,
@@ -456,10 +453,6 @@ module cps_staging #(
   assign dec_take = dec_kind == KIND_PASTE & dec_accept;
   assign dec_keep = REPLY_PORT && dec_kind == KIND_CONFIG && dec_hold;
 
-  // Free a rejected line at once when the ingress still waits for its
-  // second beat; the ingress then drops that beat
-  assign open_drop = dec_valid & !dec_take & !dec_keep & open_waiting & dec_slot == open_slot;
-
   // A reply is pushed on the port that bit 0 of its address selects. It is
   // never released in a cycle with a decision, so the two share one bus.
   assign record_index = reply_release ? {15'h0, reply_address[0]} : dec_index;
@@ -524,7 +517,7 @@ module cps_staging #(
             end else if (close_hit) begin
               state_q[i] <= SLOT_DONE;
             end else if (dec_hit) begin
-              state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : (open_drop ? SLOT_FREE : SLOT_OPEN_DROPPED);
+              state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : SLOT_OPEN_DROPPED;
             end
           end
           SLOT_OPEN_TAKEN: begin
@@ -599,22 +592,29 @@ module cps_staging #(
     assign ready_vector[1][i] = state_q[i] == SLOT_READY & index_q[i][0];
   end
 
-  // Next free slot, never the one taken in this cycle
+  // Next free slot, never the one taken in this cycle. Slots are taken in
+  // turn, so that every slot sees use.
   logic       free_found;
   logic [6:0] free_index;
+  logic [6:0] free_pointer_q;
 
-  cps_first_one #(.WIDTH(128), .INDEX_BITS(7)) u_free (
-    .bits  (free_vector & ~take_hits),
-    .found (free_found),
-    .index (free_index)
+  cps_round_robin u_free (
+    .bits    (free_vector & ~take_hits),
+    .pointer (free_pointer_q),
+    .found   (free_found),
+    .index   (free_index)
   );
 
   always_ff @(posedge clk) begin
     free_slot <= free_index;
     if (rst) begin
       free_slot_valid <= 1'b0;
+      free_pointer_q <= '0;
     end else begin
       free_slot_valid <= free_found;
+      if (slot_take) begin
+        free_pointer_q <= free_slot + 7'd1;
+      end
     end
   end
 
@@ -658,30 +658,14 @@ module cps_staging #(
   logic [6:0] pointer_q [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [127:0] upper;
-    logic         upper_found;
-    logic [6:0]   upper_index;
-    logic         any_found;
-    logic [6:0]   any_index;
+    logic       found;
+    logic [6:0] index;
 
-    for (genvar i = 0; i < 128; i++) begin : g_upper
-      if (i == 127) begin : g_last
-        assign upper[i] = 1'b1;
-      end else begin : g_compare
-        assign upper[i] = pointer_q[p] <= 7'(i);
-      end
-    end
-
-    cps_first_one #(.WIDTH(128), .INDEX_BITS(7)) u_upper (
-      .bits  (ready_vector[p] & upper),
-      .found (upper_found),
-      .index (upper_index)
-    );
-
-    cps_first_one #(.WIDTH(128), .INDEX_BITS(7)) u_any (
-      .bits  (ready_vector[p]),
-      .found (any_found),
-      .index (any_index)
+    cps_round_robin u_pick (
+      .bits    (ready_vector[p]),
+      .pointer (pointer_q[p]),
+      .found   (found),
+      .index   (index)
     );
 
     always_ff @(posedge clk) begin
@@ -689,12 +673,12 @@ module cps_staging #(
         candidate_valid_q[p] <= 1'b0;
         pointer_q[p] <= '0;
       end else begin
-        candidate_valid_q[p] <= any_found;
+        candidate_valid_q[p] <= found;
         if (pick & (pair_port_now == (p == 1))) begin
           pointer_q[p] <= pick_slot + 7'd1;
         end
       end
-      candidate_q[p] <= upper_found ? upper_index : any_index;
+      candidate_q[p] <= index;
     end
   end
 

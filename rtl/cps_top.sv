@@ -87,9 +87,6 @@ module cps_top #(
   logic         free_slot_valid [2];
   logic [7:0]   free_slots [2];
   logic         slot_take [2];
-  logic         open_waiting [2];
-  logic [6:0]   open_slot [2];
-  logic         open_drop [2];
   logic         second_ahead [2];
   logic         beat_valid [2];
   logic         beat_second [2];
@@ -188,9 +185,6 @@ module cps_top #(
     .free_slot_valid     (free_slot_valid[0]),
     .free_slots          (free_slots[0]),
     .slot_take           (slot_take[0]),
-    .open_waiting        (open_waiting[0]),
-    .open_slot           (open_slot[0]),
-    .open_drop           (open_drop[0]),
     .second_ahead        (second_ahead[0]),
     .beat_valid          (beat_valid[0]),
     .beat_second         (beat_second[0]),
@@ -233,9 +227,6 @@ module cps_top #(
     .free_slot_valid     (free_slot_valid[1]),
     .free_slots          (free_slots[1]),
     .slot_take           (slot_take[1]),
-    .open_waiting        (open_waiting[1]),
-    .open_slot           (open_slot[1]),
-    .open_drop           (open_drop[1]),
     .second_ahead        (second_ahead[1]),
     .beat_valid          (beat_valid[1]),
     .beat_second         (beat_second[1]),
@@ -331,9 +322,6 @@ module cps_top #(
       .free_slot_valid     (free_slot_valid[s]),
       .free_slots          (free_slots[s]),
       .slot_take           (slot_take[s]),
-      .open_waiting        (open_waiting[s]),
-      .open_slot           (open_slot[s]),
-      .open_drop           (open_drop[s]),
       .mask_load           (mask_load),
       .mask                (mask[s]),
       .dec_valid           (dec_valid[s]),
