@@ -5,6 +5,7 @@
     "rtl/cps_secded_dec.sv",
     "rtl/cps_decoder.sv",
     "rtl/cps_first_one.sv",
+    "rtl/cps_round_robin.sv",
     "rtl/cps_count_ones.sv",
     "rtl/cps_clock_gate.sv",
     "rtl/cps_sram_64x256.sv",
