@@ -24,8 +24,25 @@ Whole run on L2
 
 ``signoff run signoff/cps.toml -D flow=build/flow/b --out build/signoff/full -j 8``
 ran on L2 (the SRAMs on clock buffers of their own, before hold repair on
-the routed wires). It took over 80 minutes, and its main process reached
-19 GB beside other work on the machine.
+the routed wires). Its main process reached 19 GB, and after 86 minutes,
+with two timing audits (the checks ``clocks``, ``sdc``, ``constrained`` and
+``exceptions``) still running on one thread each, the machine had 2 GB left
+beside other work. The run was stopped there, so it gave no verdict, and
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``,
+``record`` and ``goals`` were not judged.
+
+Its worst slacks, from the timing reports:
+
+=====  ======  ========  ========
+Mode   Corner  Setup     Hold
+=====  ======  ========  ========
+func   SS      +56.2 ps  +9.8 ps
+func   TT      +204.7    +5.6
+func   FF      +252.2    +0.1
+shift  SS      +5612     +9.8
+shift  TT      +5717     +5.6
+shift  FF      +5771     +0.1
+=====  ======  ========  ========
 
 ===========  ======  ===========================================================
 Check        Result  Figure or first failing item
@@ -64,6 +81,31 @@ apart, and M7 to M8 and M8 to M9 with a pitch of 0.114 um. A buffer now
 stands at every output port that shares its net with logic, kept from
 repair, and the configuration names only the credit bank macro of the
 layout. These went into L4, with the hold repair on the routed wires of L3.
+
+Final layout L4
+---------------
+
+Between layouts the checks ran on their own. On L4::
+
+   signoff run signoff/cps.toml -D flow=build/flow/e --only slack,electrical --out build/signoff/final_timing -j 2
+   PASS  electrical   13 of 13 items passed, 2257 s
+   PASS  slack        36 of 36 items passed, 2260 s
+   SIGNOFF PARTIAL cps (not signed off): 2 passed; not run: ...
+
+=====  ======  ========  ========
+Mode   Corner  Setup     Hold
+=====  ======  ========  ========
+func   SS      +33.2 ps  +25.1 ps
+func   TT      +190.0    +14.6
+func   FF      +243.9    +6.4
+shift  SS      +5582     +25.1
+shift  TT      +5702     +14.6
+shift  FF      +5769     +6.4
+=====  ======  ========  ========
+
+Total negative slack is 0 in every mode and corner. The checks of the layout
+itself ran as ``--only power,ir,drc,routing --out build/signoff/final_layout``;
+their results are in the next section where they came in time.
 
 Open
 ----
