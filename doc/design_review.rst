@@ -27,7 +27,7 @@ what has been run and what is still missing.
        is not writing, and reads the check word in the cycle before the
        line's first beat. Each push port holds a one-line buffer.
      - bench run ``workload`` (``line_rate_pct`` = 100)
-     - open
+     - passes: 100.0% in the workload run of commit c4065bf
    * - R2
      - A CONFIG disabling a window followed two cycles later by a paste: the
        paste read the bank before the write landed, and its write-back
@@ -37,8 +37,10 @@ what has been run and what is still missing.
      - The mode is held in flop vectors beside the banks and is part of the
        accept rule. The bypass forwards the whole bank word. Size is written
        only by configuration.
-     - bench run ``config``
-     - open
+     - bench run ``config`` (phases: close with pastes of both ports around
+       the packet, open and paste at once, disable and paste two cycles
+       later, size and count written back to back)
+     - passes
    * - R3
      - Header and first beat in cycle 0, second beat in cycle 8: the line was
        accepted at edge 5 and read for push at edge 8, with the slot's
@@ -46,8 +48,8 @@ what has been run and what is still missing.
      - medium
      - A slot is eligible for push only after both beats and its check bits
        are written, and takes its poison flag then.
-     - bench run ``framing``
-     - open
+     - bench run ``framing`` (second beats delayed by 1 to 20 cycles)
+     - passes
    * - R4
      - Both ports paste one window at full rate. All of staging 0's lines go
        to push 0 and staging 1's to push 1, and a push port that strictly
@@ -55,8 +57,9 @@ what has been run and what is still missing.
      - medium
      - Every two cycles the crossbar pairs stagings with push ports, taking
        turns over the stagings that hold a line for each port.
-     - bench run ``one_window``
-     - open
+     - bench run ``shared`` (both ports on one window at full rate, one
+       cycle apart)
+     - passes
    * - R5
      - ``rst_n`` sampled low at edge 1: the ready and valid flops stay high in
        cycle 1, a beat is accepted and lost, and a push line is torn after its
@@ -65,8 +68,9 @@ what has been run and what is still missing.
      - Ready and valid flops clear at the first edge that samples reset, the
        rest one edge later. The fabric stop shares ``rst_n``. First-beat
        markers ``ingN_first`` and ``pushN_first`` are added.
-     - bench run ``reset``
-     - open
+     - bench run ``reset`` (reset with push and ingress in mid-line, an
+       access in the first cycle after reset)
+     - passes
    * - R6
      - Push 0 has 8 lines out and no credits. Reset sets the counter to 8 and
        credits returned after initialization take it to 16.
@@ -75,7 +79,7 @@ what has been run and what is still missing.
        the end of reset.
      - bench run ``reset`` (fabric model reset with the block, credits at
        zero)
-     - open
+     - passes
    * - R7
      - Under the later rule on returns to disabled windows, the accumulator
        coalesces returns to a disabled window and can count only one.
@@ -91,14 +95,15 @@ what has been run and what is still missing.
      - Each slot keeps window, FIFO index and poison (25 bits) in flops. Base
        and target are read from the port's context copy at push time.
      - bench run ``blocked``; flop count at synthesis
-     - open
+     - passes; 3,200 metadata flops a staging, 21,024 flops in all
+       (record Cell count at the first synthesis)
    * - R9
      - Two returns of 65,536 to one window in one cycle wrap a 17-bit
        accumulator entry to zero.
      - medium
      - Accumulator entries saturate.
-     - bench run ``credits``
-     - open
+     - bench run ``credits`` (two returns of 65,536 in one cycle)
+     - passes
    * - R10
      - Bypass mux, add, clamp, accept and subtract in series, then the bank
        write: about 1,080 ps at SS in LVT against 888 ps.
@@ -107,7 +112,9 @@ what has been run and what is still missing.
        precomputed, bank written from the result flop a cycle later with a
        three-deep bypass, SLVT on the loop.
      - placed timing at the slow corner on the merge loop
-     - open
+     - met: the loop is not among the paths below +30 ps at placement
+       (commit c534b52); routed layout L3 met setup with +50.2 ps over all
+       paths
    * - R11
      - A return added in the cycle after its pin flop needs a 256:1 select, an
        add and a write-back in one cycle, about 990 ps.
@@ -115,8 +122,12 @@ what has been run and what is still missing.
      - The accumulator reads and registers in one cycle and adds and writes in
        the next, with forwarding. A return counts for headers from the next
        cycle on.
-     - pipeline model; bench run ``bank``; placed timing
-     - open
+     - pipeline model; bench run ``shared`` (returns one cycle ahead of
+       pastes, a return in the cycle of a paste); placed timing
+     - model and bench pass; at placement (commit 7c139be) the accumulator's
+       read path from its return pin flops has -10.2 ps of slack, inside the
+       -44 ps target; the routed layout L3 (commit c534b52) met setup with
+       +50.2 ps over all paths
    * - R12
      - The flop subtotals added to 14,900, not 14,000, and several groups of
        cells were missing: about 52,000 to 58,000 instances.
@@ -124,7 +135,8 @@ what has been run and what is still missing.
      - Bottom-up estimate of about 53,000 instances, core near 313 x 157 um
        until the first synthesis.
      - cell count at the first synthesis
-     - open
+     - measured: 95,434 cells at 4 banks, above both estimates; see the
+       record Cell count at the first synthesis
    * - R13
      - In shift mode ``scan_en`` = 1 holds every clock gate's test enable at 1,
        so the flow leaves the gated registers untimed for hold.
@@ -132,7 +144,8 @@ what has been run and what is still missing.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        shift mode holds it at 1.
      - sign-off hold in shift mode at the fast corner
-     - open
+     - passed in the whole sign-off run on layout L2 (commit c534b52), with
+       every setup and hold item of both modes at SS, TT and FF
    * - R14
      - A window with lines outstanding is disabled before reconfiguration.
        Under the later rule its returns are dropped, the count never reaches
@@ -140,8 +153,9 @@ what has been run and what is still missing.
      - high
      - A closed mode rejects pastes and still applies returns. Software closes
        the window, waits for a full count, and only then disables it.
-     - protocol model; bench run ``config``
-     - open
+     - protocol model; bench run ``config`` (close, wait for the count,
+       disable, reconfigure, open)
+     - model and bench pass; the drop rule itself is the late change's
    * - R15
      - A CONFIG packet with two flipped bits in the word holding the base page
        was still applied, so later pastes went to a wrong page as normal
@@ -150,8 +164,9 @@ what has been run and what is still missing.
      - A CONFIG is applied only when all its words were clean on entry and the
        line was not broken. Otherwise it changes nothing, is rejected and
        counted.
-     - bench run ``ecc``
-     - open
+     - bench run ``ecc`` (a CONFIG with a double error in its base page
+       word)
+     - passes
    * - R16
      - An empty 64-line window gets a surplus return of 1 and a paste in the
        next cycle: clamping after the paste is subtracted leaves 64 credits
@@ -159,5 +174,7 @@ what has been run and what is still missing.
      - high
      - The returned credits are clamped at the FIFO size before accepted
        pastes are subtracted.
-     - pipeline model; bench run ``credits``
-     - open
+     - pipeline model (clamp-after-subtract switch fails as expected); bench
+       run ``credits`` (surplus return of 2 to a full window, pastes of both
+       ports a cycle later)
+     - model and bench pass

@@ -213,6 +213,64 @@ Budgets
      - 355 ps
      - 506 ps
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with the long edge south, sized by the flow
+from the synthesized netlist at 53% utilization. It is a trial outline until
+RTL freeze, when it is fixed. From the synthesis of commit c534b52:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - standard cells before the scan swap
+     - 13,574 um2
+   * - macros (LEF outlines)
+     - 15,512 um2
+   * - core at 53%
+     - 331.56 x 165.78 um (54,966 um2), on the row and site grid
+   * - die, with a 1.08 um margin
+     - 333.72 x 167.94 um (56,045 um2)
+
+The fabric stop abuts the south edge, so every wide interface has its pins
+there, 0.192 um apart on M5, in the stop's order. A band of 30 um along the
+south edge holds the pin flops, the ingress SEC-DED logic under the ingress
+pins and the push flops under the push pins. Each port's staging is a 2 x 2
+block of data macros over the west (port 0) or east (port 1) end, two
+columns mirrored so that their pins face a 27.5 um channel that carries the
+write data up and the read data down; the check-bit macro sits at the
+channel's north end. The columns stand 1.08 um apart, because the upper
+macro's lowest pin can't be reached over the lower macro's obstruction. The
+four credit banks stand in mirrored pairs around a 20 um channel in the
+centre, over the response and return pins, with the context copies west and
+east of them, pins towards the centre. Every macro has a keep-out of 2 um.
+
+Global routing showed the centre of the pin band as the most crowded area:
+the crossbar sits between the two staging blocks, so each push output runs
+from the centre back along the bottom rows to its pin. A soft placement
+blockage at 35% density over the centre of the band, and at 50% in the
+staging channels, keeps room for those wires (run record Congestion under the
+pin band).
+
+Clock and power
+---------------
+
+The clock enters at the north centre. The tree is built with wire estimates
+on M5 for 21,024 register sinks. The SRAM clock pins are taken off the clock
+before the tree is built, and each SRAM is then fed by a buffer of its own
+beside its pins, one level above the nearest leaf, so that the macros don't
+load one branch of the register tree. The flops beside the south-edge pins
+must lie within 5% of the period (44 ps) of the mean arrival, which the port
+budgets count from. ``scan_en`` gets a buffer tree of its own.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over every
+macro to reach its M4 supply pins, M7 straps under the M8 and M9 straps, and
+M8 and M9 straps of its own. The block's supply pins are its M9 straps.
+Signals use M2 to M7.
+
 Reset and modes
 ---------------
 
