@@ -9,7 +9,7 @@ push ports behind a 2x2 crossbar. Consumers return credits on two return
 ports, and configuration arrives as in-band packets on ingress 0. The block is
 one flat level in ASAP7 at 1.125 GHz (888 ps), with 16 SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout of commit c534b52](doc/layout.png)
 
 ## Targets and results
 
