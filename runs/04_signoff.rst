@@ -104,14 +104,23 @@ shift  FF      +5769     +6.4
 =====  ======  ========  ========
 
 Total negative slack is 0 in every mode and corner. The checks of the layout
-itself ran as ``--only power,ir,drc,routing --out build/signoff/final_layout``;
-their results are in the next section where they came in time.
+itself ran beside it, as
+``--only power,ir,drc,routing --out build/signoff/final_layout -j 2``::
+
+   PASS  power        3 of 3 items passed, 2331 s
+   PASS  routing      6 of 6 items passed, 2722 s
+
+``ir`` and ``drc`` were still running when this record was written, so the
+grid's new via arrays and the drop at sign-off are unchecked on L4.
 
 Open
 ----
 
 ``structure``, ``gatesim``, ``rtl`` and ``mutants`` concern the RTL and the
-bench, not the layout. The flow's own drop analysis reads 7 to 8% on both
-rails, worst beside the west check-bit macro and beside the east staging
-block, against the 3% limit. Sign-off's ``power`` and ``ir`` have not run on
-any layout yet.
+bench, not the layout. The flow's own drop analysis reads 8.0% on VDD and
+7.5% on VSS for L4, worst beside the west check-bit macro and beside the
+east staging block, against the 3% limit; the M7 straps did not lower it.
+``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``record`` and
+``goals`` have not been judged on any layout, and ``runs/signoff.csv`` has
+not been recorded. The flow's own port skew check passes on L4, with every
+port register within 10.7 ps of the mean.

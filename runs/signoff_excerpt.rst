@@ -44,3 +44,8 @@ Slack and electrical on L4 (build/flow/e)::
     PASS  electrical   13 of 13 items passed, 2257 s
     PASS  slack        36 of 36 items passed, 2260 s
     SIGNOFF PARTIAL cps (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placem
+
+Power, drop, DRC and routing on L4::
+
+    PASS  power        3 of 3 items passed, 2331 s
+    PASS  routing      6 of 6 items passed, 2722 s
