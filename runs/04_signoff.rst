@@ -110,8 +110,16 @@ itself ran beside it, as
    PASS  power        3 of 3 items passed, 2331 s
    PASS  routing      6 of 6 items passed, 2722 s
 
-``ir`` and ``drc`` were still running when this record was written, so the
-grid's new via arrays and the drop at sign-off are unchecked on L4.
+``drc`` was still running when this record was written, so the grid's new
+via arrays are unchecked on L4. ``ir`` had finished its analysis of VDD but
+not given its verdict::
+
+   Total power      : 1.56e-01 W
+   Supply voltage   : 7.00e-01 V
+   Worstcase IR drop: 2.44e-02 V
+   Percentage drop  : 3.48 %
+
+That is over the 3% limit, so it is listed as pending.
 
 Open
 ----
