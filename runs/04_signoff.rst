@@ -110,8 +110,10 @@ itself ran beside it, as
    PASS  power        3 of 3 items passed, 2331 s
    PASS  routing      6 of 6 items passed, 2722 s
 
-``drc`` was still running when this record was written, so the grid's new
-via arrays are unchecked on L4. ``ir`` had finished its analysis of VDD but
+``drc`` was still running when this record was written. Its first ten
+windows held no M7.W.2 or V6.S.1-2-3 marker, where those of L2 held 194 and
+2,083, only the deck's stock via-array markers (V6.M7.AUX.2, V7.M8.AUX.2);
+the other windows and the verdict are unchecked. ``ir`` had finished its analysis of VDD but
 not given its verdict::
 
    Total power      : 1.56e-01 W
