@@ -25,15 +25,17 @@ block is **not signed off**: `signoff/pending` lists what is open.
 | Credits never negative, return usable next cycle | | asserted in every run | bench, commit c4065bf |
 | Size | about 48,000 instances | 79,652 cells at synthesis, 87,824 after placement (4 credit banks, 16 macros) | `make synth`, `make timing-place`, commit 7c139be; see runs/00_cell_count.rst |
 | Setup at placement, SS, func | WNS no worse than -44 ps | WNS -14.6 ps, TNS -39.0 ps | `make timing-place`, commit 7c139be |
-| Setup after routing, SS, func | 0 ps | +50.2 ps (layout L3), +17.6 ps (L4), extracted | runs/03_route.rst, commit c534b52 |
-| Hold after routing, FF | 0 ps | +7.3 ps (L3), +7.9 ps (L4) | runs/03_route.rst, commit c534b52 |
-| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | whole sign-off run on L2, runs/04_signoff.rst |
+| Setup after routing, SS, func | 0 ps | +50.2 ps (layout L3), +17.6 ps (L4) in the flow; +33.2 ps in sign-off on L4 | runs/03_route.rst, runs/04_signoff.rst, commit c534b52 |
+| Hold after routing, FF | 0 ps | +7.3 ps (L3), +7.9 ps (L4) in the flow; +6.4 ps in sign-off on L4 | runs/03_route.rst, runs/04_signoff.rst, commit c534b52 |
+| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items, on L2 and on L4 | runs/04_signoff.rst |
 | Port flops against the mean clock arrival | 5% (44 ps) | worst 10.7 ps (L4) | `make skew`, commit c534b52 |
 | SLVT share | at most 32% | 8.2% of cells after placement | commit 7c139be |
 | Outline | 2:1, 53% | trial, from the netlist at each floorplan: 326.70 x 164.43 um die for commit 7c139be | not frozen |
 | Pins | the stop's order, south edge | checked by `make fpcheck` | CI |
-| Static IR drop | 3% per rail | 7 to 8% in the flow's own analysis; not run by sign-off yet | runs/04_signoff.rst, open |
-| DRC, LVS | no error beyond a stock block's | LVS passed on L2; DRC failed on L2 at the grid's via stacks, fixed in L4 but not checked again | runs/04_signoff.rst, open |
+| Static IR drop | 3% per rail | 3.48% on VDD at 156 mW in sign-off's analysis of layout L4; VSS not reported; 8.0% and 7.5% in the flow's own analysis | runs/04_signoff.rst, open |
+| DRC, LVS | no error beyond a stock block's | LVS passed on L2; DRC failed on L2 at the grid's via stacks; on L4 its first ten windows held none of those markers, the rest unchecked | runs/04_signoff.rst, open |
+| Routing | no violation | 0 router violations; sign-off routing check passed on L4 | runs/03_route.rst, runs/04_signoff.rst |
+| Power | | 156 mW on the workload, layout L4 | sign-off power check |
 | Coverage | 90% lines and branches | passed | sign-off coverage check, commit c4065bf |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 caught | sign-off mutants check, commit c4065bf |
 
@@ -52,9 +54,13 @@ Open, and listed in `signoff/pending` where sign-off sees them:
   has changed since (free slots and slot order in the staging), so the
   netlist checks against the current RTL fail on that layout until it is
   routed again.
-- Static IR drop reads 7 to 8% per rail in the flow's own analysis against
-  3%, and sign-off's power and drop checks have not run on a layout yet.
-- DRC at the grid's via stacks was fixed in layout L4 but not checked again.
+- Static IR drop on VDD is 3.48% in sign-off's analysis of layout L4,
+  against 3%.
+- DRC at the grid's via stacks was fixed in layout L4 but checked only on its
+  first ten windows, and no whole sign-off run has reached its verdict: the
+  run on L2 was stopped at 86 minutes with the machine's memory nearly full.
+- The clocks, sdc, constrained and exceptions checks have run only early, on
+  the placed design.
 - RTL freeze, the fixed outline, and the late change on returns to disabled
   windows are still to come.
 
