@@ -17,3 +17,4 @@ route,L4,c534b52,17.6,0.0,7.9,5,0,32695,116878,M7 grid straps under M9 with wide
 signoff,S1,c534b52,,,,,,,,L1 whole run stopped after 8 minutes: the DEF held soft partial placement blockages that sign-off could not read
 signoff,S2,c534b52,56.2,0.0,0.1,,1865,,,L2 whole run stopped after 86 minutes in the timing audits (2 GB left); drc markers are the sampled M7.W.2 and V6 counts
 signoff,S3,c534b52,33.2,0.0,6.4,,,,,L4 slack electrical power and routing passed; ir and drc not finished
+place,P1,7c139be,-14.6,-39.0,,,,,87824,current RTL through placement (make timing-place in its own folder); worst paths u_config.held_q into the ingress queue counts and the accumulator read stage; SLVT 8.2%
