@@ -1,4 +1,6 @@
 stage,run,rtl_commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+place,P0a,work tree before c534b52,-108.2,-870.2,,,,,,first placement; a 128-bit free-slot count through 13 full adders and a read-side SEC-DED path
+place,P0b,work tree before c534b52,25.8,0.0,,,,,110200,full adder barred in synthesis and 30 ps of synthesis margin for the scan flops
 cts,C1,d039cf2+edits,-42.6,-826.1,-2.9,,,,123498,taps included; scan_en setup into clock gates timed at speed; repair gave up early; 14450 hold buffers
 cts,C2,d039cf2+edits,27.4,0.0,-4.0,,,,117264,taps included; scan_en setup false path in the flow; HB hold cells freed; hold margin 5 ps; 7940 hold buffers
 groute,G1,d039cf2+edits,25.3,0.0,,132,,32477,,platform layer adjustment 0.25; overflow under the centre of the pin band
