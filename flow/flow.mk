@@ -45,7 +45,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
-.PHONY: synth floorplan gplace place eqcheck early fpcheck flow-ci pins flow-checks timing-place
+.PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
 .PHONY: cts groute route final gds skew congestion timing layout-picture
 
 # Synthesis
@@ -153,7 +153,7 @@ timing:
 EQUIV_DIR  = $(FLOW_DIR)/equivalence
 EQUIV_LIBS = $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
              $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(MACRO_LIBS)
-eqcheck: gplace-export
+equivalence: gplace-export
 	@env EQ_DIR=$(EQUIV_DIR) EQ_NETLIST=$(EXPORT_DIR)/3_3_place_gp.v EQ_RTL_FILES="$(RTL_FILES)" \
 	    EQ_CREDIT_BANKS=$(CREDIT_BANKS) EQ_LIBS="$(EQUIV_LIBS)" EQ_STAGES=$(FLOW_DIR)/synth/stages \
 	    EQ_THREADS=$(FLOW_CORES) EQ_BUDGET=600 \
@@ -198,4 +198,4 @@ flow-ci: gplace-export
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target early flow-ci-checks
 
 .PHONY: flow-ci-checks gplace-export place-export place-checks picture
-flow-ci-checks: flow-checks eqcheck fpcheck
+flow-ci-checks: flow-checks equivalence fpcheck
