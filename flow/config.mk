@@ -31,10 +31,15 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(call CPS_GATE_LIB,SS) $(CPS_MACR
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(call CPS_GATE_LIB,FF) $(CPS_MACRO_LIBS)
 export ADDITIONAL_LIBS = $(call CPS_GATE_LIB,SS) $(CPS_MACRO_LIBS)
 
-# Floorplan: a 2:1 outline, long edge south, at 53% of the synthesized cells and macros
+# Floorplan: the outline fixed at RTL freeze. The frozen netlist's cells and
+# macros (12,411.7 and 15,511.9 um2 in the floorplan's count) need a core of
+# 52,686 um2 at 53%. A die of twice its height with the core 1.08 um inside
+# it (four rows) gives a core of 6,030 sites by 599 rows, 325.62 x 161.73 um,
+# and a die of 327.78 x 163.89 um. flow/outline.tcl reports the derivation.
 export CPS_UTILIZATION     = 53
 export CPS_ASPECT          = 2
-export CPS_CORE_MARGIN     = 1.08
+export DIE_AREA            = 0 0 327.78 163.89
+export CORE_AREA           = 1.08 1.08 326.70 162.81
 export PRE_FLOORPLAN_TCL   = flow/outline.tcl
 
 # Pins from the pin order file, and the swap to scan flops

@@ -1,9 +1,9 @@
-# Trial outline from the synthesized netlist
+# Outline report: the fixed outline of flow/config.mk against the netlist
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum the cell and macro areas
+# Sum the cell and macro areas of the synthesized netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -16,32 +16,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the target utilization, long edge south, on the row and site grid
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findSite $::env(PLACE_SITE)]
-  if {$found ne "NULL"} {
-    set site $found
-  }
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CPS_UTILIZATION) / 100.0)}]
-set height [expr {sqrt($core_area / $::env(CPS_ASPECT))}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($::env(CPS_ASPECT) * $height / $site_width) * $site_width}]
-set margin $::env(CPS_CORE_MARGIN)
+# The outline was sized once, at RTL freeze, from this sum at CPS_UTILIZATION:
+# a die of twice its height, long edge south, and a core inside it by
+# four rows (1.08 um) on every side, on whole rows and sites
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die_w [expr {$die_x1 - $die_x0}]
+set die_h [expr {$die_y1 - $die_y0}]
+set core_w [expr {$core_x1 - $core_x0}]
+set core_h [expr {$core_y1 - $core_y0}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
 
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
-
-# Report the derivation
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report [format "cell area       %10.1f um2" $cell_area]
 puts $report [format "macro area      %10.1f um2" $macro_area]
-puts $report [format "utilization     %10.1f %%" $::env(CPS_UTILIZATION)]
-puts $report [format "core            %10.3f x %.3f um" $width $height]
-puts $report [format "core area       %10.1f um2" [expr {$width * $height}]]
-puts $report "die area        $::env(DIE_AREA)"
+puts $report [format "needed core     %10.1f um2 at %s %%" \
+  [expr {($cell_area + $macro_area) / ($::env(CPS_UTILIZATION) / 100.0)}] $::env(CPS_UTILIZATION)]
+puts $report [format "die             %10.3f x %.3f um" $die_w $die_h]
+puts $report [format "die area        %10.1f um2" [expr {$die_w * $die_h}]]
+puts $report [format "core            %10.3f x %.3f um" $core_w $core_h]
+puts $report [format "core area       %10.1f um2" [expr {$core_w * $core_h}]]
+puts $report [format "utilization     %10.1f %%" $utilization]
+puts $report "die box         $::env(DIE_AREA)"
 puts $report "core box        $::env(CORE_AREA)"
 close $report
-puts "outline: [format {%.3f x %.3f um core for %.0f um2 of cells and %.0f um2 of macros} $width $height $cell_area $macro_area]"
+puts "outline: [format {%.3f x %.3f um die, cells and macros fill %.1f%% of the core} $die_w $die_h $utilization]"

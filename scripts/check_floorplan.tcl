@@ -29,21 +29,25 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "fpcheck: $::env(FPCHECK_DEF)"
 
-# Outline: long edge south at the aspect ratio, sized from the synthesized area
-set width [microns [$core dx]]
-set height [microns [$core dy]]
+# Outline: the die at the aspect ratio with the long edge south, and the
+# synthesized cells and macros filling the core at the planned utilization
+set width [microns [$die dx]]
+set height [microns [$die dy]]
 set aspect [dict get $settings CPS_ASPECT]
-if {abs($width / $height - $aspect) > 0.01 * $aspect} {
-  failed "core is [format {%.3f x %.3f} $width $height] um, not $aspect:1 with the long edge south"
+if {abs($width / $height - $aspect) > 0.001 * $aspect} {
+  failed "die is [format {%.3f x %.3f} $width $height] um, not $aspect:1 with the long edge south"
 } else {
-  passed "core [format {%.3f x %.3f} $width $height] um, $aspect:1"
+  passed "die [format {%.3f x %.3f} $width $height] um, $aspect:1"
 }
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set outline [open $::env(REPORTS_DIR)/outline.txt]
 set text [read $outline]
 close $outline
-regexp {cell area\s+([\d.]+)} $text -> cell_area
-regexp {macro area\s+([\d.]+)} $text -> macro_area
-set core_area [expr {$width * $height}]
+if {![regexp {cell area\s+([\d.]+)} $text -> cell_area] || ![regexp {macro area\s+([\d.]+)} $text -> macro_area]} {
+  failed "no cell and macro area in the outline report"
+  set cell_area 0.0
+  set macro_area 0.0
+}
 set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set target [dict get $settings CPS_UTILIZATION]
 if {abs($start - $target) > 0.5} {
