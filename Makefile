@@ -12,10 +12,10 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 
-.PHONY: help check ci signoff-early-check
+.PHONY: help check ci signoff-early-check signoff own-checks
 
 help:
-	@echo "make check      what CI runs: sign-off of lock, design, bench and mutants, then the flow through placement"
+	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, then the flow through placement"
 	@echo "make bench      every testbench run"
 	@echo "make model      the protocol and pipeline model checks"
 	@echo "make synth      synthesis of cps_top (CREDIT_BANKS=$(CREDIT_BANKS))"
@@ -23,10 +23,42 @@ help:
 	@echo "make flow-ci    placement, equivalence, early sign-off and the floorplan check"
 	@echo "make scan-check scan shift simulation of the layout netlist through every chain"
 	@echo "make reset-check four-state reset simulation of the layout netlist"
+	@echo "make signoff    the design from RTL to GDS, the sign-off command and the own checks"
 
-# run the function sign-off checks, then the flow through placement
+# run the function sign-off checks, coverage included from RTL freeze on,
+# then the flow through placement
 check:
-	signoff run signoff/cps.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) flow-ci
 
 ci: check
+
+# Sign-off: the layout from the RTL to GDS, the sign-off command on it, and
+# the project's own checks of what the command doesn't measure. Each own
+# check writes one result line; a check that can't run fails.
+SIGNOFF_OUT   = $(BUILD)/signoff/full
+SIGNOFF_JOBS ?= 4
+OWN_DIR       = $(BUILD)/signoff/own
+FINAL_NETLIST = $(BUILD)/flow/export/6_final.v
+OWN_CHECKS    = fpcheck:fpcheck-final slvt:slvt skew:skew scan:scan-check reset:reset-check
+
+own-checks: gds
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/results.txt
+	@for pair in $(OWN_CHECKS); do \
+	  name=$${pair%%:*}; target=$${pair#*:}; \
+	  if $(MAKE) --no-print-directory $$target SKEW_STAGE=6_final NETLIST=$(FINAL_NETLIST) \
+	       CHECKS_DIR=$(OWN_DIR) > $(OWN_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: PASS $$(tail -n 1 $(OWN_DIR)/$$name.log)" >> $(OWN_DIR)/results.txt; \
+	  else \
+	    echo "$$name: FAIL see $(OWN_DIR)/$$name.log: $$(tail -n 1 $(OWN_DIR)/$$name.log)" >> $(OWN_DIR)/results.txt; \
+	  fi; \
+	done
+	@cat $(OWN_DIR)/results.txt
+
+signoff: own-checks
+	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/full.log 2>&1; \
+	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/full.log
+	@python3 scripts/signoff_summary.py $(SIGNOFF_OUT)/report.json $(OWN_DIR)/results.txt \
+	  --title "Sign-off of commit $$(git rev-parse --short HEAD)" > $(BUILD)/signoff/summary.rst; \
+	  status=$$?; tail -n 1 $(BUILD)/signoff/summary.rst; exit $$status

@@ -46,7 +46,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapce
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing layout-picture
+.PHONY: cts groute route final gds skew congestion timing layout-picture slvt fpcheck-final
 
 # Synthesis
 synth:
@@ -141,13 +141,21 @@ flow-checks: gplace
 	done
 
 # Setup timing at placement
+SLVT_LIMIT_PCT = 32
 timing-place: place
-	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=3_place
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=3_place \
+	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
 # Timing of a later stage
 TIMING_STAGE ?= 4_cts
 timing:
-	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=$(TIMING_STAGE)
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=$(TIMING_STAGE) \
+	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
+
+# SLVT share of the final cells against the specification's limit
+slvt: final
+	@$(call ORFS_RUN,timing,slvt: PASS) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=6_final \
+	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
 # Equivalence of the globally placed netlist with the RTL, scan held off
 EQUIV_DIR  = $(FLOW_DIR)/equivalence
@@ -176,6 +184,10 @@ early: gplace-export
 PICTURE = $(FLOW_DIR)/cps_place.png
 place-checks: place-export timing-place
 	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_place.def FPCHECK_LEGAL=1
+
+# The same check of the final layout: outline, utilization, pins, macros, chains
+fpcheck-final: final
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/6_final.def FPCHECK_LEGAL=1
 
 # Congestion map of a stage's placement, from a global route of its own
 CONGESTION_STAGE ?= 4_cts

@@ -45,7 +45,10 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-puts "timing: [format {SLVT %.1f%% of %d cells} [expr {100.0 * $slvt / $cells}] $cells]"
+set share [expr {100.0 * $slvt / $cells}]
+puts "timing: [format {SLVT %.1f%% of %d cells} $share $cells]"
+set limit $::env(CPS_SLVT_LIMIT_PCT)
+puts "slvt: [expr {$share <= $limit ? {PASS} : {FAIL}}] [format {%.1f%% of %d cells, at most %s%%} $share $cells $limit]"
 
 # Buffer tree of scan_en: buffers and the largest fanout inside it
 set queue [list [[$block findBTerm scan_en] getNet]]

@@ -56,10 +56,11 @@ if {abs($start - $target) > 0.5} {
   passed "synthesized cells and macros fill [format %.1f $start]% of the core"
 }
 
-# Utilization now, cells, taps and macros over the core
+# Utilization now, cells, taps and macros over the core; fill cells are room
 set placed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set placed [expr {$placed + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $placed / $core_area}]
