@@ -1,8 +1,8 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work began, by reviewers who
-had no part in it and worked from the requirements and the plan alone. Each
+The architecture plan was reviewed before design work began, from the
+requirements and the plan alone. Each
 row below is a fault that was shown with a concrete failing case, the fix now
 in the specification, and the test or run that covers it. Rows R14 to R16 come
 from a second review of the plan and the requirements. The status column says
@@ -112,9 +112,10 @@ what has been run and what is still missing.
        precomputed, bank written from the result flop a cycle later with a
        three-deep bypass, SLVT on the loop.
      - placed timing at the slow corner on the merge loop
-     - met: the loop is not among the paths below +30 ps at placement
-       (commit c534b52); routed layout L3 met setup with +50.2 ps over all
-       paths
+     - met: on layout L5 (frozen RTL, commit 48920bf) the loop's worst
+       path, from bank 3's bypass count to its result count, has +54.4 ps in
+       the flow's timing of the final database at SS; the sign-off run on L5
+       met setup with +56.6 ps over all paths (func, SS)
    * - R11
      - A return added in the cycle after its pin flop needs a 256:1 select, an
        add and a write-back in one cycle, about 990 ps.
@@ -124,10 +125,10 @@ what has been run and what is still missing.
        cycle on.
      - pipeline model; bench run ``shared`` (returns one cycle ahead of
        pastes, a return in the cycle of a paste); placed timing
-     - model and bench pass; at placement (commit 7c139be) the accumulator's
-       read path from its return pin flops has -10.2 ps of slack, inside the
-       -44 ps target; the routed layout L3 (commit c534b52) met setup with
-       +50.2 ps over all paths
+     - model and bench pass; on layout L5 (commit 48920bf) no accumulator
+       path is among the 40 worst setup paths of the final database, which
+       all have at least +64.1 ps in the flow's timing at SS; the sign-off run
+       on L5 met setup with +56.6 ps over all paths
    * - R12
      - The flop subtotals added to 14,900, not 14,000, and several groups of
        cells were missing: about 52,000 to 58,000 instances.
@@ -135,8 +136,11 @@ what has been run and what is still missing.
      - Bottom-up estimate of about 53,000 instances, core near 313 x 157 um
        until the first synthesis.
      - cell count at the first synthesis
-     - measured: 95,434 cells at 4 banks, above both estimates; see the
-       record Cell count at the first synthesis
+     - measured: 95,434 cells at 4 banks at the first synthesis, above both
+       estimates (record Cell count at the first synthesis); the frozen RTL
+       gives 79,652 cells at synthesis and 108,277 standard cells in layout
+       L5, of them 18,206 hold buffers (record Sign-off of the frozen RTL).
+       The plan's 48,000 instances are not met; no unit or macro was cut
    * - R13
      - In shift mode ``scan_en`` = 1 holds every clock gate's test enable at 1,
        so the flow leaves the gated registers untimed for hold.
@@ -144,8 +148,9 @@ what has been run and what is still missing.
      - The flow's constraints leave ``scan_en`` free, and only the sign-off
        shift mode holds it at 1.
      - sign-off hold in shift mode at the fast corner
-     - passed in the whole sign-off run on layout L2 (commit c534b52), with
-       every setup and hold item of both modes at SS, TT and FF
+     - passed in the whole sign-off run on layout L5 (commit 48920bf): hold
+       in shift mode +4.1 ps at FF, +12.8 ps at TT and +23.8 ps at SS, with
+       every setup and hold item of both modes passing
    * - R14
      - A window with lines outstanding is disabled before reconfiguration.
        Under the later rule its returns are dropped, the count never reaches

@@ -8,7 +8,8 @@ in the Alliston-CPS interface specification.
 Placement and pins
 ------------------
 
-The block is a hard macro with every wide interface on its south edge, in the
+The block is a hard macro of 327.78 x 163.89 um (53,719.9 um2, 2:1), fixed at
+RTL freeze, with every wide interface on its south edge, in the
 fabric stop's order: ingress 0, push 0, responses, credit returns, push 1,
 ingress 1, each bus in ascending bit order from west to east. Clock, reset
 and scan pins are on the north edge, with the clock at the centre. Pins use
@@ -16,7 +17,8 @@ M5 on the south edge and M4 or M5 on the north edge, and they never move after
 RTL freeze. The pin order file in the repository is the reference.
 
 Signals are routed on M1 to M7 inside the block. M8 and M9 carry the block's
-power grid, and the block's supply pins are its M9 straps. The chip's grid
+power grid, and the block's supply pins are its M9 straps: VDD and VSS in
+pairs every 10.8 um, 1.6 um wide, over the full height. The chip's grid
 connects to them from above.
 
 Clock and reset

@@ -216,9 +216,14 @@ Budgets
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle with the long edge south, sized by the flow
-from the synthesized netlist at 53% utilization. It is a trial outline until
-RTL freeze, when it is fixed. From the synthesis of commit c534b52:
+The outline is a 2:1 rectangle with the long edge south. It was fixed at RTL
+freeze (the RTL of commit 48920bf, unchanged since) from the netlist's area
+at 53% utilization, and is written into the flow's settings
+(``flow/config.mk``); the floorplan reports the derivation again from each
+synthesis and the floorplan check fails if the die is not 2:1 or the
+synthesized cells and macros fill the core by more than half a point off
+53%. The sum comes from the floorplan's own count of the synthesized netlist
+(LEF outlines, before the scan swap), in the run of commit 3e97a1d:
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +232,19 @@ RTL freeze, when it is fixed. From the synthesis of commit c534b52:
    * - Item
      - Value
    * - standard cells before the scan swap
-     - 13,574 um2
+     - 12,411.7 um2
    * - macros (LEF outlines)
-     - 15,512 um2
-   * - core at 53%
-     - 331.56 x 165.78 um (54,966 um2), on the row and site grid
-   * - die, with a 1.08 um margin
-     - 333.72 x 167.94 um (56,045 um2)
+     - 15,511.9 um2
+   * - core needed at 53%
+     - (12,411.7 + 15,511.9) / 0.53 = 52,686 um2
+   * - shape
+     - die of width 2H and height H, core 1.08 um (four rows) inside it on
+       every side: (2H - 2.16)(H - 2.16) = 52,686 gives H = 163.92 um
+   * - core, on whole rows and sites
+     - 599 rows by 6,030 sites: 325.62 x 161.73 um (52,662.5 um2), filled
+       to 53.0%
+   * - die
+     - 327.78 x 163.89 um, **53,719.9 um2**, exactly 2:1
 
 The fabric stop abuts the south edge, so every wide interface has its pins
 there, 0.192 um apart on M5, in the stop's order. A band of 30 um along the
@@ -266,10 +277,14 @@ load one branch of the register tree. The flops beside the south-edge pins
 must lie within 5% of the period (44 ps) of the mean arrival, which the port
 budgets count from. ``scan_en`` gets a buffer tree of its own.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over every
-macro to reach its M4 supply pins, M7 straps under the M8 and M9 straps, and
-M8 and M9 straps of its own. The block's supply pins are its M9 straps.
-Signals use M2 to M7.
+The power grid has M1 and M2 rails, M5 and M6 straps at 5.4 um, M5 straps
+over every macro to reach its M4 supply pins, and M7, M8 and M9 straps at
+10.8 um, the M7 ones under the M9 ones. The block's supply pins are its M9
+straps. Signals use M2 to M7. At a pitch of 21.6 um for M7 to M9, the
+sign-off analysis of layout L4 dropped 24.4 mV (3.48%) of VDD round the
+credit banks, where four macros of 2.0 mW stand among the engine's logic; a
+resistance estimate put most of it on M6 and M7 between strap crossings, so
+the pitch was halved (run record Sign-off of the frozen RTL).
 
 Reset and modes
 ---------------

@@ -20,3 +20,8 @@ signoff,S1,c534b52,,,,,,,,L1 whole run stopped after 8 minutes: the DEF held sof
 signoff,S2,c534b52,56.2,0.0,0.1,,1865,,,L2 whole run stopped after 86 minutes in the timing audits (2 GB left); drc markers are the sampled M7.W.2 and V6 counts
 signoff,S3,c534b52,33.2,0.0,6.4,,,,,L4 slack electrical power and routing passed; ir and drc not finished
 place,P1,7c139be,-14.6,-39.0,,,,,87824,current RTL through placement (make timing-place in its own folder); worst paths u_config.held_q into the ingress queue counts and the accumulator read stage; SLVT 8.2%
+place,P2,48920bf,5.3,0.0,,,,30395,89900,frozen RTL; fixed outline 327.78 x 163.89 um; M7 to M9 straps at 10.8 um; ideal clocks; SLVT 10.2%
+cts,C3,48920bf,16.3,0.0,5.0,,,30886,,12142 hold buffers
+groute,G9,48920bf,40.3,0.0,,2,,31947,,2788 hold buffers; 2 edges over adjusted capacity with free tracks
+route,L5,48920bf,48.6,0.0,9.3,2,0,32138,108277,3276 hold buffers on the routed wires; SLVT 0.6%; port skew passed (worst 14.9 ps); make signoff on 1bc4106
+signoff,S4,48920bf,56.6,0.0,4.1,,0,16453,108277,whole run 7047 s; FAIL on stale pending rows and four timing audits past the 60 minute time-out; IR 1.76% VDD 1.49% VSS; 143.6 mW

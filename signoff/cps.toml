@@ -3,6 +3,12 @@
 include = "signoff/cps.limits.toml"
 design = "design.json"
 
+# The timing audits (checks clocks, sdc, constrained, exceptions) trace the
+# paths of each of the 1,503 ports one at a time on the extracted layout of
+# about 108,000 cells; they had not finished after 60 minutes, the default
+# time-out. Every time-out is tripled.
+patience = 3
+
 # The flow's folder; a trial layout elsewhere is signed off with -D flow=FOLDER
 [vars]
 flow = "build/flow"

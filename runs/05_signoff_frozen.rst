@@ -1,0 +1,119 @@
+Sign-off of the frozen RTL
+==========================
+
+Layout L5 is the first of the frozen RTL (commit 48920bf, unchanged since)
+with the fixed outline and the denser upper power grid. It was built and
+signed off by ``make signoff`` on commit 1bc4106, which ran the flow from
+synthesis to GDS, the project's own checks and then
+``signoff run signoff/cps.toml --out build/signoff/full -j 4``.
+
+Changes from L4
+---------------
+
+- RTL: the slot order and free-slot changes in the staging (commits
+  0132cc4 to 48920bf), which L4 lacked.
+- Outline fixed at 327.78 x 163.89 um, 2:1, the cells and macros of the
+  frozen netlist at 53.0% of the core (derivation in the plan, Floorplan).
+- M7, M8 and M9 straps at 10.8 um instead of 21.6 um. In L4's sign-off
+  analysis, VDD dropped 24.4 mV (3.48%) round the credit banks. A map of
+  the worst drop per 10 um square placed 9 to 24 mV over the banks and the
+  engine logic round them (x 130 to 200 um, y 40 to 100 um) and 1 to 6 mV
+  elsewhere. By estimate, most of it was lateral: along the 0.288 um M6
+  straps over up to 10.8 um to the next M7 strap, and along M7 to the next
+  M8 strap. Halving the pitch of M7 to M9 quarters that part.
+
+Flow
+----
+
+Every stage from synthesis to GDS took under a minute (4 threads, 8 for
+detailed routing); the whole flow about five minutes.
+
+=========  ========  ========  ==========================================
+Stage      Setup     Hold      Notes
+=========  ========  ========  ==========================================
+place      +5.3 ps             ideal clocks, SLVT 10.2% of 89,900 cells
+cts        +16.3     +5.0      12,142 hold buffers
+groute     +40.3               2 gcell edges over their adjusted capacity,
+                               by 2 tracks in all, with free tracks; 2,788
+                               hold buffers
+route      +48.6     +9.3      after repair on the routed wires (3,276
+                               hold buffers); 0 router violations
+=========  ========  ========  ==========================================
+
+The final layout holds 108,277 standard cells (fill and taps aside), of
+which 18,206 are hold buffers and 3,856 buffers of the ``scan_en`` tree;
+cell area 32,138 um2 in the flow's count, 61.0% of the core.
+
+Own checks
+----------
+
+From ``build/signoff/own/results.txt``:
+
+- fpcheck: PASS. Die 327.780 x 163.890 um, 2:1; synthesized cells and
+  macros fill 53.0% of the core; placed utilization 61.0%; keep-outs clear;
+  1,468 pins south and 35 north in order; 16 macros face their channels;
+  16 chains of 1,287 to 1,288 flops hold all 20,605 scan flops; signals on
+  M2 to M7.
+- slvt: PASS, 0.6% of 108,277 cells (at most 32%). The repair on the
+  routed wires traded most SLVT cells back for LVT.
+- skew: PASS. Port registers against the mean arrival at 6_final, worst
+  +14.9 ps (north pins, fast corner) and +14.4 ps (ingress 0, fast), limit
+  44.4 ps; insertion 324.4 to 375.2 ps at the slow corner.
+- scan: PASS. 16 chains flushed, 21,635 bits compared, in the simulator
+  built by Verilator from the final netlist (405 s).
+- reset: PASS. No control output unknown after reset (23 s).
+
+Each check was also run on a broken copy of the final netlist and failed as
+it should: ``make reset-check-selftest`` (a response flop out of reset:
+``reset: FAIL edge 1: rsp0_valid is X``) and ``make scan-check-selftest``
+with the scan inputs of two flops of chains 3 and 11 swapped at position
+644 (``scan: FAIL chain 3: 614 of 1352 bits differ after 1288 cycles``).
+
+Sign-off run S4
+---------------
+
+The whole run took 7,047 s and ended ``SIGNOFF FAIL``: 21 checks passed;
+failed: gatesim, rtl, ir, clocks, sdc, constrained, exceptions, record.
+
+=====  ======  ========  ========
+Mode   Corner  Setup     Hold
+=====  ======  ========  ========
+func   SS      +56.6 ps  +23.8 ps
+func   TT      +181.6    +12.8
+func   FF      +239.1    +4.1
+shift  SS      +5580     +23.8
+shift  TT      +5694     +12.8
+shift  FF      +5754     +4.1
+=====  ======  ========  ========
+
+- gatesim, rtl, ir: every item passed; each failed only on a row of
+  ``signoff/pending`` under which nothing failed any more (the test
+  ``blocked`` on both netlists, the registers against the RTL, and the drop).
+  The rows were removed.
+- ir: VDD 1.76% (12.3 mV, at a bank 3 macro), VSS 1.49% (10.4 mV, at a
+  bank 2 macro), at 143.6 mW on the workload; 3.48% on VDD in L4. Macro
+  power is the specification's estimate.
+- clocks, sdc, constrained, exceptions: the timing audit of mode ``func``
+  at SS had not finished after 60 minutes, the default time-out, and all
+  four checks that read it failed on the time-out. The audit traces the
+  paths of each port in turn on the extracted layout. The configuration
+  now sets ``patience = 3``.
+- record: ``runs/signoff.csv`` had no row yet.
+- drc: passed, 0 violations, on 113 of the die's 561 windows that the
+  command draws; 69,157 markers lie in 14 rules that stock blocks break
+  too. The other 448 windows were not checked.
+- lvs passed (SRAMs as their LEF pins, metal traced to cell pins, no device
+  extraction on ASAP7); routing passed (0 violations, 0 opens and shorts,
+  nothing above M7 for signals); equivalence of the final netlist with the
+  synthesized one passed with ``scan_en`` held at 0.
+- coverage: lines 100% (761 of 761), branches 99.0% (295 of 298).
+- mutants: 86.7% (26 of 30, at least 85) and 90% in control (18 of 20).
+  Survivors: a round-robin pointer bit stuck at 1 in staging 1's pick for
+  push 1; bank 0's read enable stuck at 1 (extra reads, which change no
+  value at the ports); a pending bit of bank 1 stuck at 1 in its group
+  summary; an address bit of a constant-address write of staging 1's slot
+  states; in control, a close hit of slot 10 stuck at 1 and the reset term
+  of staging 0's ``read_second_q``. No test was added for them in this run.
+- Other figures: power 143.6 mW (macros 103.6, clock 10.3, leakage 2.2);
+  wire length 992,446 um; cell area 16,453 um2 in sign-off's count of
+  placed cells; line rate 100%.

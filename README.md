@@ -9,60 +9,55 @@ push ports behind a 2x2 crossbar. Consumers return credits on two return
 ports, and configuration arrives as in-band packets on ingress 0. The block is
 one flat level in ASAP7 at 1.125 GHz (888 ps), with 16 SRAM macros.
 
-![Routed layout of commit c534b52](doc/layout.png)
+![Routed layout L5 of the frozen RTL, commit 48920bf](doc/layout.png)
 
 ## Targets and results
 
-Figures name the commit of the RTL they were measured on. The routed layout
-and the whole sign-off run are of commit c534b52, an earlier RTL than the
-current one; the current RTL has been taken through placement only. The
+The RTL is frozen at commit 48920bf; from then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit. The
+outline was fixed from the frozen netlist in commit 3e97a1d. Figures below
+are of layout L5, built from the frozen RTL by `make signoff` on commit
+1bc4106, and of sign-off run S4 on it (runs/05_signoff_frozen.rst). The
 block is **not signed off**: `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 line per cycle (100%) | 100.0% | bench run `workload`, sign-off bench check, commit c4065bf |
-| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every run | bench, commit c4065bf |
-| Credits never negative, return usable next cycle | | asserted in every run | bench, commit c4065bf |
-| Size | about 48,000 instances | 79,652 cells at synthesis, 87,824 after placement (4 credit banks, 16 macros) | `make synth`, `make timing-place`, commit 7c139be; see runs/00_cell_count.rst |
-| Setup at placement, SS, func | WNS no worse than -44 ps | WNS -14.6 ps, TNS -39.0 ps | `make timing-place`, commit 7c139be |
-| Setup after routing, SS, func | 0 ps | +50.2 ps (layout L3), +17.6 ps (L4) in the flow; +33.2 ps in sign-off on L4 | runs/03_route.rst, runs/04_signoff.rst, commit c534b52 |
-| Hold after routing, FF | 0 ps | +7.3 ps (L3), +7.9 ps (L4) in the flow; +6.4 ps in sign-off on L4 | runs/03_route.rst, runs/04_signoff.rst, commit c534b52 |
-| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items, on L2 and on L4 | runs/04_signoff.rst |
-| Port flops against the mean clock arrival | 5% (44 ps) | worst 10.7 ps (L4) | `make skew`, commit c534b52 |
-| SLVT share | at most 32% | 8.2% of cells after placement | commit 7c139be |
-| Outline | 2:1, 53% | trial, from the netlist at each floorplan: 326.70 x 164.43 um die for commit 7c139be | not frozen |
-| Pins | the stop's order, south edge | checked by `make fpcheck` | CI |
-| Static IR drop | 3% per rail | 3.48% on VDD at 156 mW in sign-off's analysis of layout L4; VSS not reported; 8.0% and 7.5% in the flow's own analysis | runs/04_signoff.rst, open |
-| DRC, LVS | no error beyond a stock block's | LVS passed on L2; DRC failed on L2 at the grid's via stacks; on L4 its first ten windows held none of those markers, the rest unchecked | runs/04_signoff.rst, open |
-| Routing | no violation | 0 router violations; sign-off routing check passed on L4 | runs/03_route.rst, runs/04_signoff.rst |
-| Power | | 156 mW on the workload, layout L4 | sign-off power check |
-| Coverage | 90% lines and branches | passed | sign-off coverage check, commit c4065bf |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 18 of 20 caught | sign-off mutants check, commit c4065bf |
+| Throughput | 1 line per cycle (100%) | 100.0% | sign-off bench check, run S4 |
+| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every run | bench, run S4 |
+| Credits never negative, return usable next cycle | | asserted in every run | bench, run S4 |
+| Size | about 48,000 instances | 79,652 cells at synthesis; 108,277 standard cells in L5, of them 18,206 hold buffers | `make synth`, L5; see runs/00_cell_count.rst |
+| Setup, SS, func | 0 ps | +48.6 ps in the flow after routing; +56.6 ps in sign-off | L5, run S4 |
+| Hold, FF | 0 ps | +9.3 ps in the flow; +4.1 ps in sign-off, func and shift | L5, run S4 |
+| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | run S4 |
+| Port flops against the mean clock arrival | 5% (44 ps) | worst 14.9 ps | `make skew` in `make signoff`, L5 |
+| SLVT share | at most 32% | 0.6% of cells in L5 (10.2% after placement) | own check `slvt`, L5 |
+| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | own check `fpcheck`, L5 |
+| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | own check `fpcheck`, L5 |
+| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% at 143.6 mW | run S4 |
+| DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | run S4 |
+| Routing | no violation | 0 violations, opens or shorts | run S4 |
+| Power | | 143.6 mW on the workload, TT | run S4 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | run S4 |
+| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 90% (18 of 20) | run S4 |
 
 ## Status
 
-Closed: the function at the ports (every bench run passes and the line rate
-is 100%), coverage and mutants, the three protocol and pipeline model checks,
-placement timing of the current RTL at the slow corner, the pin order, 16 scan
-chains of equal length, flushed by `make scan-check`, and the four-state
-reset check, `make reset-check`, both on the placed netlist of commit
-c534b52.
+Closed on L5: the function at the ports, coverage and mutants, slack in
+both modes at SS, TT and FF, electrical limits, IR drop on both rails,
+routing, LVS and the sampled DRC, equivalence of the final netlist, the
+floorplan and outline, the pin order, 16 scan chains flushed by
+`make scan-check`, and the four-state reset check, `make reset-check`.
 
 Open, and listed in `signoff/pending` where sign-off sees them:
 
-- The routed layout and the whole sign-off run are of commit c534b52; the RTL
-  has changed since (free slots and slot order in the staging), so the
-  netlist checks against the current RTL fail on that layout until it is
-  routed again.
-- Static IR drop on VDD is 3.48% in sign-off's analysis of layout L4,
-  against 3%.
-- DRC at the grid's via stacks was fixed in layout L4 but checked only on its
-  first ten windows, and no whole sign-off run has reached its verdict: the
-  run on L2 was stopped at 86 minutes with the machine's memory nearly full.
-- The clocks, sdc, constrained and exceptions checks have run only early, on
-  the placed design.
-- RTL freeze, the fixed outline, and the late change on returns to disabled
-  windows are still to come.
+- The timing audits behind the checks clocks, sdc, constrained and
+  exceptions did not finish within the command's default time-out of 60
+  minutes on L5; the configuration now triples it.
+- `runs/signoff.csv`, the record of the main figures, is new.
+- DRC has been judged only on the windows that the command draws.
+- About 18,000 hold buffers (17% of the cells) and the cell count, well
+  above the plan's 48,000 instances.
+- The late change on returns to disabled windows is still to come.
 
 ## Documents
 
@@ -84,7 +79,7 @@ The test command, which CI runs on a clean checkout:
     make check
 
 It runs the sign-off command's checks of the lock, design.json, the
-testbench and mutants, then the flow through global placement with its
+testbench, coverage and mutants, then the flow through global placement with its
 checks: constraints of every mode, equivalence of the placed netlist with the
 RTL, early sign-off of the placed design, and the floorplan and scan check.
 
@@ -93,7 +88,10 @@ and pipeline models, outside CI), `make synth`, `make place`,
 `make timing-place`, `make picture`, and from placement to GDS `make cts`,
 `make groute`, `make route`, `make final`, `make gds`, with `make skew` for
 the port flops' clock arrival and `make scan-check` and `make reset-check`
-on a layout netlist. `CREDIT_BANKS=2|4|8` selects the number
+on a layout netlist. `make signoff` rebuilds the layout from the RTL to GDS,
+runs the project's own checks (floorplan and outline, SLVT share, port-flop
+skew, scan shift, reset) and the whole sign-off run, and writes a summary to
+`build/signoff/summary.rst`; it takes about two hours. `CREDIT_BANKS=2|4|8` selects the number
 of credit banks (default 4).
 
 ## What it needs
