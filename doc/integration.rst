@@ -59,3 +59,34 @@ Scan
 
 ``scan_en`` must be 0 in functional operation. In shift mode the clock runs at
 100 MHz and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view of the final layout to
+``build/flow/handoff``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``cps_top.gds``
+     - layout with the standard cells merged; the SRAMs are the kit's
+       abstract macros with no layout of their own
+   * - ``cps_top.lef``
+     - abstract with pins, supply pins on M9 and obstructions
+   * - ``cps_top_slow.lib``, ``cps_top_fast.lib``
+     - timing models at SS and FF, each written in a session with only that
+       corner loaded and without the inputs' driving cell
+   * - ``cps_top.v``
+     - final netlist, tap cells left out
+   * - ``cps_top.spef``
+     - parasitics of the routed wires (the kit has one extraction rule set)
+   * - ``cps_top_func.sdc``
+     - functional constraints with the port budgets resolved against the
+       built clock tree
+   * - ``cps_top.pins``
+     - the pin order file
+

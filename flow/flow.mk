@@ -46,7 +46,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapce
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing layout-picture slvt fpcheck-final
+.PHONY: cts groute route final gds skew congestion timing layout-picture slvt fpcheck-final handoff
 
 # Synthesis
 synth:
@@ -106,6 +106,18 @@ final: route
 gds: final
 	@$(STAMP) $(FLOW_STAMPS)/gds $(FLOW_STAMPS)/final -- \
 	$(ORFS) do-gds
+
+# Hand-off views: GDS, abstract, timing models at the slow and fast corners,
+# netlist, parasitics, constraints and the pin order
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+HANDOFF_RUN = $(call ORFS_RUN,handoff,handoff:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_HANDOFF_DIR=$(HANDOFF_DIR)
+handoff: gds
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=views CPS_HANDOFF_CORNER=slow
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=slow
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=fast
+	@cp $(FLOW_DIR)/results/asap7/cps/base/6_final.gds $(HANDOFF_DIR)/cps_top.gds
+	@cp $(PIN_ORDER) $(HANDOFF_DIR)/cps_top.pins
+	@ls $(HANDOFF_DIR)
 
 # Picture of the routed design for the documents
 LAYOUT_PICTURE = doc/layout.png

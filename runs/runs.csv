@@ -24,4 +24,4 @@ place,P2,48920bf,5.3,0.0,,,,30395,89900,frozen RTL; fixed outline 327.78 x 163.8
 cts,C3,48920bf,16.3,0.0,5.0,,,30886,,12142 hold buffers
 groute,G9,48920bf,40.3,0.0,,2,,31947,,2788 hold buffers; 2 edges over adjusted capacity with free tracks
 route,L5,48920bf,48.6,0.0,9.3,2,0,32138,108277,3276 hold buffers on the routed wires; SLVT 0.6%; port skew passed (worst 14.9 ps); make signoff on 1bc4106
-signoff,S4,48920bf,56.6,0.0,4.1,,0,16453,108277,whole run 7047 s; FAIL on stale pending rows and four timing audits past the 60 minute time-out; IR 1.76% VDD 1.49% VSS; 143.6 mW
+signoff,S4,48920bf,56.6,0.0,4.1,,0,,108277,whole run 7047 s; FAIL on stale pending rows and four timing audits past the 60 minute time-out; IR 1.76% VDD 1.49% VSS; 143.6 mW

@@ -91,7 +91,10 @@ the port flops' clock arrival and `make scan-check` and `make reset-check`
 on a layout netlist. `make signoff` rebuilds the layout from the RTL to GDS,
 runs the project's own checks (floorplan and outline, SLVT share, port-flop
 skew, scan shift, reset) and the whole sign-off run, and writes a summary to
-`build/signoff/summary.rst`; it takes about two hours. `CREDIT_BANKS=2|4|8` selects the number
+`build/signoff/summary.rst`; it takes about two hours. `make handoff` writes the hand-off views of the
+final layout to `build/flow/handoff`: GDS, LEF abstract, Liberty timing
+models at the slow and fast corners, netlist, SPEF, the functional SDC and
+the pin order file. `CREDIT_BANKS=2|4|8` selects the number
 of credit banks (default 4).
 
 ## What it needs
