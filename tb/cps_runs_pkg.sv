@@ -676,6 +676,18 @@ package cps_runs_pkg;
       send_words(0, make_header(OPCODE_PASTE, 60, take_tag(0), 20'hfffff), encode_line(random_data()));
       send_words(1, make_header(OPCODE_PASTE, 61, take_tag(1), 20'ha5a5a), encode_line(random_data()));
       wait_idle();
+
+      // Use more lines than a staging holds, so that the decision comes
+      // ahead of the second beat in every slot
+      phase("accepted lines whose second beat comes after the decision, more than a staging holds");
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      for (int i = 0; i < 130; i++) begin
+        paste(0, 60, 0, 10 + i % 4);
+        paste(1, 61, 0, 10 + (i + 2) % 4);
+      end
+      wait_idle(3000);
+      expect_pastes("accepted open lines", accepted_before, rejected_before, 130, 0, 130, 0);
     endtask
 
     // ------------------------------------------------------------------
@@ -1126,7 +1138,7 @@ package cps_runs_pkg;
           test_config();
         end
         "framing": begin
-          cycle_limit = 5000;
+          cycle_limit = 8000;
           test_framing();
         end
         "ecc": begin
