@@ -573,6 +573,8 @@ package cps_runs_pkg;
     task test_framing();
       int accepted_before [2];
       int rejected_before [2];
+      int low_cycles [2];
+      int waited;
       line_words_t words;
       int gaps [7];
       gaps = '{1, 2, 3, 5, 8, 13, 20};
@@ -688,6 +690,39 @@ package cps_runs_pkg;
       end
       wait_idle(3000);
       expect_pastes("accepted open lines", accepted_before, rejected_before, 130, 0, 130, 0);
+
+      // Every slot has now closed a line after its decision, rejected and
+      // accepted, and each must still take a line
+      phase("both push ports held until each ingress stops");
+      configure(66, page_of(66), 2, 66);
+      configure(67, page_of(67), 2, 67);
+      consumer_on[66] = 1;
+      consumer_on[67] = 1;
+      wait_responses();
+      fabric_hold[0] = 1;
+      fabric_hold[1] = 1;
+      for (int i = 0; i < 140; i++) begin
+        paste(0, 66);
+        paste(1, 67);
+      end
+      low_cycles = '{0, 0};
+      waited = 0;
+      while ((low_cycles[0] < 40 || low_cycles[1] < 40) && waited < 1500) begin
+        tick();
+        waited++;
+        for (int p = 0; p < 2; p++) begin
+          if (pins.ing_ready[p] === 1'b0 && beats[p].size() > 0) low_cycles[p]++;
+          else low_cycles[p] = 0;
+        end
+      end
+      for (int p = 0; p < 2; p++) begin
+        $display("[%0d] ingress %0d stopped with %0d lines held", cycle, p, held[p]);
+        if (low_cycles[p] < 40) fail($sformatf("ingress %0d never stopped with both push ports held", p));
+        if (held[p] < 128 || held[p] > 129) fail($sformatf("ingress %0d stopped with %0d lines held, the staging has 128 slots", p, held[p]));
+      end
+      fabric_hold[0] = 0;
+      fabric_hold[1] = 0;
+      wait_idle(3000);
     endtask
 
     // ------------------------------------------------------------------
