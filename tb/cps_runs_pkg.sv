@@ -1003,6 +1003,8 @@ package cps_runs_pkg;
 
     task test_reset();
       bit found;
+      int low_cycles;
+      int waited;
       start_run();
       reply_port = 1;
 
@@ -1045,6 +1047,34 @@ package cps_runs_pkg;
       tick(100);
       reset_with_accesses(2, 0);
       expect_credit(9, 5, 0, 0);
+
+      phase("reset with staging 0 full of lines for a held push port");
+      configure(92, page_of(92), 2, 92);
+      consumer_on[92] = 1;
+      wait_responses();
+      fabric_hold[0] = 1;
+      for (int i = 0; i < 300; i++) paste(0, 92);
+      low_cycles = 0;
+      waited = 0;
+      while (low_cycles < 40 && waited < 2000) begin
+        tick();
+        waited++;
+        if (pins.ing_ready[0] === 1'b0 && beats[0].size() > 0) low_cycles++;
+        else low_cycles = 0;
+      end
+      $display("[%0d] ingress 0 stopped with %0d lines held, reset follows", cycle, held[0]);
+      if (low_cycles < 40) fail("ingress 0 never stopped while push 0 was held");
+      reset_now(2);
+      release_reset();
+      wait_ready();
+      fabric_hold[0] = 0;
+
+      // Nothing has been read from staging since the reset
+      phase("staging error counters after that reset");
+      for (int s = 0; s < 2; s++) begin
+        expect_status(STATUS_CORRECTED_STAGING + s, 0);
+        expect_status(STATUS_UNCORRECTABLE_STAGING + s, 0);
+      end
 
       phase("traffic after the last reset");
       traffic(100);
