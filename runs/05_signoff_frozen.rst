@@ -86,6 +86,9 @@ shift  TT      +5694     +12.8
 shift  FF      +5754     +4.1
 =====  ======  ========  ========
 
+- Paths that touch the SRAMs and register files are estimates, since the
+  kit gives those macros typical timing views only, and so are power and
+  drop, which take the macros' power from the specification's figures.
 - gatesim, rtl, ir: every item passed; each failed only on a row of
   ``signoff/pending`` under which nothing failed any more (the test
   ``blocked`` on both netlists, the registers against the RTL, and the drop).

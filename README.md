@@ -17,7 +17,10 @@ The RTL is frozen at commit 48920bf; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline was fixed from the frozen netlist in commit 3e97a1d. Figures below
 are of layout L5, built from the frozen RTL by `make signoff` on commit
-1bc4106, and of sign-off run S4 on it (runs/05_signoff_frozen.rst). The
+1bc4106, and of sign-off run S4 on it (runs/05_signoff_frozen.rst). Slack
+on paths through the SRAMs and register files is an estimate, because the
+kit gives them typical timing views only; power and IR drop are estimates
+too, with the macros' power taken from the specification. The
 block is **not signed off**: `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
