@@ -116,7 +116,33 @@ shift  FF      +5754     +4.1
   value at the ports); a pending bit of bank 1 stuck at 1 in its group
   summary; an address bit of a constant-address write of staging 1's slot
   states; in control, a close hit of slot 10 stuck at 1 and the reset term
-  of staging 0's ``read_second_q``. No test was added for them in this run.
+  of staging 0's ``read_second_q``.
+
+Tests for the surviving mutants
+-------------------------------
+
+Three of the six survivors change what the ports show, and the bench now
+catches them (commits 56c4045 to 164febe, ``tb/cps_runs_pkg.sv`` only):
+
+- Slot 10's close hit (control): the framing run sends 130 accepted lines a
+  port whose second beat comes 10 to 13 cycles after the decision, so every
+  slot takes one. The mutant pushes a line with the wrong poison code.
+- The slot-state address bit: the framing run then holds both push ports
+  until each ingress stops, which must happen with 128 lines held. The
+  mutant leaks a slot of staging 1 and stops at 127.
+- The reset term of ``read_second_q`` (control): the reset run resets the
+  block with staging 0 full, after which the staging error counters must
+  read 0. The mutant counts a word and counter 8 reads 1.
+
+The other three show nothing at the ports. The round-robin pointer bit only
+reorders lines on push 1, whose order the interface specification leaves
+free. Bank 0's read enable held on adds reads whose data no stage uses.
+Bank 1's pending bit held on changes only when returns are folded into the
+counts, which the specification leaves open and which no outcome depends
+on. With the new bench,
+``signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants``
+passed with 27 of 30 mutants caught (90%, two more proved equivalent) and
+20 of 20 in control.
 - Other figures: power 143.6 mW (macros 103.6, clock 10.3, leakage 2.2);
   wire length 992,446 um; cell area 16,453 um2 in sign-off's count of
   placed cells; line rate 100%.

@@ -41,7 +41,7 @@ block is **not signed off**: `signoff/pending` lists what is open.
 | Routing | no violation | 0 violations, opens or shorts | run S4 |
 | Power | | 143.6 mW on the workload, TT | run S4 |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | run S4 |
-| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 90% (18 of 20) | run S4 |
+| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | sign-off mutants check, commit 164febe (86.7% and 90% in run S4) |
 
 ## Status
 
