@@ -146,3 +146,24 @@ passed with 27 of 30 mutants caught (90%, two more proved equivalent) and
 - Other figures: power 143.6 mW (macros 103.6, clock 10.3, leakage 2.2);
   wire length 992,446 um; cell area 16,453 um2 in sign-off's count of
   placed cells; line rate 100%.
+
+Timing audits with three times the time-out
+-------------------------------------------
+
+With ``patience = 3``, the four checks passed on L5 in a run of their own,
+``signoff run signoff/cps.toml --only sdc,exceptions,clocks,constrained
+--out build/signoff/audit -j 4`` (commit d4c001d), in 5,684 s::
+
+    PASS  exceptions   3 of 3 items passed, 5680 s
+    PASS  constrained  19 of 19 items passed, 5682 s
+    PASS  clocks       10 of 10 items passed, 5682 s
+    PASS  sdc          20 of 20 items passed, 5684 s
+    figures: timed_endpoints=90114 exceptions=2 excepted_endpoints=0
+
+The record of the main figures, ``runs/signoff.csv``, was written by
+``signoff run signoff/cps.toml --only bench,size,placement,routing,power,slack
+--record`` on the same layout. With these, every check of the command has
+now passed on L5, though not yet in one whole run. A second draw of DRC
+windows (``--seed 2``) was started and stopped early to free memory for the
+whole run beside it, so DRC still rests on the 113 windows of run S4.
+

@@ -52,3 +52,11 @@ on commit 1bc4106, 7,047 s::
 The rows of ``signoff/pending`` that gatesim, rtl and ir failed on were
 stale and have been removed. The four timing audits failed on the default
 time-out of 60 minutes; the configuration now sets ``patience = 3``.
+
+The four audits in a run of their own with ``patience = 3``, 5,684 s::
+
+    PASS  exceptions   3 of 3 items passed, 5680 s
+    PASS  constrained  19 of 19 items passed, 5682 s
+    PASS  clocks       10 of 10 items passed, 5682 s
+    PASS  sdc          20 of 20 items passed, 5684 s
+

@@ -32,6 +32,7 @@ block is **not signed off**: `signoff/pending` lists what is open.
 | Setup, SS, func | 0 ps | +48.6 ps in the flow after routing; +56.6 ps in sign-off | L5, run S4 |
 | Hold, FF | 0 ps | +9.3 ps in the flow; +4.1 ps in sign-off, func and shift | L5, run S4 |
 | Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | run S4 |
+| Constraints and clocks | every endpoint timed, every exception with a reason | clocks, sdc, constrained and exceptions passed, 90,114 endpoints timed | audit run on L5, runs/05_signoff_frozen.rst |
 | Port flops against the mean clock arrival | 5% (44 ps) | worst 14.9 ps | `make skew` in `make signoff`, L5 |
 | SLVT share | at most 32% | 0.6% of cells in L5 (10.2% after placement) | own check `slvt`, L5 |
 | Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | own check `fpcheck`, L5 |
@@ -51,15 +52,17 @@ routing, LVS and the sampled DRC, equivalence of the final netlist, the
 floorplan and outline, the pin order, 16 scan chains flushed by
 `make scan-check`, and the four-state reset check, `make reset-check`.
 
-Open, and listed in `signoff/pending` where sign-off sees them:
+Every check of the sign-off command has passed on L5, but not yet in one
+whole run: run S4 failed on stale pending rows and on the timing audits'
+60-minute time-out, and the audits then passed in a run of their own with
+the time-out tripled (5,684 s). `signoff/pending` is empty.
 
-- The timing audits behind the checks clocks, sdc, constrained and
-  exceptions did not finish within the command's default time-out of 60
-  minutes on L5; the configuration now triples it.
-- `runs/signoff.csv`, the record of the main figures, is new.
-- DRC has been judged only on the windows that the command draws.
-- About 18,000 hold buffers (17% of the cells) and the cell count, well
-  above the plan's 48,000 instances.
+Open:
+
+- A whole sign-off run with the tripled time-out, to give one verdict.
+- DRC has been judged only on the 113 of 561 windows that the command draws.
+- About 18,000 hold buffers (17% of the cells), and a cell count well above
+  the plan's 48,000 instances.
 - The late change on returns to disabled windows is still to come.
 
 ## Documents
