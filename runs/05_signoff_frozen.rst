@@ -44,6 +44,13 @@ The final layout holds 108,277 standard cells (fill and taps aside), of
 which 18,206 are hold buffers and 3,856 buffers of the ``scan_en`` tree;
 cell area 32,138 um2 in the flow's count, 61.0% of the core.
 
+Of the 18,206 hold buffers, 13,427 end at a scan flop's SI pin, counted
+along each buffer chain in the final netlist: the chains are stitched by
+location before the tree is built, so consecutive flops often sit on
+different leaves of the tree, and their short QN to SI paths need delay at
+the fast corner. Stitching each chain in leaf order after the tree would
+leave most of them out; that has not been tried.
+
 Own checks
 ----------
 
