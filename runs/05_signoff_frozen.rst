@@ -174,3 +174,24 @@ now passed on L5, though not yet in one whole run. A second draw of DRC
 windows (``--seed 2``) was started and stopped early to free memory for the
 whole run beside it, so DRC still rests on the 113 windows of run S4.
 
+Sign-off run S5
+---------------
+
+``make signoff`` on commit db84a78 (the same layout, the new bench, empty
+``signoff/pending``, ``patience = 3``) ran every own check again (all pass)
+and the whole sign-off run, which ended::
+
+    FAIL  record       12 of 13 items passed, 0 s
+            fail listed: 3 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, timed_endpoints
+    SIGNOFF FAIL cps (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed, the four timing audits included (7,398 s), with
+the same slack, drop and power as S4, DRC on its 113 windows with no
+violation, and mutants at 27 of 30 and 20 of 20. The record's twelve other
+figures matched. The missing three (``timed_endpoints`` 90,114,
+``exceptions`` 2, ``excepted_endpoints`` 0) come from the audits, which the
+recording run left out; the row ``cps:record:listed`` in
+``signoff/pending`` holds them until a run with ``--record`` on the audits
+writes them, after which a whole run can give its verdict without a pending
+row.
+

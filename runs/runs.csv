@@ -25,3 +25,4 @@ cts,C3,48920bf,16.3,0.0,5.0,,,30886,,12142 hold buffers
 groute,G9,48920bf,40.3,0.0,,2,,31947,,2788 hold buffers; 2 edges over adjusted capacity with free tracks
 route,L5,48920bf,48.6,0.0,9.3,2,0,32138,108277,3276 hold buffers on the routed wires; SLVT 0.6%; port skew passed (worst 14.9 ps); make signoff on 1bc4106
 signoff,S4,48920bf,56.6,0.0,4.1,,0,,108277,whole run 7047 s; FAIL on stale pending rows and four timing audits past the 60 minute time-out; IR 1.76% VDD 1.49% VSS; 143.6 mW
+signoff,S5,48920bf,56.6,0.0,4.1,,0,,108277,whole run with patience 3 about 7400 s; 28 checks pass; FAIL only on record (audit figures missing from runs/signoff.csv; pending)

@@ -1,7 +1,50 @@
 Sign-off excerpts
 =================
 
-Whole run S4 on layout L5 (frozen RTL, commit 48920bf), from ``make signoff``
+Whole run S5 on layout L5 (frozen RTL, commit 48920bf), from ``make signoff``
+on commit db84a78, with ``patience = 3``, 7,400 s or so::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 86 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 126 s
+    PASS  placement    4 of 4 items passed, 208 s
+    PASS  grid         7 of 7 items passed, 289 s
+    PASS  equiv        6 of 6 items passed, 307 s
+    PASS  coverage     3 of 3 items passed, 340 s
+    PASS  crossings    2 of 2 items passed, 642 s
+    PASS  lvs          7 of 7 items passed, 1004 s
+    PASS  bench        14 of 14 items passed, 1931 s
+    PASS  rtl          7 of 7 items passed, 2035 s
+    PASS  macros       19 of 19 items passed, 2404 s
+    PASS  parasitics   3 of 3 items passed, 2452 s
+    PASS  electrical   13 of 13 items passed, 2452 s
+    PASS  slack        36 of 36 items passed, 2458 s
+    PASS  corners      11 of 11 items passed, 2458 s
+    PASS  power        3 of 3 items passed, 2588 s
+    PASS  gatesim      22 of 22 items passed, 3064 s
+    PASS  ir           2 of 2 items passed, 3393 s
+    PASS  drc          3 of 3 items passed, 6158 s
+    PASS  mutants      2 of 2 items passed, 6511 s
+    PASS  exceptions   3 of 3 items passed, 7394 s
+    PASS  constrained  19 of 19 items passed, 7396 s
+    PASS  clocks       10 of 10 items passed, 7396 s
+    PASS  sdc          20 of 20 items passed, 7398 s
+    PASS  routing      6 of 6 items passed, 7939 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       12 of 13 items passed, 0 s
+            fail listed: 3 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, timed_endpoints
+    SIGNOFF FAIL cps (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one failing item is the record: the three figures of the timing audits
+were not yet in ``runs/signoff.csv``. It stands in ``signoff/pending``.
+
+Earlier, whole run S4 on layout L5 (frozen RTL, commit 48920bf), from ``make signoff``
 on commit 1bc4106, 7,047 s::
 
     N/A   rebuilt      no [[rebuilt]] view is listed

@@ -17,7 +17,7 @@ The RTL is frozen at commit 48920bf; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline was fixed from the frozen netlist in commit 3e97a1d. Figures below
 are of layout L5, built from the frozen RTL by `make signoff` on commit
-1bc4106, and of sign-off run S4 on it (runs/05_signoff_frozen.rst). Slack
+1bc4106, and of sign-off runs S4 and S5 on it (runs/05_signoff_frozen.rst). Slack
 on paths through the SRAMs and register files is an estimate, because the
 kit gives them typical timing views only; power and IR drop are estimates
 too, with the macros' power taken from the specification. The
@@ -25,24 +25,24 @@ block is **not signed off**: `signoff/pending` lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 line per cycle (100%) | 100.0% | sign-off bench check, run S4 |
-| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every run | bench, run S4 |
-| Credits never negative, return usable next cycle | | asserted in every run | bench, run S4 |
+| Throughput | 1 line per cycle (100%) | 100.0% | sign-off bench check, runs S4 and S5 |
+| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every run | bench, runs S4 and S5 |
+| Credits never negative, return usable next cycle | | asserted in every run | bench, runs S4 and S5 |
 | Size | about 48,000 instances | 79,652 cells at synthesis; 108,277 standard cells in L5, of them 18,206 hold buffers | `make synth`, L5; see runs/00_cell_count.rst |
-| Setup, SS, func | 0 ps | +48.6 ps in the flow after routing; +56.6 ps in sign-off | L5, run S4 |
-| Hold, FF | 0 ps | +9.3 ps in the flow; +4.1 ps in sign-off, func and shift | L5, run S4 |
-| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | run S4 |
-| Constraints and clocks | every endpoint timed, every exception with a reason | clocks, sdc, constrained and exceptions passed, 90,114 endpoints timed | audit run on L5, runs/05_signoff_frozen.rst |
+| Setup, SS, func | 0 ps | +48.6 ps in the flow after routing; +56.6 ps in sign-off | L5, runs S4 and S5 |
+| Hold, FF | 0 ps | +9.3 ps in the flow; +4.1 ps in sign-off, func and shift | L5, runs S4 and S5 |
+| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | runs S4 and S5 |
+| Constraints and clocks | every endpoint timed, every exception with a reason | clocks, sdc, constrained and exceptions passed, 90,114 endpoints timed | run S5 |
 | Port flops against the mean clock arrival | 5% (44 ps) | worst 14.9 ps | `make skew` in `make signoff`, L5 |
 | SLVT share | at most 32% | 0.6% of cells in L5 (10.2% after placement) | own check `slvt`, L5 |
 | Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | own check `fpcheck`, L5 |
 | Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | own check `fpcheck`, L5 |
-| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% at 143.6 mW | run S4 |
-| DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | run S4 |
-| Routing | no violation | 0 violations, opens or shorts | run S4 |
-| Power | | 143.6 mW on the workload, TT | run S4 |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | run S4 |
-| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | sign-off mutants check, commit 164febe (86.7% and 90% in run S4) |
+| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% at 143.6 mW | runs S4 and S5 |
+| DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | runs S4 and S5 |
+| Routing | no violation | 0 violations, opens or shorts | runs S4 and S5 |
+| Power | | 143.6 mW on the workload, TT | runs S4 and S5 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | runs S4 and S5 |
+| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | run S5 (86.7% and 90% in run S4, before the new tests) |
 
 ## Status
 
@@ -52,17 +52,19 @@ routing, LVS and the sampled DRC, equivalence of the final netlist, the
 floorplan and outline, the pin order, 16 scan chains flushed by
 `make scan-check`, and the four-state reset check, `make reset-check`.
 
-Every check of the sign-off command has passed on L5, but not yet in one
-whole run: run S4 failed on stale pending rows and on the timing audits'
-60-minute time-out, and the audits then passed in a run of their own with
-the time-out tripled (5,684 s). `signoff/pending` is empty.
+Whole sign-off run S5 on L5 (`make signoff` on commit db84a78) passed 28
+checks and failed one: the record of the main figures, `runs/signoff.csv`,
+lacks the three figures of the timing audits, because the run that wrote it
+left the audits out. That item stands in `signoff/pending`. The own checks
+all passed in the same run.
 
 Open:
 
-- A whole sign-off run with the tripled time-out, to give one verdict.
+- The audits' figures in `runs/signoff.csv` (a run of about 95 minutes
+  with `--record` on the audits), then a whole run without a pending row.
 - DRC has been judged only on the 113 of 561 windows that the command draws.
-- About 18,000 hold buffers (17% of the cells), and a cell count well above
-  the plan's 48,000 instances.
+- About 18,000 hold buffers (17% of the cells), 13,427 of them on scan
+  inputs, and a cell count well above the plan's 48,000 instances.
 - The late change on returns to disabled windows is still to come.
 
 ## Documents
