@@ -91,3 +91,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_line_rate_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: 2:1, the frozen netlist's cells and macros at
+# 53% of the core, a die of 327.78 x 163.89 um
+[[goal]]
+figure = "die_area_um2"
+max = 53720.0
