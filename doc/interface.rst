@@ -495,7 +495,8 @@ Operations
        the returns, and the size (bits 36:33)
    * - 5
      - read status
-     - replies with status counter n (bits 15:0); n above 11 is invalid
+     - replies with status counter n (bits 15:0); n above 11 is invalid, and
+       after the late change n above 15
    * - 6
      - write error mask
      - the masks of word 4 are XORed into the stored check bits of word 0 of
@@ -539,6 +540,9 @@ is not cleared by a read.
      - words corrected on the read from staging 0, 1
    * - 10, 11
      - uncorrectable words on the read from staging 0, 1
+   * - 12, 13, 14, 15
+     - after the late change only: credit returns dropped at disabled
+       windows of credit bank 0, 1, 2, 3
 
 Reset
 -----
@@ -605,3 +609,139 @@ Requests that meet
        bits are written
    * - two accepted lines with the same line address
      - cannot be outstanding together while software follows the credits
+
+After the late change
+---------------------
+
+The late change is made on the closed layout database. After it, every rule
+above still holds, apart from the one that applies returns to disabled
+windows.
+
+Dropped returns
+~~~~~~~~~~~~~~~
+
+A credit return whose window is disabled when the return arrives is dropped:
+its credits are never applied, and it is counted in the drop counter of the
+window's credit bank. Window w is in credit bank w mod 4. Returns to closed
+and open windows are applied as before. A return of count 0 has no effect on
+any window and is not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Number
+     - Counter
+     - Counts
+   * - 12
+     - drops, bank 0
+     - returns dropped at disabled windows 0, 4, 8, ... 252
+   * - 13
+     - drops, bank 1
+     - returns dropped at disabled windows 1, 5, 9, ... 253
+   * - 14
+     - drops, bank 2
+     - returns dropped at disabled windows 2, 6, 10, ... 254
+   * - 15
+     - drops, bank 3
+     - returns dropped at disabled windows 3, 7, 11, ... 255
+
+You read a drop counter with the read status operation, like the other status
+counters. Each is 16 bits and reads 0 after reset. It rises by one for each
+dropped return, by two when both return ports drop a return to its bank in
+the same cycle, and saturates at 65,535. A read does not clear it. A read
+status with a counter number above 15 is invalid.
+
+Timing
+~~~~~~
+
+Each return is judged once, as it arrives, by the window's mode at that
+time, and the judgement is final. Returns taken in before a window is
+disabled are therefore kept, even when they have not yet been folded into
+its count.
+
+Let r be the cycle in which ``rsp0_valid`` answers a write context packet
+for the window. A return to the window in cycle r - 3 or later is judged by
+the mode that the packet writes, and a return in cycle r - 4 or earlier by
+the mode before it. Without contention r is the sixth cycle after the
+packet's second beat, so the new mode judges returns from the third cycle
+after the second beat on.
+
+A read status of a drop counter that is answered in cycle r replies with
+every drop of a return in cycle r - 3 or earlier, and with none of a return
+in cycle r - 2 or later.
+
+Returns in a cycle in which ``rst_n`` is 0, and during initialization, are
+ignored and not counted, and a return still inside the block when reset
+starts is lost without being counted. The counters read 0 after reset.
+Returns are judged from the cycle in which ``ing0_ready`` first rises. At
+that point every window is disabled, so a return to a window that no packet
+has yet closed or opened is dropped and counted.
+
+Software must close a window and wait until its count equals the FIFO size
+before it disables the window, as the Modes section describes. The credits
+of lines still outstanding at the disable are dropped when they come back,
+so the count of a window disabled first never reaches the FIFO size, and a
+sequence that waits for it after the disable never ends. The protocol model
+(Alliston-CPS design plan, Protocol and pipeline models) checks both orders
+under the rule. Its run ``model-protocol-drop`` shows that the close-first
+sequence always completes and that no return then meets a disabled window.
+Its run ``model-protocol-disable-first-drop`` fails as required: from some
+states the disable-first sequence never completes.
+
+Requests that meet after the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In this table s is the cycle of a packet's second beat and r the cycle of its
+response. The cycles in terms of s hold when nothing contends with the
+packet, and those in terms of r always hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - a packet that disables a window, and a return to the window in any
+       cycle up to s + 2 (r - 4), the packet's own beats included
+     - applied, because the window is still enabled
+   * - a packet that disables a window, and a return to the window in cycle
+       s + 3 (r - 3) or later
+     - dropped and counted
+   * - a packet that closes or opens a disabled window, and a return to the
+       window in any cycle up to s + 2 (r - 4), the packet's own beats
+       included
+     - dropped and counted
+   * - a packet that closes or opens a disabled window, and a return to the
+       window in cycle s + 3 (r - 3) or later
+     - applied
+   * - a packet that writes a disabled window's context and leaves it
+       disabled, or writes its credit state
+     - returns to it stay dropped in every cycle
+   * - returns held for a window when it is disabled (taken in while it was
+       closed or open, not yet folded in)
+     - kept and never counted. The disabling packet folds in those it finds,
+       and a drain or the window's next operation folds in the rest, with
+       the clamp. A read credit whose second beat comes in a return's cycle
+       or later includes that return.
+   * - both return ports to one disabled window in one cycle
+     - both dropped; the bank's counter rises by 2, or to 65,535 where it
+       would pass it
+   * - both return ports to two disabled windows of one bank in one cycle
+     - both dropped; the bank's counter rises by 2, or to 65,535 where it
+       would pass it
+   * - both return ports to disabled windows of two banks in one cycle
+     - both dropped; each bank's counter rises by 1
+   * - one return port to a disabled window and the other to an enabled
+       window of the same bank, in one cycle
+     - the first is dropped and counted, the second applied
+   * - a return of count 0 to a disabled window
+     - no effect, not counted
+   * - a read status of a drop counter and a drop in its bank
+     - a return in cycle r - 3 or earlier is in the reply; a return in cycle
+       r - 2 or later is not, and shows in the next read
+   * - reset
+     - the counters read 0; returns while ``rst_n`` is 0 and during
+       initialization are ignored and not counted; from the cycle in which
+       ``ing0_ready`` first rises, a return to a window that is still
+       disabled is dropped and counted
