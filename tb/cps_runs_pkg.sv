@@ -1135,10 +1135,16 @@ package cps_runs_pkg;
       consumer_delay_max = consumer_delay_min + random.between(4, 30);
       fabric_delay_min = random.between(1, 3);
       fabric_delay_max = fabric_delay_min + random.between(1, 8);
+      // Draw each value in a statement of its own. The simulators evaluate a
+      // call's arguments in opposite orders, so two draws in one call swap.
       foreach (windows[i]) begin
         int size;
+        int target;
+        int count;
         size = random.below(2);
-        configure(windows[i], page_of(windows[i]), size, random.below(256), MODE_OPEN, random.between(1, 8));
+        target = random.below(256);
+        count = random.between(1, 8);
+        configure(windows[i], page_of(windows[i]), size, target, MODE_OPEN, count);
         consumer_on[windows[i]] = 1;
       end
       wait_responses();
@@ -1155,7 +1161,13 @@ package cps_runs_pkg;
           gap = random.chance(70) ? 0 : random.between(1, 4);
           beat_gap = random.chance(85) ? 0 : random.between(1, 6);
           words = encode_line(random_data());
-          if (random.chance(4)) words = flip(words, random.below(8), random.below(72));
+          if (random.chance(4)) begin
+            int word;
+            int bit_index;
+            word = random.below(8);
+            bit_index = random.below(72);
+            words = flip(words, word, bit_index);
+          end
           if (random.chance(1)) words = flip(flip(words, 3, 10), 3, 11);
           if (random.chance(1) && i < per_port - 1) begin
             send_beat(p, 1, make_header(OPCODE_PASTE, window, take_tag(p)), words[3:0], gap, (i == 0) ? start + p : 0);
@@ -1165,7 +1177,17 @@ package cps_runs_pkg;
           if (p == 0 && random.chance(3)) send_config(read_packet(OP_READ_CREDIT, windows[random.below(6)]));
         end
       end
-      for (int k = 0; k < 16; k++) return_at(random.below(2), windows[random.below(6)], random.between(1, 3), start + 60 * k + random.below(40));
+      for (int k = 0; k < 16; k++) begin
+        int port;
+        int window;
+        int count;
+        int unsigned at;
+        port = random.below(2);
+        window = windows[random.below(6)];
+        count = random.between(1, 3);
+        at = start + 60 * k + random.below(40);
+        return_at(port, window, count, at);
+      end
 
       while (beats[0].size() > 0 || beats[1].size() > 0) begin
         tick(random.between(40, 160));
