@@ -359,3 +359,21 @@ The models settled these points, which the RTL follows:
 * Because a line takes two beats, a port presents a header at most every
   other cycle, and within the models' limits a paste waits at most one cycle
   at its bank.
+
+Testbench
+---------
+
+The testbench in ``tb/`` drives the ingress and return ports, models the
+consumers and the fabric credits, and checks every response, push and reply
+against a transaction-level reference model. Each line of ``tb/runs.txt`` is
+one run. ``make bench`` runs them in Verilator and ``make bench-sim`` in the
+four-state simulator. A run passes when it exits with 0, prints no BENCH FAIL
+and ends with BENCH PASS. Its figures are the lines that begin with FIGURE,
+and every run gives the same figures in both simulators.
+
+The random runs take their seed from ``+seed`` and draw every value from the
+bench's own 64-bit xorshift generator rather than the simulator's, so a seed
+gives the same traffic in both simulators and a failing seed can be rerun in
+either. Make each draw in a statement of its own. The two simulators evaluate
+a call's arguments in opposite orders, so two draws in one call would reach
+different fields in each.
