@@ -11,6 +11,7 @@ include flow/flow.mk
 include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/pictures.mk
 
 .PHONY: help check ci signoff-early-check signoff own-checks
 
@@ -24,6 +25,7 @@ help:
 	@echo "make scan-check scan shift simulation of the layout netlist through every chain"
 	@echo "make reset-check four-state reset simulation of the layout netlist"
 	@echo "make signoff    the design from RTL to GDS, the sign-off command and the own checks"
+	@echo "make pictures   layout and floorplan pictures of the routed layout in build/pictures (make pictures-doc copies them to doc/)"
 
 # run the function sign-off checks, coverage included from RTL freeze on,
 # then the flow through placement
