@@ -259,6 +259,11 @@ four credit banks stand in mirrored pairs around a 20 um channel in the
 centre, over the response and return pins, with the context copies west and
 east of them, pins towards the centre. Every macro has a keep-out of 2 um.
 
+.. figure:: floorplan.png
+   :width: 100%
+
+   Floorplan of layout L5, drawn from its routed DEF by ``scripts/pictures.py`` (``make pictures``).
+
 Global routing showed the centre of the pin band as the most crowded area:
 the crossbar sits between the two staging blocks, so each push output runs
 from the centre back along the bottom rows to its pin. A soft placement
