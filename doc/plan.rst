@@ -382,3 +382,144 @@ gives the same traffic in both simulators and a failing seed can be rerun in
 either. Make each draw in a statement of its own. The two simulators evaluate
 a call's arguments in opposite orders, so two draws in one call would reach
 different fields in each.
+
+Late change
+-----------
+
+After RTL freeze, returns to disabled windows are dropped and counted in a
+status counter for each credit bank (Alliston-CPS interface specification,
+After the late change). The frozen RTL and layout L5 stay as they are. The
+change is kept as a patch of the RTL, ``eco/rtl.patch``, and is made as an
+ECO on the closed layout database. ``make eco-src`` writes the patched copy
+of the sources to ``build/eco/src``, ``make eco-bench`` runs the testbench on
+it and ``make eco-synth`` synthesizes it with the frozen design's script and
+settings.
+
+Engine and configuration
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Module
+     - Change
+   * - ``cps_credit_bank``
+     - gives bit 0 of each window's mode flops to the accumulator as the
+       window's enable (1 for closed and open; configuration refuses mode 2).
+       No new flops.
+   * - ``cps_credit_accumulator``
+     - checks each return's window in its read stage. A return to a disabled
+       window is kept out of the add stage and the rows, and counted. New
+       registers ``drop_event`` (2 bits a bank, 8 flops) and ``drop_count``
+       (16 bits a bank, 64 flops), reset by the retimed reset, with no clock
+       gate.
+   * - ``cps_credit_engine``, ``cps_top``
+     - carry the 256 enables to the accumulator and the four counters to
+       configuration
+   * - ``cps_config``
+     - the status read multiplexer grows from 12 to 16 inputs, and numbers 12
+       to 15 become valid
+
+The change adds 72 flops and no clock gate. With ``CREDIT_BANKS`` = 2 or 8
+there are 2 or 8 counters, numbered from 12 on, but only the database of
+four banks is changed.
+
+With a return at its pins in cycle 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Edge
+     - Stage
+     - Action
+   * - 1
+     - pin
+     - return captured beside its pins, as before
+   * - 2
+     - read
+     - the window's enable is selected from the 256 mode bits by the window
+       number (64 to 1 in each bank, then 4 to 1). A return to an enabled
+       window goes on to the add stage as before. Each bank's drops of the
+       cycle (0, 1 or 2) are registered in ``drop_event``.
+   * - 3
+     - count
+     - ``drop_count`` adds ``drop_event`` and saturates at 65,535
+
+A configuration operation writes the mode flops at its R edge, two edges
+before its response. A return whose read stage comes after that edge, that
+is a return at the pins in cycle r - 3 or later for a response in cycle r,
+is judged by the new mode. The reply of a read status takes the counter in
+the cycle of the response, which holds the drops of returns up to cycle
+r - 3.
+
+The window is checked as each return arrives, not when the accumulator's
+entry is folded in. An entry sums every return to its window until a merge
+takes it. Checked at the drain, the returns of a disabled window would be
+counted once and late, and returns that came while the window was still
+enabled would be lost with them.
+
+The new paths start at flops and keep to one stage each: in the read stage
+a 256-to-1 selection into the add stage's clock gate enable and a two-bit
+sum per bank, and in the count stage a 16-bit saturating add. The pin flops
+of the returns, whose budget leaves 371 ps, are not changed. The frozen
+design's synthesis settings give these figures (``make synth`` and
+``make eco-synth``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Synthesis
+     - Frozen RTL
+     - Patched RTL
+     - Change
+   * - cells
+     - 79,652
+     - 80,300
+     - +648
+   * - flops
+     - 20,605
+     - 20,677
+     - +72
+   * - clock gates
+     - 571
+     - 571
+     - 0
+   * - cell area (um2)
+     - 27,532.2
+     - 27,606.5
+     - +74.4
+   * - estimated margin at 888 ps
+     - 20 ps
+     - 2 ps
+     -
+
+The margin of the patched synthesis is that of a path in staging 0, which
+the change doesn't touch; synthesis optimized the unchanged logic afresh. The
+ECO keeps every frozen cell, so only the new cells' paths must be timed
+again after it.
+
+The protocol model checks the rule at the protocol level (runs
+``model-protocol-drop`` and ``model-protocol-disable-first-drop``, see
+Protocol and pipeline models). The protocol model decides each return at
+once and the pipeline model leaves the rule out, so neither checks the cycle
+rules of the change. Those rest on the testbench.
+
+ECO on the layout
+~~~~~~~~~~~~~~~~~
+
+The ECO starts from the closed database of L5 and keeps its outline, pins,
+macro placement and power grid. Its netlist is the frozen one with the new
+logic added, taken from the synthesis of the patched RTL: the enable
+selection, the drop flops and counters, and the four new inputs of the status
+multiplexer, connected to the existing mode flops, return pin flops and reply
+path. The new cells are placed by incremental legalization in the free rows
+beside the credit banks, where the accumulator and the mode flops already
+lie. The new flops are swapped for scan flops and stitched into the chains
+that pass beside the banks, and their clock pins join the nearest existing
+leaf buffers of the clock tree, so no clock gate or tree level is added. The
+touched nets are then routed incrementally and the new paths repaired for
+setup and hold. The ECO database's netlist must be proved equivalent to the
+patched RTL.
