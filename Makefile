@@ -12,6 +12,7 @@ include tb/tb.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/pictures.mk
+include eco/eco.mk
 
 .PHONY: help check ci signoff-early-check signoff own-checks
 
@@ -26,6 +27,7 @@ help:
 	@echo "make reset-check four-state reset simulation of the layout netlist"
 	@echo "make signoff    the design from RTL to GDS, the sign-off command and the own checks"
 	@echo "make pictures   layout and floorplan pictures of the routed layout in build/pictures (make pictures-doc copies them to doc/)"
+	@echo "make eco-src    the late change: rtl/, tb/ and design.json copied and patched to build/eco/src (eco-bench, eco-synth run on it)"
 
 # run the function sign-off checks, coverage included from RTL freeze on,
 # then the flow through placement
@@ -51,16 +53,20 @@ own-checks: gds
 	  name=$${pair%%:*}; target=$${pair#*:}; \
 	  if $(MAKE) --no-print-directory $$target SKEW_STAGE=6_final NETLIST=$(FINAL_NETLIST) \
 	       CHECKS_DIR=$(OWN_DIR) > $(OWN_DIR)/$$name.log 2>&1; then \
-	    echo "$$name: PASS $$(tail -n 1 $(OWN_DIR)/$$name.log)" >> $(OWN_DIR)/results.txt; \
+	    echo "$$name: PASS $$(tail -n 1 $(OWN_DIR)/$$name.log | sed "s/^$$name: PASS *//")" >> $(OWN_DIR)/results.txt; \
 	  else \
-	    echo "$$name: FAIL see $(OWN_DIR)/$$name.log: $$(tail -n 1 $(OWN_DIR)/$$name.log)" >> $(OWN_DIR)/results.txt; \
+	    echo "$$name: FAIL see $(OWN_DIR)/$$name.log: $$(tail -n 1 $(OWN_DIR)/$$name.log | sed "s/^$$name: FAIL *//")" >> $(OWN_DIR)/results.txt; \
 	  fi; \
 	done
 	@cat $(OWN_DIR)/results.txt
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null),+)
+
 signoff: own-checks
-	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/full.log 2>&1; \
+	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1; \
 	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/full.log
 	@python3 scripts/signoff_summary.py $(SIGNOFF_OUT)/report.json $(OWN_DIR)/results.txt \
-	  --title "Sign-off of commit $$(git rev-parse --short HEAD)" > $(BUILD)/signoff/summary.rst; \
+	  --title "Sign-off of commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary.rst; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff/summary.rst; exit $$status

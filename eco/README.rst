@@ -1,0 +1,54 @@
+Late change
+===========
+
+The late change drops credit returns to disabled windows and counts them in
+one status counter for each credit bank. It is specified in the Alliston-CPS
+interface specification, section After the late change, and planned in the
+design plan, section Late change. The frozen sources in ``rtl/`` and ``tb/``
+are never edited for it. The change lives here as patches against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Content
+   * - ``rtl.patch``
+     - the RTL change, a unified diff against ``rtl/``
+   * - ``tb.patch``
+     - the testbench change, a unified diff against ``tb/``; until it exists
+       the bench runs unpatched
+   * - ``eco.mk``
+     - the make targets below, included by the top Makefile
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Result
+   * - ``make eco-src``
+     - ``build/eco/src``: copies of ``rtl/``, ``tb/`` and ``design.json``,
+       with the patches applied by ``patch -p1``. The copy's ``design.json``
+       names the copied files. It is redone only when the content of the
+       sources, the patches or ``eco.mk`` changes, and fails when a patch
+       doesn't apply exactly.
+   * - ``make eco-bench``
+     - every run of the copy's ``tb/runs.txt`` on the patched copy in
+       Verilator, logs in ``build/eco/tb/logs``
+   * - ``make eco-synth``
+     - ``build/eco/synth/cps_top.v``, the synthesis of the patched copy with
+       the frozen design's script and settings
+
+The sign-off configuration of the changed design is
+``signoff/cps_eco.toml``. Check the copy's sources with::
+
+    make eco-src
+    signoff run signoff/cps_eco.toml --only lock,design
+
+To change the RTL patch, put a pristine copy of ``rtl/`` in ``a/`` and a
+patched one in ``b/`` of a folder outside the repository, edit ``b/rtl``,
+and write the patch again from that folder, dropping the dates from the
+file lines::
+
+    diff -ruN a/rtl b/rtl | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' > rtl.patch
