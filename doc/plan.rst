@@ -304,9 +304,37 @@ outputs stay low and returns are ignored.
 In scan shift mode ``scan_en`` = 1 drives the scan multiplexers and the test
 enable of every clock gate. The flow's own constraints leave ``scan_en`` free,
 so shift paths get hold repair, and only the sign-off shift mode holds it at
-1. Every flop is a scan flop, swapped after the floorplan and stitched by
-location after the first global placement into 16 chains of about equal
-length.
+1. Every flop is a scan flop, swapped after the floorplan.
+
+Scan chains
+~~~~~~~~~~~
+
+The 20,605 flops form 16 chains of 1,287 or 1,288 flops. Each chain is
+stitched twice. After global placement the flops are cut into 16 strips of
+equal count from west to east, and each chain runs south down the western
+half of its strip and back north up the eastern half, so that it starts and
+ends under its own ``scan_in`` and ``scan_out`` pins on the north edge. This
+first order gives placement and repair realistic scan wires.
+
+Once the clock tree is built, and before any hold repair, the chains are
+stitched again in leaf order (``flow/scan_restitch.tcl``). The flops are
+grouped by the clock net at their clock pins, the groups are sorted west to
+east by their mean place and cut into 16 runs of equal count, and within a
+chain the western half of its groups is visited north to south and the
+eastern half south to north, each group's flops in the same direction.
+Consecutive flops on one leaf are clocked by one buffer, so their short
+``QN`` to ``SI`` paths need no hold delay at the fast corner. Only the
+crossings from one leaf to the next do, about one per leaf: 2,145 crossings
+for 2,146 clock nets. Stitched by location alone, about two links in three
+crossed leaves, and 13,333 hold buffers of layout L5 served scan inputs
+alone (run record Hold buffers at their cause).
+
+The ``scan_en`` tree is built before the clock tree from clusters of at most
+64 enable pins, each driven by a ``BUFx4f``, under branches of at most 16
+leaves. An enable pin loads 1.05 fF, so a full leaf and its wire load the
+buffer to about half of its 184 fF limit at the slow corner. The enable
+changes only between shifts at 100 MHz and its setup at speed is cut, so
+the tree's delay is free, and only the library's 320 ps slew limit sizes it.
 
 Protocol and pipeline models
 ----------------------------

@@ -101,6 +101,9 @@ dict for {name mterms} $macro_pins {
   puts "cts: $name ([join $mterms {, }]) on $buffer_name from [$best getName], [format %.1f [expr {double($best_distance) / $dbu}]] um from the leaf's registers"
 }
 
+# Restitch the scan chains in leaf order, ahead of hold repair
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(CPS_FLOW_SDC)
@@ -111,6 +114,32 @@ set_propagated_clock [all_clocks]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 puts "cts: mean clock arrival [format %.1f [mean_clock_arrival clk slow]] ps at the slow corner"
+
+# Report the scan enable's worst slew against the library's limit, and its
+# latest arrival against the 10 ns shift period, at the slow corner. Its
+# setup is cut, so the early arrival is the one reported.
+set worst_slew 0
+set worst_arrival 0
+set leaf_nets {}
+set unknown 0
+foreach pin [get_pins -hierarchical */SE] {
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew]} {
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  } else {
+    incr unknown
+  }
+  dict set leaf_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pin} $leaf_nets {
+  with_output_to_variable text [list report_arrival -scene slow $pin]
+  if {[regexp {\(clk \^\) r (-?[\d.]+):} $text -> arrival]} {
+    set worst_arrival [expr {max($worst_arrival, $arrival)}]
+  } else {
+    incr unknown
+  }
+}
+puts "cts: scan_en at [llength [get_pins -hierarchical */SE]] pins on [dict size $leaf_nets] nets, worst slew [format %.1f $worst_slew] ps (limit 320, $unknown pins or nets without a figure), latest arrival [format %.1f $worst_arrival] ps"
 
 # Free the hold buffers, which the platform's bar on *xp* cells covers; each
 # stands for two or three of the smallest buffer on the scan shift paths

@@ -117,7 +117,12 @@ proc points_of {iterms} {
   }
   return $points
 }
-set leaf_size 24
+
+# A leaf of 64 enable pins (1.05 fF each) and its wire load a BUFx4f to about
+# half of its 184 fF limit at the slow corner, with a slew far inside the
+# library's 320 ps. The enable changes only between shifts at 100 MHz, so
+# the tree's delay is free; leaves of 24 pins gave 1,171 cells.
+set leaf_size 64
 set level 0
 set drivers {}
 foreach {iterms master} [list $sinks BUFx4f_ASAP7_75t_L $inverted_sinks INVx4_ASAP7_75t_L] {
@@ -135,7 +140,7 @@ foreach {iterms master} [list $sinks BUFx4f_ASAP7_75t_L $inverted_sinks INVx4_AS
 puts "cts: scan_en level $level, [llength $drivers] cells of up to $leaf_size pins"
 
 # Upper levels: groups of buffers under a larger one, up to a root at the port
-set branch_size 12
+set branch_size 16
 while {[llength $drivers] > 1} {
   incr level
   set upper {}

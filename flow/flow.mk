@@ -46,7 +46,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapce
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing layout-picture slvt fpcheck-final handoff
+.PHONY: cts groute route final gds skew congestion timing slvt fpcheck-final handoff
 
 # Synthesis
 synth:
@@ -80,7 +80,7 @@ place: gplace
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock trees of clk and scan_en, then repair with the budgets that follow the tree
-CTS_INPUTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)
+CTS_INPUTS = flow/config_route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/scan_restitch.tcl $(FLOW_SDC)
 cts: place
 	@$(STAMP) $(FLOW_STAMPS)/cts $(FLOW_STAMPS)/place $(CTS_INPUTS) -- \
 	$(ORFS) do-4_1_cts do-4_cts
@@ -118,13 +118,6 @@ handoff: gds
 	@cp $(FLOW_DIR)/results/asap7/cps/base/6_final.gds $(HANDOFF_DIR)/cps_top.gds
 	@cp $(PIN_ORDER) $(HANDOFF_DIR)/cps_top.pins
 	@ls $(HANDOFF_DIR)
-
-# Picture of the routed design for the documents
-LAYOUT_PICTURE = doc/layout.png
-layout-picture: final
-	@env PICTURE_LEFS="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')" \
-	    PICTURE_DEF=$(EXPORT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_PICTURE) PICTURE_RESOLUTION=0.65 \
-	$(VIEW_RUN) flow/picture.tcl | grep "^picture:"
 
 # Port register arrivals against the mean, at a stage
 SKEW_STAGE ?= 4_cts
