@@ -53,16 +53,20 @@ own-checks: gds
 	  name=$${pair%%:*}; target=$${pair#*:}; \
 	  if $(MAKE) --no-print-directory $$target SKEW_STAGE=6_final NETLIST=$(FINAL_NETLIST) \
 	       CHECKS_DIR=$(OWN_DIR) > $(OWN_DIR)/$$name.log 2>&1; then \
-	    echo "$$name: PASS $$(tail -n 1 $(OWN_DIR)/$$name.log)" >> $(OWN_DIR)/results.txt; \
+	    echo "$$name: PASS $$(tail -n 1 $(OWN_DIR)/$$name.log | sed "s/^[a-z-]*: PASS,* *//")" >> $(OWN_DIR)/results.txt; \
 	  else \
-	    echo "$$name: FAIL see $(OWN_DIR)/$$name.log: $$(tail -n 1 $(OWN_DIR)/$$name.log)" >> $(OWN_DIR)/results.txt; \
+	    echo "$$name: FAIL see $(OWN_DIR)/$$name.log: $$(tail -n 1 $(OWN_DIR)/$$name.log | sed "s/^[a-z-]*: FAIL,* *//")" >> $(OWN_DIR)/results.txt; \
 	  fi; \
 	done
 	@cat $(OWN_DIR)/results.txt
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null),+)
+
 signoff: own-checks
-	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/full.log 2>&1; \
+	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1; \
 	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/full.log
 	@python3 scripts/signoff_summary.py $(SIGNOFF_OUT)/report.json $(OWN_DIR)/results.txt \
-	  --title "Sign-off of commit $$(git rev-parse --short HEAD)" > $(BUILD)/signoff/summary.rst; \
+	  --title "Sign-off of commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary.rst; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff/summary.rst; exit $$status
