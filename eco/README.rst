@@ -52,3 +52,12 @@ and write the patch again from that folder, dropping the dates from the
 file lines::
 
     diff -ruN a/rtl b/rtl | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' > rtl.patch
+
+Without ``tb.patch``, ``make eco-bench`` passes 9 of the 11 runs. The runs
+``config`` and ``reset`` fail where they return credits to a disabled
+window, which the frozen specification applies and the late change drops:
+``config`` returns 3 credits to disabled window 50 and reads a count of 20
+where its model expects 23, and ``reset`` returns 5 credits to window 9 in
+the cycle in which ``ing0_ready`` first rises, while the window is still
+disabled, and reads 0 where its model expects 5. Both stay failing until the
+bench follows the late change.
