@@ -1,4 +1,4 @@
-# Timing repair on the routed wires
+# Timing repair on the routed wires, a hook of the detailed route stage
 
 # Repair hold, and setup where that costs it, on extracted parasitics, and
 # route the changes. On global-route estimates hold had been met, but after
