@@ -13,8 +13,9 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/pictures.mk
 include eco/eco.mk
+include eco/eco_layout.mk
 
-.PHONY: help check ci signoff-early-check signoff own-checks
+.PHONY: help check ci signoff-early-check signoff own-checks own-checks-eco frozen-check
 
 help:
 	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, then the flow through placement"
@@ -46,19 +47,37 @@ OWN_DIR       = $(BUILD)/signoff/own
 FINAL_NETLIST = $(BUILD)/flow/export/6_final.v
 OWN_CHECKS    = fpcheck:fpcheck-final slvt:slvt skew:skew scan:scan-check reset:reset-check
 
-own-checks: gds
-	@mkdir -p $(OWN_DIR)
-	@rm -f $(OWN_DIR)/results.txt
-	@for pair in $(OWN_CHECKS); do \
+# Run each check of a list NAME:TARGET with the given settings; one result
+# line each in $(1)/results.txt
+define run_own_checks
+	@mkdir -p $(1)
+	@rm -f $(1)/results.txt
+	@for pair in $(2); do \
 	  name=$${pair%%:*}; target=$${pair#*:}; \
-	  if $(MAKE) --no-print-directory $$target SKEW_STAGE=6_final NETLIST=$(FINAL_NETLIST) \
-	       CHECKS_DIR=$(OWN_DIR) > $(OWN_DIR)/$$name.log 2>&1; then \
-	    echo "$$name: PASS $$(tail -n 1 $(OWN_DIR)/$$name.log | sed "s/^[a-z-]*: PASS,* *//")" >> $(OWN_DIR)/results.txt; \
+	  if $(MAKE) --no-print-directory $$target $(3) CHECKS_DIR=$(1) > $(1)/$$name.log 2>&1; then \
+	    echo "$$name: PASS $$(tail -n 1 $(1)/$$name.log | sed "s/^[a-z-]*: PASS,* *//")" >> $(1)/results.txt; \
 	  else \
-	    echo "$$name: FAIL see $(OWN_DIR)/$$name.log: $$(tail -n 1 $(OWN_DIR)/$$name.log | sed "s/^[a-z-]*: FAIL,* *//")" >> $(OWN_DIR)/results.txt; \
+	    echo "$$name: FAIL see $(1)/$$name.log: $$(tail -n 1 $(1)/$$name.log | sed "s/^[a-z-]*: FAIL,* *//")" >> $(1)/results.txt; \
 	  fi; \
 	done
-	@cat $(OWN_DIR)/results.txt
+	@cat $(1)/results.txt
+endef
+
+own-checks: gds
+	$(call run_own_checks,$(OWN_DIR),$(OWN_CHECKS),SKEW_STAGE=6_final NETLIST=$(FINAL_NETLIST))
+
+# The same checks of the ECO's layout, and its macros and pins against the
+# frozen layout's
+OWN_ECO_DIR    = $(BUILD)/signoff/own_eco
+OWN_ECO_CHECKS = fpcheck:fpcheck-run slvt:slvt-run skew:skew scan:scan-check reset:reset-check frozen:frozen-check
+ECO_NETLIST    = $(ECO_EXPORT_DIR)/6_final.v
+
+own-checks-eco: eco
+	$(call run_own_checks,$(OWN_ECO_DIR),$(OWN_ECO_CHECKS),SKEW_STAGE=6_final NETLIST=$(ECO_NETLIST) \
+	  FINAL_DEF=$(ECO_EXPORT_DIR)/6_final.def ORFS_VARIANT=FLOW_VARIANT=eco)
+
+frozen-check:
+	@python3 scripts/frozen_check.py $(FLOW_DIR)/export/6_final.def $(ECO_EXPORT_DIR)/6_final.def
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=

@@ -22,7 +22,7 @@ export HOLD_SLACK_MARGIN      = 5
 export PRE_GLOBAL_ROUTE_TCL   = flow/groute_pre.tcl
 
 # Detailed route, then hold repair on extracted wires
-export POST_DETAIL_ROUTE_TCL  = flow/route_post.tcl
+export POST_DETAIL_ROUTE_TCL  = tools/route_repair.tcl
 export CPS_ROUTED_HOLD_MARGIN = 5
 
 # Fill cells after routing, in every flavour placed, the clock gates' RVT

@@ -1,7 +1,9 @@
 # Layout flow
 
 FLOW_DIR      = build/flow
-FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/cps/base
+# A check of the ECO's layout names its variant (ORFS_VARIANT=FLOW_VARIANT=eco)
+ORFS_VARIANT ?=
+FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/cps/$(or $(patsubst FLOW_VARIANT=%,%,$(ORFS_VARIANT)),base)
 FLOW_STAMPS   = $(FLOW_DIR)/stamps
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
@@ -40,13 +42,13 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_DIR) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) CREDIT_BANKS=$(CREDIT_BANKS) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_VARIANT)
 
 FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing slvt fpcheck-final handoff
+.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff
 
 # Synthesis
 synth:
@@ -93,7 +95,7 @@ groute: cts
 
 # Detailed route, repair on its wires, and fill cells
 route: groute
-	@$(STAMP) $(FLOW_STAMPS)/route $(FLOW_STAMPS)/groute flow/config_route.mk flow/route_post.tcl -- \
+	@$(STAMP) $(FLOW_STAMPS)/route $(FLOW_STAMPS)/groute flow/config_route.mk tools/route_repair.tcl -- \
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database and report, and its DEF and netlist for sign-off
@@ -159,6 +161,10 @@ timing:
 
 # SLVT share of the final cells against the specification's limit
 slvt: final
+	@$(MAKE) --no-print-directory slvt-run
+
+# The same on a layout already built, such as the ECO's
+slvt-run:
 	@$(call ORFS_RUN,timing,slvt: PASS) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=6_final \
 	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
@@ -192,7 +198,12 @@ place-checks: place-export timing-place
 
 # The same check of the final layout: outline, utilization, pins, macros, chains
 fpcheck-final: final
-	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/6_final.def FPCHECK_LEGAL=1
+	@$(MAKE) --no-print-directory fpcheck-run
+
+FINAL_DEF ?= $(EXPORT_DIR)/6_final.def
+FINAL_OUTLINE ?= $(FLOW_DIR)/reports/asap7/cps/base/outline.txt
+fpcheck-run:
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(FINAL_DEF) FPCHECK_OUTLINE=$(FINAL_OUTLINE) FPCHECK_LEGAL=1
 
 # Congestion map of a stage's placement, from a global route of its own
 CONGESTION_STAGE ?= 4_cts

@@ -40,7 +40,12 @@ if {abs($width / $height - $aspect) > 0.001 * $aspect} {
   passed "die [format {%.3f x %.3f} $width $height] um, $aspect:1"
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set outline [open $::env(REPORTS_DIR)/outline.txt]
+# The outline was derived for the frozen netlist; an ECO's check names its report
+set outline_report $::env(REPORTS_DIR)/outline.txt
+if {[info exists ::env(FPCHECK_OUTLINE)]} {
+  set outline_report $::env(FPCHECK_OUTLINE)
+}
+set outline [open $outline_report]
 set text [read $outline]
 close $outline
 if {![regexp {cell area\s+([\d.]+)} $text -> cell_area] || ![regexp {macro area\s+([\d.]+)} $text -> macro_area]} {

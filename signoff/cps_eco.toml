@@ -3,15 +3,27 @@
 include = "signoff/cps_eco.limits.toml"
 design = "build/eco/src/design.json"
 
-# The ECO's layout folder, still to be built; a trial layout elsewhere is
+# The timing audits of a whole run need three times the default time-out,
+# as for the frozen design
+patience = 3
+
+# The ECO's results beside the frozen flow's; a trial layout elsewhere is
 # signed off with -D flow=FOLDER
 [vars]
-flow = "build/eco/flow"
+flow = "build/flow"
 
 [files]
 synth = "build/eco/synth/cps_top.v"
-def = "$flow/export/6_final.def"
-gds = "$flow/results/asap7/cps/base/6_final.gds"
+def = "$flow/eco_export/6_final.def"
+gds = "$flow/results/asap7/cps/eco/6_final.gds"
+
+# The ECO starts from the frozen layout. Its fillers are taken out for room
+# and put back, and the netlist update removes the 187 frozen cells that the
+# patched netlist no longer uses, so start cells' placement can't be kept;
+# the project's own check compares every macro and pin with the start.
+[frozen]
+start = "$flow/export/6_final.def"
+keep = ["pins", "pin_order", "outline"]
 
 # Kit macros: line data, check bits, window contexts, credit banks
 [[macro]]
