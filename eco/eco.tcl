@@ -23,6 +23,67 @@ foreach inst [$block getInsts] {
 }
 source $::env(CPS_ECO_UPDATE)
 
+# Spread the new flops over the ungated leaves of the register tree, at most
+# four to a leaf, so that no leaf's load and delay grow by much. A leaf is a
+# net reached from clk through buffers alone that clocks start registers.
+set leaves {}
+set queue [list [list [[$block findBTerm clk] getNet] 0]]
+set seen [dict create]
+while {[llength $queue]} {
+  lassign [lindex $queue 0] net inverted
+  set queue [lrange $queue 1 end]
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue [list $next [expr {$inverted ^ [string match INV* $master]}]]
+        }
+      }
+    } elseif {[string match SDF* $master] && [dict exists $start [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {!$inverted && $registers} {
+    lappend leaves [list $net [expr {$sum_x / $registers}] [expr {$sum_y / $registers}]]
+  }
+}
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $start [$inst getName]]} {
+    lappend new_flops $inst
+  }
+}
+set taken [dict create]
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= 4} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set clock [$flop findITerm CLK]
+  $clock disconnect
+  $clock connect $best
+  dict incr taken [$best getName]
+}
+puts "eco: [llength $new_flops] new flops on [dict size $taken] ungated leaves of [llength $leaves], at most four to a leaf"
+
 # Route what changed, then repair on extracted wires as the flow does
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
