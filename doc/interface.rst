@@ -652,6 +652,11 @@ dropped return, by two when both return ports drop a return to its bank in
 the same cycle, and saturates at 65,535. A read does not clear it. A read
 status with a counter number above 15 is invalid.
 
+This numbering is that of the delivered design, with four credit banks. A
+build with another number of banks (``CREDIT_BANKS``) puts window w in bank
+w mod ``CREDIT_BANKS``, numbers its drop counters from 12 to
+11 + ``CREDIT_BANKS``, and treats every number above the last as invalid.
+
 Timing
 ~~~~~~
 
