@@ -416,7 +416,7 @@ Late change
 
 After RTL freeze, returns to disabled windows are dropped and counted in a
 status counter for each credit bank (Alliston-CPS interface specification,
-After the late change). The frozen RTL and layout L5 stay as they are. The
+After the late change). The frozen RTL and layout L6 stay as they are. The
 change is kept as a patch of the RTL, ``eco/rtl.patch``, and is made as an
 ECO on the closed layout database. ``make eco-src`` writes the patched copy
 of the sources to ``build/eco/src``, ``make eco-bench`` runs the testbench on
@@ -438,7 +438,11 @@ Engine and configuration
        No new flops.
    * - ``cps_credit_accumulator``
      - checks each return's window in its read stage. A return to a disabled
-       window is kept out of the add stage and the rows, and counted. New
+       window is kept out of the add stage and the rows, and counted. The
+       check takes the pin flop's valid, which is already held low during
+       reset and initialization, and the same test of a nonzero count that
+       admits a return to the add stage, so a return during initialization
+       or of count 0 is neither applied nor counted. New
        registers ``drop_event`` (2 bits a bank, 8 flops) and ``drop_count``
        (16 bits a bank, 64 flops), reset by the retimed reset, with no clock
        gate.
@@ -525,9 +529,7 @@ design's synthesis settings give these figures (``make synth`` and
      -
 
 The margin of the patched synthesis is that of a path in staging 0, which
-the change doesn't touch; synthesis optimized the unchanged logic afresh. The
-ECO keeps every frozen cell, so only the new cells' paths must be timed
-again after it.
+the change doesn't touch; synthesis optimized the unchanged logic afresh.
 
 The protocol model checks the rule at the protocol level (runs
 ``model-protocol-drop`` and ``model-protocol-disable-first-drop``, see
@@ -538,16 +540,38 @@ rules of the change. Those rest on the testbench.
 ECO on the layout
 ~~~~~~~~~~~~~~~~~
 
-The ECO starts from the closed database of L5 and keeps its outline, pins,
-macro placement and power grid. Its netlist is the frozen one with the new
-logic added, taken from the synthesis of the patched RTL: the enable
-selection, the drop flops and counters, and the four new inputs of the status
-multiplexer, connected to the existing mode flops, return pin flops and reply
-path. The new cells are placed by incremental legalization in the free rows
-beside the credit banks, where the accumulator and the mode flops already
-lie. The new flops are swapped for scan flops and stitched into the chains
-that pass beside the banks, and their clock pins join the nearest existing
-leaf buffers of the clock tree, so no clock gate or tree level is added. The
-touched nets are then routed incrementally and the new paths repaired for
-setup and hold. The ECO database's netlist must be proved equivalent to the
-patched RTL.
+The change does not only add logic beside the frozen cells. It alters
+frozen logic where the RTL changed: the add stage's clock gate enable and
+valid, the check of the status number (which decides accept or reject,
+counter 7, the start of a reply and the wait of later headers) and the
+status multiplexer. Synthesis has also built parts of that logic twice, so
+no single frozen net carries, for example, the packet's accept. The ECO
+therefore takes in the whole synthesis of the patched RTL, and the router's
+netlist update pairs it with the frozen layout by function: every cell and
+wire that still computes the same value stays, and only what computes
+something new is added. ``make eco`` runs these steps on the final
+database of L6 (``eco/``):
+
+1. Each scan chain of the frozen layout is traced from its input pin, and
+   the chain's flop nearest to the credit banks is noted.
+2. The patched synthesis is given the frozen chains: every register becomes
+   its scan twin with its frozen neighbours, and the 72 new flops join the
+   16 chains four or five at a time after each chain's flop nearest to the
+   banks, so that chain lengths stay within two flops of each other, at 1,291
+   to 1,293.
+3. The netlist update runs with every start cell locked, so that new and
+   repair cells go into the room that the fillers leave and no start cell
+   is moved to make room. It removes the frozen cells that no longer serve.
+4. The new flops are spread over the leaves of the ungated register tree,
+   at most four to a leaf and the nearest first, so that none is clocked
+   through a clock gate and no leaf's load grows by much.
+5. The changed nets are routed, timing is repaired on extracted wires as in
+   the frozen flow, and the rows are filled.
+
+The outline, pins, pin order, macros and power grid stay exactly those of
+L6, which the sign-off configuration ``signoff/cps_eco.toml`` holds with its
+[frozen] table and the own check ``make frozen-check`` confirms for every
+macro and pin. Start cells' placement can't be held as a whole, because the
+fillers are replaced and unused frozen cells are removed. The ECO netlist is
+proved equivalent to the patched RTL by the sign-off command's ``equiv``
+check, and every path of the ECO database is timed, not only the new ones.
