@@ -5,8 +5,10 @@ The architecture plan was reviewed before design work began, from the
 requirements and the plan alone. Each
 row below is a fault that was shown with a concrete failing case, the fix now
 in the specification, and the test or run that covers it. Rows R14 to R16 come
-from a second review of the plan and the requirements. The status column says
-what has been run and what is still missing.
+from a second review of the plan and the requirements, and rows R17 to R21
+from a review of the late change, given the requirements, the specification
+of the change and its plan. The status column says what has been run and
+what is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +185,55 @@ what has been run and what is still missing.
        run ``credits`` (surplus return of 2 to a full window, pastes of both
        ports a cycle later)
      - model and bench pass
+   * - R17
+     - A read status of counter 12 was still rejected, and a return of 3 to
+       disabled window 5 still reached the accumulator's row and was folded
+       into the count later, because an ECO that only adds cells beside the
+       frozen logic leaves the frozen status check and add stage enable in
+       place.
+     - high
+     - The ECO takes in the whole synthesis of the patched RTL, and the
+       router's netlist update replaces every frozen input whose value
+       changes, however synthesis had built it, keeping what still serves.
+     - sign-off ``equiv`` of the ECO database against the patched RTL; bench
+       run ``drops`` on the patched RTL
+     - equivalence passes (6 of 6 items) on the ECO database of commit
+       d85dbc5; whole sign-off of ``cps_eco`` not yet run
+   * - R18
+     - A drop counter clocked from a leaf behind the add stage's clock gate
+       misses every drop that comes without an applied return, and 23 new
+       flops on one leaf slow that leaf's frozen flops.
+     - high
+     - The new flops are moved to leaves of the ungated register tree, at
+       most four to a leaf, nearest first; none has a clock gate.
+     - ECO log (72 flops on 22 ungated leaves); port-flop skew of the ECO
+       layout; sign-off timing of ``cps_eco``
+     - ECO setup after repair +8.3 ps and hold +10.4 ps in the flow;
+       ``make own-checks-eco`` skew passes; sign-off timing not yet run
+   * - R19
+     - Returns during initialization, when every window is disabled, and
+       returns of count 0 would be counted as drops if the check did not
+       take the masked valid and the count test.
+     - medium
+     - The drop test uses the pin flop's valid, held low through reset and
+       initialization, and the nonzero count test of the add stage. Stated
+       in the plan, Late change.
+     - bench run ``drops`` (reset and the first cycle after it; count 0
+       beside a drop on the other port)
+     - passes on the patched RTL
+   * - R20
+     - Adding all 72 flops to the chains beside the banks would make four
+       chains 18 flops longer than the rest.
+     - low
+     - Each chain takes four or five new flops after its flop nearest to the
+       banks: 1,291 to 1,293 flops.
+     - floorplan and scan check and scan shift simulation of the ECO layout
+     - pass (``make own-checks-eco``)
+   * - R21
+     - With two or eight credit banks the specification's counter numbers
+       12 to 15 do not match the banks.
+     - low
+     - The specification numbers the drop counters 12 to 11 +
+       ``CREDIT_BANKS``; only the four-bank database is built.
+     - specification, After the late change
+     - fixed in the text; no two- or eight-bank build is run
