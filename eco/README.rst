@@ -53,11 +53,37 @@ file lines::
 
     diff -ruN a/rtl b/rtl | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' > rtl.patch
 
-Without ``tb.patch``, ``make eco-bench`` passes 9 of the 11 runs. The runs
-``config`` and ``reset`` fail where they return credits to a disabled
-window, which the frozen specification applies and the late change drops:
-``config`` returns 3 credits to disabled window 50 and reads a count of 20
-where its model expects 23, and ``reset`` returns 5 credits to window 9 in
-the cycle in which ``ing0_ready`` first rises, while the window is still
-disabled, and reads 0 where its model expects 5. Both stay failing until the
-bench follows the late change.
+With both patches, ``make eco-bench`` runs the twelve runs of the patched
+bench list, the frozen eleven and ``drops``, which checks the drop rule and
+the four counters. Without ``tb.patch`` the runs ``config`` and ``reset``
+fail where they return credits to a disabled window, which the frozen
+specification applies and the late change drops.
+
+The layout
+----------
+
+``make eco`` makes the change on the final database of the frozen layout,
+as the design plan's section Late change describes, and writes its results
+beside the frozen flow's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``scan_map.tcl``
+     - traces the frozen scan chains and each chain's flop nearest to the
+       credit banks
+   * - ``eco_netlist.py``
+     - gives the patched synthesis the frozen chains and joins the new flops
+       to them
+   * - ``eco.tcl``
+     - takes the netlist into the locked layout, moves the new flops to
+       ungated clock leaves, routes, repairs and fills
+   * - ``eco_layout.mk``
+     - the targets ``eco-scan-map``, ``eco-netlist``, ``eco-layout``,
+       ``eco-final`` and ``eco-gds`` (``make eco``)
+
+``make own-checks-eco`` runs the project's own checks on the result, and
+``make frozen-check`` compares its macros and pins with the frozen layout.
