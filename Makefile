@@ -18,7 +18,7 @@ include eco/eco_layout.mk
 .PHONY: help check ci signoff-early-check signoff own-checks own-checks-eco frozen-check
 
 help:
-	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, then the flow through placement"
+	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the late change's lock, design and bench, then the flow through placement"
 	@echo "make bench      every testbench run"
 	@echo "make model      the protocol and pipeline model checks"
 	@echo "make synth      synthesis of cps_top (CREDIT_BANKS=$(CREDIT_BANKS))"
@@ -34,6 +34,8 @@ help:
 # then the flow through placement
 check:
 	signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) eco-src
+	signoff run signoff/cps_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 	$(MAKE) flow-ci
 
 ci: check
