@@ -262,7 +262,7 @@ east of them, pins towards the centre. Every macro has a keep-out of 2 um.
 .. figure:: floorplan.png
    :width: 100%
 
-   Floorplan of layout L5, drawn from its routed DEF by ``scripts/pictures.py`` (``make pictures``).
+   Floorplan of layout L6, drawn from its routed DEF by ``scripts/pictures.py`` (``make pictures``).
 
 Global routing showed the centre of the pin band as the most crowded area:
 the crossbar sits between the two staging blocks, so each push output runs

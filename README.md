@@ -9,9 +9,9 @@ push ports behind a 2x2 crossbar. Consumers return credits on two return
 ports, and configuration arrives as in-band packets on ingress 0. The block is
 one flat level in ASAP7 at 1.125 GHz (888 ps), with 16 SRAM macros.
 
-![Routed layout L5 of the frozen RTL (commit 48920bf), its 16 macros by function over the standard-cell density](doc/layout.png)
+![Routed layout L6 of the frozen RTL (commit 48920bf), its 16 macros by function over the standard-cell density](doc/layout.png)
 
-*Layout L5, drawn without its routing from the routed DEF by `scripts/pictures.py` (`make pictures`).*
+*Layout L6, drawn without its routing from the routed DEF by `scripts/pictures.py` (`make pictures`).*
 
 ## Targets and results
 
