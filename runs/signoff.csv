@@ -1,12 +1,15 @@
 name,figure,value
 cps,bench_cycles,3237
 cps,bench_line_rate_pct,100
-cps,cell_area_um2,16452.7
+cps,cell_area_um2,15666.5
 cps,core_area_um2,52662.5
 cps,die_area_um2,53719.9
-cps,hold_slack_ns,0.004146
+cps,excepted_endpoints,0
+cps,exceptions,2
+cps,hold_slack_ns,0.005439
 cps,period_ns,0.888
-cps,power_mw,143.647
-cps,setup_slack_ns,0.056589
+cps,power_mw,143.339
+cps,setup_slack_ns,0.044572
 cps,synth_cells,79636
-cps,wire_length_um,992446
+cps,timed_endpoints,90114
+cps,wire_length_um,1.01627e+06
