@@ -26,3 +26,5 @@ groute,G9,48920bf,40.3,0.0,,2,,31947,,2788 hold buffers; 2 edges over adjusted c
 route,L5,48920bf,48.6,0.0,9.3,2,0,32138,108277,3276 hold buffers on the routed wires; SLVT 0.6%; port skew passed (worst 14.9 ps); make signoff on 1bc4106
 signoff,S4,48920bf,56.6,0.0,4.1,,0,,108277,whole run 7047 s; FAIL on stale pending rows and four timing audits past the 60 minute time-out; IR 1.76% VDD 1.49% VSS; 143.6 mW
 signoff,S5,48920bf,56.6,0.0,4.1,,0,,108277,whole run with patience 3 about 7400 s; 28 checks pass; FAIL only on record (audit figures missing from runs/signoff.csv; pending)
+route,L6,48920bf,42.5,0.0,6.3,28,0,31352,96705,scan chains restitched in leaf order after the tree and scan_en leaves of 64 pins (commit 7db76cf); 7307 hold buffers (1937 at scan inputs); SLVT 1.2%; port skew worst 11.1 ps
+signoff,S6,48920bf,44.6,0.0,5.4,,0,15666,96705,make signoff SIGNOFF_FLAGS=--record on a clean clone of d985d94; 27 checks pass; FAIL only on the pending row the run made stale; IR 1.76% VDD 1.49% VSS; 143.3 mW; all 14 figures recorded
