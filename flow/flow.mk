@@ -48,7 +48,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapce
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff
+.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff handoff-views handoff-eco
 
 # Synthesis
 synth:
@@ -110,16 +110,29 @@ gds: final
 	$(ORFS) do-gds
 
 # Hand-off views: GDS, abstract, timing models at the slow and fast corners,
-# netlist, parasitics, constraints and the pin order
-HANDOFF_DIR = $(FLOW_DIR)/handoff
-HANDOFF_RUN = $(call ORFS_RUN,handoff,handoff:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_HANDOFF_DIR=$(HANDOFF_DIR)
+# netlist, parasitics, constraints of each mode and the pin order, of the
+# frozen layout and of the ECO's
+HANDOFF_DIR     = $(FLOW_DIR)/handoff
+HANDOFF_ECO_DIR = $(FLOW_DIR)/handoff_eco
+HANDOFF_OUT    ?= $(HANDOFF_DIR)
+HANDOFF_RUN     = $(call ORFS_RUN,handoff,handoff:) CPS_HANDOFF_DIR=$(HANDOFF_OUT)
+handoff-views:
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=views CPS_HANDOFF_CORNER=slow CPS_MODE_SDC=constraints/cps_func.sdc CPS_MODE=func
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=sdc CPS_HANDOFF_CORNER=slow CPS_MODE_SDC=constraints/cps_shift.sdc CPS_MODE=shift
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=slow CPS_MODE_SDC=constraints/cps_func.sdc CPS_MODE=func
+	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=fast CPS_MODE_SDC=constraints/cps_func.sdc CPS_MODE=func
+	@cp $(PIN_ORDER) $(HANDOFF_OUT)/cps_top.pins
+
 handoff: gds
-	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=views CPS_HANDOFF_CORNER=slow
-	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=slow
-	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=fast
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(HANDOFF_DIR)
 	@cp $(FLOW_DIR)/results/asap7/cps/base/6_final.gds $(HANDOFF_DIR)/cps_top.gds
-	@cp $(PIN_ORDER) $(HANDOFF_DIR)/cps_top.pins
 	@ls $(HANDOFF_DIR)
+
+handoff-eco: eco-gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(HANDOFF_ECO_DIR) ORFS_VARIANT=FLOW_VARIANT=eco
+	@cp $(FLOW_DIR)/results/asap7/cps/eco/6_final.gds $(HANDOFF_ECO_DIR)/cps_top.gds
+	@cmp $(HANDOFF_DIR)/cps_top.pins $(HANDOFF_ECO_DIR)/cps_top.pins 2> /dev/null || cmp $(PIN_ORDER) $(HANDOFF_ECO_DIR)/cps_top.pins
+	@ls $(HANDOFF_ECO_DIR)
 
 # Port register arrivals against the mean, at a stage
 SKEW_STAGE ?= 4_cts

@@ -18,13 +18,20 @@ set ::clock_tree_built 1
 if {$::env(CPS_HANDOFF_VIEWS) eq "model"} {
   rename set_driving_cell cps_set_driving_cell
   proc set_driving_cell {args} {}
-  read_sdc $::env(CPS_FUNC_SDC)
+  read_sdc $::env(CPS_MODE_SDC)
   rename set_driving_cell {}
   rename cps_set_driving_cell set_driving_cell
 } else {
-  read_sdc $::env(CPS_FUNC_SDC)
+  read_sdc $::env(CPS_MODE_SDC)
 }
 set_propagated_clock [all_clocks]
+
+# A mode's constraints alone need no parasitics
+if {$::env(CPS_HANDOFF_VIEWS) eq "sdc"} {
+  write_sdc -no_timestamp $out/cps_top_$::env(CPS_MODE).sdc
+  puts "handoff: constraints cps_top_$::env(CPS_MODE).sdc in $out"
+  return
+}
 
 # Extract the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -36,8 +43,8 @@ if {$::env(CPS_HANDOFF_VIEWS) eq "model"} {
   puts "handoff: model $out/cps_top_$corner.lib"
 } else {
   write_spef $out/cps_top.spef
-  write_sdc -no_timestamp $out/cps_top_func.sdc
+  write_sdc -no_timestamp $out/cps_top_$::env(CPS_MODE).sdc
   write_verilog -remove_cells $::env(TAP_CELL_NAME) $out/cps_top.v
   write_abstract_lef -bloat_occupied_layers $out/cps_top.lef
-  puts "handoff: views cps_top.spef cps_top_func.sdc cps_top.v cps_top.lef in $out"
+  puts "handoff: views cps_top.spef cps_top_$::env(CPS_MODE).sdc cps_top.v cps_top.lef in $out"
 }
