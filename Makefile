@@ -15,7 +15,7 @@ include scripts/pictures.mk
 include eco/eco.mk
 include eco/eco_layout.mk
 
-.PHONY: help check ci signoff-early-check signoff own-checks own-checks-eco frozen-check
+.PHONY: help check ci signoff-early-check signoff signoff-eco own-checks own-checks-eco frozen-check
 
 help:
 	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the late change's lock, design and bench, then the flow through placement"
@@ -77,6 +77,15 @@ ECO_NETLIST    = $(ECO_EXPORT_DIR)/6_final.v
 own-checks-eco: eco
 	$(call run_own_checks,$(OWN_ECO_DIR),$(OWN_ECO_CHECKS),SKEW_STAGE=6_final NETLIST=$(ECO_NETLIST) \
 	  FINAL_DEF=$(ECO_EXPORT_DIR)/6_final.def ORFS_VARIANT=FLOW_VARIANT=eco)
+
+# Sign-off of the ECO's layout, after its own checks
+SIGNOFF_ECO_OUT = $(BUILD)/signoff/eco_full
+signoff-eco: own-checks-eco
+	@signoff run signoff/cps_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco_full.log 2>&1; \
+	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/eco_full.log
+	@python3 scripts/signoff_summary.py $(SIGNOFF_ECO_OUT)/report.json $(OWN_ECO_DIR)/results.txt \
+	  --title "Sign-off of the ECO, commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary_eco.rst; \
+	  status=$$?; tail -n 1 $(BUILD)/signoff/summary_eco.rst; exit $$status
 
 frozen-check:
 	@python3 scripts/frozen_check.py $(FLOW_DIR)/export/6_final.def $(ECO_EXPORT_DIR)/6_final.def

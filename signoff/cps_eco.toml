@@ -69,3 +69,28 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["ing0_hdr[28]", "ing0_hdr[29]", "ing0_hdr[30]", "ing0_hdr[31]", "ing0_hdr[32]", "ing0_hdr[33]", "ing0_hdr[34]", "ing0_hdr[35]", "ing0_hdr[36]", "ing0_hdr[37]", "ing0_hdr[38]", "ing0_hdr[39]", "ing0_hdr[40]", "ing0_hdr[41]", "ing0_hdr[42]", "ing0_hdr[43]", "ing0_hdr[44]", "ing0_hdr[45]", "ing0_hdr[46]", "ing0_hdr[47]", "ing1_hdr[28]", "ing1_hdr[29]", "ing1_hdr[30]", "ing1_hdr[31]", "ing1_hdr[32]", "ing1_hdr[33]", "ing1_hdr[34]", "ing1_hdr[35]", "ing1_hdr[36]", "ing1_hdr[37]", "ing1_hdr[38]", "ing1_hdr[39]", "ing1_hdr[40]", "ing1_hdr[41]", "ing1_hdr[42]", "ing1_hdr[43]", "ing1_hdr[44]", "ing1_hdr[45]", "ing1_hdr[46]", "ing1_hdr[47]"]
 reason = "header bits 47 to 28 are reserved and ignored, as the interface specification states"
+
+# The ECO's own targets. Every start cell is locked while the change goes in,
+# so only a cell that repair resizes may shift to a legal site.
+[[goal]]
+figure = "cells_moved"
+max = 10
+
+# The patched synthesis adds about 650 cells and 72 flops; with the repair of
+# the new paths and of frozen paths whose loads grew, the change stays under
+# 3% of the frozen layout's 96,705 cells.
+[[goal]]
+figure = "cells_added"
+max = 2900
+
+# Frozen cells that the patched netlist no longer uses, and repair cells that
+# the new repair takes out, at most a third of what is added
+[[goal]]
+figure = "cells_removed"
+max = 950
+
+# The routed nets touched by the change, at most 8% of the 100,000 signal
+# nets, so that the frozen routing stays in place
+[[goal]]
+figure = "nets_rerouted"
+max = 8000
