@@ -5,6 +5,18 @@ This note is for the chip team that places Alliston-CPS beside its fabric
 stop. It covers what the block expects of its neighbours. Port behaviour is
 in the Alliston-CPS interface specification.
 
+Which database
+--------------
+
+Two databases are built from this repository. Layout L6 is the frozen design
+(RTL of commit 48920bf). The ECO database is L6 with the late change, which
+drops credit returns to disabled windows and counts them in status counters
+12 to 15 (interface specification, After the late change). Both have the
+same outline, pins, pin order, macro places and power grid, so either fits
+the same slot in the chip floorplan. Take the ECO database, which follows
+the current specification; the README's table says which of the two has
+passed sign-off and with which run.
+
 Placement and pins
 ------------------
 
@@ -24,9 +36,45 @@ connects to them from above.
 Clock and reset
 ---------------
 
-``clk`` is the 1.125 GHz fabric clock. The block's clock tree starts at the
-north pin, and the flops beside the south-edge pins are balanced to within 5%
-of the period of the mean arrival, which is what the port budgets count from.
+``clk`` is the 1.125 GHz fabric clock (888 ps). The block's clock tree starts
+at the north pin, and the flops beside the south-edge pins are balanced to
+within 5% of the period of the mean arrival, which is what the port budgets
+count from. In the sign-off of L6 the mean arrival was 339.5 ps at SS,
+254.0 ps at TT and 206.0 ps at FF, and the port flops lay within 10.8 ps of
+it at every corner.
+
+The budgets are the external delay allowed at each pin, counted from the
+mean clock arrival, with a driving BUFx2 and 4 fF of load assumed at each
+port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Interface
+     - Input max
+     - Output max
+     - Min
+   * - ingress 0 and 1
+     - 400 ps
+     - 400 ps
+     - 0 ps
+   * - push 0 and 1
+     - 400 ps
+     - 400 ps
+     - 0 ps
+   * - responses
+     -
+     - 355 ps
+     - 0 ps
+   * - credit returns
+     - 490 ps
+     -
+     - 0 ps
+   * - reset and scan
+     - 400 ps
+     - 400 ps
+     - 0 ps
 
 ``rst_n`` is synchronous. It must reach the block and the fabric stop on the
 same edges, because the two sides of every interface drop their lines in
@@ -51,8 +99,9 @@ Windows are disabled after reset. To bring a window into use, write its
 context (base page, size, target, mode open) and its credit state (count equal
 to the FIFO size, tail 0) with CONFIG packets on ingress 0. To change a window,
 close it, read its count until it equals the FIFO size, disable it, and write
-it again. A window that is disabled before its credits have come home can be
-left with a short count.
+it again. In the ECO database a return to a disabled window is dropped and
+counted, so a window disabled before its credits have come home never gets
+them back; the drop counters (status counters 12 to 15) show such returns.
 
 Scan
 ----
@@ -60,11 +109,31 @@ Scan
 ``scan_en`` must be 0 in functional operation. In shift mode the clock runs at
 100 MHz and the 16 chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
+Power and IR drop
+-----------------
+
+The block's supply pins are its M9 straps. The sign-off analysis of static
+IR drop feeds each rail over its 30 pin shapes on M9 as ideal supplies, so it
+leaves out the chip grid and bumps above them; the chip team adds their drop
+on top. Macro power in that analysis is the specification's figure for each
+SRAM and register file (3.0, 2.5, 1.5 and 2.0 mW), because the kit's macros
+have no power model. In L6 the drop was 1.76% of VDD and 1.49% of VSS at
+143.3 mW on the sustained workload at TT (run S6).
+
+Estimates
+---------
+
+The kit's SRAMs and register files have typical timing views only. Every
+slack on a path through a macro, at SS and FF alike, rests on the typical
+view with twice the derate of the standard cells, and is an estimate. Power
+and IR drop are estimates too, for the reason above.
+
 Hand-off views
 --------------
 
-``make handoff`` writes every view of the final layout to
-``build/flow/handoff``:
+``make handoff`` writes every view of the frozen layout to
+``build/flow/handoff``, and ``make handoff-eco`` those of the ECO database to
+``build/flow/handoff_eco``:
 
 .. list-table::
    :header-rows: 1
@@ -84,9 +153,9 @@ Hand-off views
      - final netlist, tap cells left out
    * - ``cps_top.spef``
      - parasitics of the routed wires (the kit has one extraction rule set)
-   * - ``cps_top_func.sdc``
-     - functional constraints with the port budgets resolved against the
-       built clock tree
+   * - ``cps_top_func.sdc``, ``cps_top_shift.sdc``
+     - constraints of the functional and the scan shift mode, with the port
+       budgets resolved against the built clock tree
    * - ``cps_top.pins``
-     - the pin order file
+     - the pin order file, the same for both databases
 
