@@ -292,7 +292,7 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
  
        phase("reset with staging 0 full of lines for a held push port");
        configure(92, page_of(92), 2, 92);
-@@ -1120,6 +1124,606 @@
+@@ -1120,6 +1124,656 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -545,6 +545,56 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
 +      tick(4);
 +      dropped[1] += 8 + 3;
 +      expect_drops("after the read among drops");
++    endtask
++
++    // ------------------------------------------------------------------
++    // The enable of every window, seen through returns to all 256
++
++    // One return to each window, both return ports for 128 cycles. With
++    // spread, window w gets 1 + w mod 60, so that neighbours differ.
++    function int spread_amount(int window);
++      return 1 + window % 60;
++    endfunction
++
++    task return_to_all(int count, bit spread = 0);
++      int unsigned start;
++      start = cycle + 4;
++      for (int w = 0; w < WINDOWS / 2; w++) begin
++        return_at(0, w, spread ? spread_amount(w) : count, start + w);
++        return_at(1, w + WINDOWS / 2, spread ? spread_amount(w + WINDOWS / 2) : count, start + w);
++      end
++      while (cycle < start + WINDOWS / 2 + 4) tick();
++    endtask
++
++    // A context write must set the mode of its own window and of no other,
++    // so each step writes windows of one row of every bank and then returns
++    // to all 256: a drop too many or too few points at a wrong mode.
++    task test_drop_windows();
++      restart();
++      dropped = '{0, 0, 0, 0};
++
++      phase("open windows 0 to 3, one in each bank, and return to every window");
++      for (int w = 0; w < CREDIT_BANKS; w++) send_config(context_packet(w, page_of(w), 0, w, MODE_OPEN));
++      wait_responses();
++      return_to_all(1);
++      for (int b = 0; b < CREDIT_BANKS; b++) dropped[b] += WINDOWS / CREDIT_BANKS - 1;
++      expect_drops("windows 0 to 3 open");
++      for (int w = 0; w < CREDIT_BANKS; w++) expect_credit(w, 1, 0, 0);
++
++      phase("write the last window of each bank as disabled, and return to every window");
++      for (int w = WINDOWS - CREDIT_BANKS; w < WINDOWS; w++) send_config(context_packet(w, page_of(w), 1, w, MODE_DISABLED));
++      wait_responses();
++      return_to_all(2);
++      for (int b = 0; b < CREDIT_BANKS; b++) dropped[b] += WINDOWS / CREDIT_BANKS - 1;
++      expect_drops("last windows written disabled");
++      for (int w = 0; w < CREDIT_BANKS; w++) expect_credit(w, 3, 0, 0);
++
++      phase("open every window, return to every window and read every window's credits");
++      for (int w = 0; w < WINDOWS; w++) send_config(context_packet(w, page_of(w), 0, w, MODE_OPEN));
++      wait_responses(4000);
++      return_to_all(0, 1);
++      expect_drops("every window open");
++      for (int w = 0; w < WINDOWS; w++) expect_credit(w, ((w < CREDIT_BANKS) ? 3 : 0) + spread_amount(w), 0, 0);
 +    endtask
 +
 +    // ------------------------------------------------------------------
@@ -899,14 +949,15 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
      // Random traffic from a seed
  
      task test_random();
-@@ -1248,6 +1852,13 @@
+@@ -1248,6 +1902,14 @@
            cycle_limit = 8000;
            test_random();
          end
 +        "drops": begin
-+          cycle_limit = 80000;
++          cycle_limit = 90000;
 +          test_drop_reset();
 +          test_drops();
++          test_drop_windows();
 +          test_drop_meets();
 +          test_drop_saturate();
 +        end
