@@ -11,19 +11,20 @@ ECO_TB_BIN     = $(ECO_TB_DIR)/verilator/V$(TB_TOP)
 ECO_SYNTH_DIR  = $(ECO_DIR)/synth
 ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(strip $(file < $(ECO_SRC)/rtl/files.f)))
 
-.PHONY: eco-src eco-bench eco-synth eco-force
+.PHONY: eco-src eco-bench eco-bench-sim eco-synth eco-force
 
 eco-src: $(ECO_STAMP)
 
 # Copy the sources and patch them, only when their content has changed. The
-# RTL patch must exist; the bench patch is applied once it does.
+# RTL patch must exist; the bench patch and the design file's patch (the
+# bench's run list) are applied where they exist.
 $(ECO_STAMP): eco-force
 	@hash=$$(sha256sum $(ECO_INPUTS) | sha256sum | cut -d' ' -f1); \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then echo "eco-src: sources unchanged, kept"; exit 0; fi; \
 	rm -f $@; rm -rf $(ECO_SRC); mkdir -p $(ECO_SRC) $(dir $@); \
 	echo "eco-src: copying rtl/, tb/ and design.json to $(ECO_SRC)"; \
 	cp -r rtl tb design.json $(ECO_SRC)/; \
-	for part in rtl tb; do \
+	for part in rtl tb design; do \
 	  patch_file=$(ECO_PATCH_DIR)/$$part.patch; \
 	  if [ -f $$patch_file ]; then \
 	    echo "eco-src: applying $$patch_file"; \
@@ -32,7 +33,7 @@ $(ECO_STAMP): eco-force
 	  elif [ $$part = rtl ]; then \
 	    echo "eco-src: FAIL, no $$patch_file"; exit 1; \
 	  else \
-	    echo "eco-src: note: no $$patch_file yet, tb/ copied unpatched"; \
+	    echo "eco-src: note: no $$patch_file, $$part copied unpatched"; \
 	  fi; \
 	done; \
 	sed -i 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#g' $(ECO_SRC)/design.json; \
@@ -55,6 +56,11 @@ $(ECO_TB_BIN): $(ECO_STAMP)
 eco-bench: TB_RUNS = $(ECO_SRC)/tb/runs.txt
 eco-bench: $(ECO_TB_BIN)
 	$(call tb_run_all,$(ECO_TB_BIN),$(ECO_TB_DIR)/logs,^- )
+
+# The same runs in the four-state simulator, from inside the copy
+eco-bench-sim: $(ECO_STAMP)
+	@cd $(ECO_SRC) && $(MAKE) --no-print-directory -I $(CURDIR) -f $(CURDIR)/tb/tb.mk bench-sim \
+	  BUILD=$(CURDIR)/$(ECO_DIR)/sim TB_RUNS=tb/runs.txt
 
 # Synthesis of the patched copy with the frozen design's script and settings
 eco-synth: $(ECO_STAMP)
