@@ -16,8 +16,10 @@ are never edited for it. The change lives here as patches against them.
    * - ``rtl.patch``
      - the RTL change, a unified diff against ``rtl/``
    * - ``tb.patch``
-     - the testbench change, a unified diff against ``tb/``; until it exists
-       the bench runs unpatched
+     - the testbench change, a unified diff against ``tb/``
+   * - ``design.patch``
+     - adds the run ``drops`` to the bench runs of ``design.json``, which the
+       sign-off command runs
    * - ``eco.mk``
      - the make targets below, included by the top Makefile
 
@@ -53,9 +55,10 @@ file lines::
 
     diff -ruN a/rtl b/rtl | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' > rtl.patch
 
-With both patches, ``make eco-bench`` runs the twelve runs of the patched
-bench list, the frozen eleven and ``drops``, which checks the drop rule and
-the four counters. Without ``tb.patch`` the runs ``config`` and ``reset``
+With the patches, ``make eco-bench`` runs the twelve runs of the patched
+bench list in Verilator, the frozen eleven and ``drops``, which checks the
+drop rule and the four counters, and ``make eco-bench-sim`` runs them in the
+four-state simulator. Without ``tb.patch`` the runs ``config`` and ``reset``
 fail where they return credits to a disabled window, which the frozen
 specification applies and the late change drops.
 
