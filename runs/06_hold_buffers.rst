@@ -97,3 +97,14 @@ skew within 44.4 ps of the mean, the scan shift simulation flushed all 16
 chains of the final netlist (472 s), and the four-state reset check passed.
 Run S6 passed 27 checks; it failed only the record, on the pending row that
 the run itself made stale, which was then removed.
+
+Run S7, with no ``--record`` and the pending list empty, is one
+``make signoff`` on a clean clone of commit e0d4c91. It rebuilt the same
+layout (the final netlist of S6's clone and this one are the same file), and
+ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-summary: PASS
+
+with every own check passing and the same slack, power and drop as S6.

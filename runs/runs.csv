@@ -29,3 +29,4 @@ signoff,S5,48920bf,56.6,0.0,4.1,,0,,108277,whole run with patience 3 about 7400 
 route,L6,48920bf,42.5,0.0,6.3,28,0,31352,96705,scan chains restitched in leaf order after the tree and scan_en leaves of 64 pins (commit 7db76cf); 7307 hold buffers (1937 at scan inputs); SLVT 1.2%; port skew worst 11.1 ps
 signoff,S6,48920bf,44.6,0.0,5.4,,0,15666,96705,make signoff SIGNOFF_FLAGS=--record on a clean clone of d985d94; 27 checks pass; FAIL only on the pending row the run made stale; IR 1.76% VDD 1.49% VSS; 143.3 mW; all 14 figures recorded
 eco,E1,48920bf+eco,8.4,0.0,10.4,,0,31569,99046,make eco on 7150e57: 2527 cells added 249 removed 1 moved 5525 nets rerouted; equivalence with the patched RTL passes; own checks pass; whole sign-off not run
+signoff,S7,48920bf,44.6,0.0,5.4,,0,15666,96705,make signoff on a clean clone of e0d4c91 without --record; SIGNOFF PASS 29 checks with an empty signoff/pending; own checks all pass; record within 2% on 16 items

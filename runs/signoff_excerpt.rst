@@ -1,6 +1,60 @@
 Sign-off excerpts
 =================
 
+Whole run S7 on layout L6 (frozen RTL, commit 48920bf), from ``make signoff``
+on a clean clone of commit e0d4c91, without ``--record``, with
+``patience = 3``; the sign-off command ran from about 05:40 to 07:31, and
+the flow and own checks before it took about 35 minutes. Its verdict lines::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 91 s
+    PASS  structure    7 of 7 items passed, 106 s
+    PASS  design       14 of 14 items passed, 114 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 294 s
+    PASS  crossings    2 of 2 items passed, 316 s
+    PASS  grid         7 of 7 items passed, 328 s
+    PASS  equiv        6 of 6 items passed, 686 s
+    PASS  lvs          7 of 7 items passed, 1152 s
+    PASS  bench        14 of 14 items passed, 1950 s
+    PASS  coverage     3 of 3 items passed, 2319 s
+    PASS  electrical   13 of 13 items passed, 2465 s
+    PASS  parasitics   3 of 3 items passed, 2469 s
+    PASS  corners      11 of 11 items passed, 2475 s
+    PASS  slack        36 of 36 items passed, 2476 s
+    PASS  rtl          7 of 7 items passed, 2722 s
+    PASS  power        3 of 3 items passed, 3135 s
+    PASS  macros       19 of 19 items passed, 3634 s
+    PASS  gatesim      22 of 22 items passed, 3724 s
+    PASS  ir           2 of 2 items passed, 4314 s
+    PASS  drc          3 of 3 items passed, 6485 s
+    PASS  mutants      2 of 2 items passed, 6891 s
+    PASS  exceptions   3 of 3 items passed, 7515 s
+    PASS  constrained  19 of 19 items passed, 7517 s
+    PASS  clocks       10 of 10 items passed, 7517 s
+    PASS  sdc          20 of 20 items passed, 7520 s
+    PASS  routing      6 of 6 items passed, 7855 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks of the same ``make signoff`` (``build/signoff/own/results.txt``)::
+
+    fpcheck: PASS 
+    slvt: PASS 1.2% of 96705 cells, at most 32%
+    skew: PASS every port register within 44.4 ps of the mean
+    scan: PASS build/flow/export/6_final.v [429 s]
+    reset: PASS build/flow/export/6_final.v [18 s]
+
+Slack in ps from the run's summary (``build/signoff/summary.rst``), setup and
+hold at each mode and corner: func SS +44.6 / +19.6, TT +183.5 / +12.6, FF
++233.7 / +5.4; shift SS +5584.3 / +19.6, TT +5695.5 / +12.6, FF +5753.1 /
++5.4.
+
 Whole run S5 on layout L5 (frozen RTL, commit 48920bf), from ``make signoff``
 on commit db84a78, with ``patience = 3``, 7,400 s or so::
 

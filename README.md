@@ -18,56 +18,66 @@ one flat level in ASAP7 at 1.125 GHz (888 ps), with 16 SRAM macros.
 The RTL is frozen at commit 48920bf; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline was fixed from the frozen netlist in commit 3e97a1d. Figures below
-are of layout L5, built from the frozen RTL by `make signoff` on commit
-1bc4106, and of sign-off runs S4 and S5 on it (runs/05_signoff_frozen.rst). Slack
-on paths through the SRAMs and register files is an estimate, because the
-kit gives them typical timing views only; power and IR drop are estimates
-too, with the macros' power taken from the specification. The
-block is **not signed off**: `signoff/pending` lists what is open.
+are of layout L6, built from the frozen RTL with the scan chains stitched
+in clock-tree leaf order (commit 7db76cf), and of sign-off runs S6 and S7 on
+it: S6 recorded the figures (`make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of commit d985d94), and S7, `make signoff` on a clean clone of
+commit e0d4c91, gave the same figures and the verdict
+(runs/06_hold_buffers.rst, runs/signoff_excerpt.rst). Slack on paths through the SRAMs and register
+files is an estimate, because the kit gives them typical timing views only;
+power and IR drop are estimates too, with the macros' power taken from the
+specification.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 line per cycle (100%) | 100.0% | sign-off bench check, runs S4 and S5 |
-| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every run | bench, runs S4 and S5 |
-| Credits never negative, return usable next cycle | | asserted in every run | bench, runs S4 and S5 |
-| Size | about 48,000 instances | 79,652 cells at synthesis; 108,277 standard cells in L5, of them 18,206 hold buffers | `make synth`, L5; see runs/00_cell_count.rst |
-| Setup, SS, func | 0 ps | +48.6 ps in the flow after routing; +56.6 ps in sign-off | L5, runs S4 and S5 |
-| Hold, FF | 0 ps | +9.3 ps in the flow; +4.1 ps in sign-off, func and shift | L5, runs S4 and S5 |
-| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | runs S4 and S5 |
-| Constraints and clocks | every endpoint timed, every exception with a reason | clocks, sdc, constrained and exceptions passed, 90,114 endpoints timed | run S5 |
-| Port flops against the mean clock arrival | 5% (44 ps) | worst 14.9 ps | `make skew` in `make signoff`, L5 |
-| SLVT share | at most 32% | 0.6% of cells in L5 (10.2% after placement) | own check `slvt`, L5 |
-| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | own check `fpcheck`, L5 |
-| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | own check `fpcheck`, L5 |
-| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% at 143.6 mW | runs S4 and S5 |
-| DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | runs S4 and S5 |
-| Routing | no violation | 0 violations, opens or shorts | runs S4 and S5 |
-| Power | | 143.6 mW on the workload, TT | runs S4 and S5 |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | runs S4 and S5 |
-| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | run S5 (86.7% and 90% in run S4, before the new tests) |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS (29 passed, 5 N/A); own checks all pass | run S7 |
+| Throughput | 1 line per cycle (100%) | 100.0% | sign-off bench check, runs S6 and S7 |
+| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every run | bench, runs S6 and S7 |
+| Credits never negative, return usable next cycle | | asserted in every run | bench, runs S6 and S7 |
+| Size | about 48,000 instances | 79,636 cells at synthesis; 96,705 standard cells in L6, of them 7,307 hold buffers | run S6; runs/00_cell_count.rst |
+| Setup, SS, func | 0 ps | +42.5 ps in the flow after routing; +44.6 ps in sign-off | L6, run S6 |
+| Hold, FF | 0 ps | +6.3 ps in the flow; +5.4 ps in sign-off, func and shift | L6, run S6 |
+| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | run S6 |
+| Constraints and clocks | every endpoint timed, every exception with a reason | clocks, sdc, constrained and exceptions passed, 90,114 endpoints timed | run S6 |
+| Port flops against the mean clock arrival | 5% (44 ps) | worst 11.1 ps (own check); 10.8 ps in sign-off | L6, run S6 |
+| SLVT share | at most 32% | 1.2% of cells | own check `slvt`, run S6 |
+| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | own check `fpcheck`, run S6 |
+| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | own check `fpcheck`, run S6 |
+| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% at 143.3 mW | run S6 |
+| DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | run S6 |
+| Routing | no violation | 0 violations, opens or shorts | run S6 |
+| Power | | 143.3 mW on the workload, TT | run S6 |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | run S6 |
+| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | run S6 |
 
 ## Status
 
-Closed on L5: the function at the ports, coverage and mutants, slack in
-both modes at SS, TT and FF, electrical limits, IR drop on both rails,
-routing, LVS and the sampled DRC, equivalence of the final netlist, the
-floorplan and outline, the pin order, 16 scan chains flushed by
-`make scan-check`, and the four-state reset check, `make reset-check`.
+The frozen design is **signed off**: run S7, one `make signoff` from a
+clean checkout of commit e0d4c91 without `--record`, ended SIGNOFF PASS for
+`cps` (29 checks passed, 5 not applicable: frozen, antenna, rebuilt, levels,
+faults) with an empty `signoff/pending`, and every own check passed
+(floorplan and outline, SLVT share, port-flop skew, scan shift through the
+16 chains, four-state reset). Layout L6 of that commit is the frozen
+database that the late change starts from.
 
-Whole sign-off run S5 on L5 (`make signoff` on commit db84a78) passed 28
-checks and failed one: the record of the main figures, `runs/signoff.csv`,
-lacks the three figures of the timing audits, because the run that wrote it
-left the audits out. That item stands in `signoff/pending`. The own checks
-all passed in the same run.
+The late change (returns to disabled windows dropped and counted) is built
+as an ECO on L6 by `make eco`: the patched RTL and bench are patches in
+`eco/`, the change adds 2,527 cells with every start cell locked (one
+resized cell moved), and outline, pins and macros are those of L6. Its
+netlist passes the sign-off equivalence check against the patched RTL, its
+layout passes the frozen check, the project's own checks
+(`make own-checks-eco`: floorplan and scan, SLVT, port skew, scan shift,
+reset, macros and pins against L6) and its flow timing after repair is
++8.3 ps setup and +10.4 ps hold. Its whole sign-off (`make signoff-eco`) has
+not been run yet, so the ECO database is **not signed off**.
 
 Open:
 
-- The audits' figures in `runs/signoff.csv` (a run of about 95 minutes
-  with `--record` on the audits), then a whole run without a pending row.
+- The whole sign-off of the ECO database, coverage and mutants of the
+  patched bench, its hand-off views in a release, and release 1.0.
 - DRC has been judged only on the 113 of 561 windows that the command draws.
-- About 18,000 hold buffers (17% of the cells), 13,427 of them on scan
-  inputs, and a cell count well above the plan's 48,000 instances.
-- The late change on returns to disabled windows is still to come.
+- The cell count is well above the plan's 48,000 instances (79,636 at
+  synthesis); no unit or macro was cut.
 
 ## Documents
 
@@ -89,13 +99,14 @@ The test command, which CI runs on a clean checkout:
     make check
 
 It runs the sign-off command's checks of the lock, design.json, the
-testbench, coverage and mutants, then the flow through global placement with its
+testbench, coverage and mutants, the lock, design and testbench of the late
+change on its patched copy, then the flow through global placement with its
 checks: constraints of every mode, equivalence of the placed netlist with the
 RTL, early sign-off of the placed design, and the floorplan and scan check.
 
 Other targets: `make bench` (every testbench run), `make model` (the protocol
 and pipeline models, outside CI), `make synth`, `make place`,
-`make timing-place`, `make picture`, and from placement to GDS `make cts`,
+`make timing-place`, `make pictures`, and from placement to GDS `make cts`,
 `make groute`, `make route`, `make final`, `make gds`, with `make skew` for
 the port flops' clock arrival and `make scan-check` and `make reset-check`
 on a layout netlist. `make signoff` rebuilds the layout from the RTL to GDS,
@@ -104,8 +115,10 @@ skew, scan shift, reset) and the whole sign-off run, and writes a summary to
 `build/signoff/summary.rst`; it takes about two hours. `make handoff` writes the hand-off views of the
 final layout to `build/flow/handoff`: GDS, LEF abstract, Liberty timing
 models at the slow and fast corners, netlist, SPEF, the functional SDC and
-the pin order file. `CREDIT_BANKS=2|4|8` selects the number
-of credit banks (default 4).
+the pin order file. `make eco` builds the ECO database from the final
+layout, `make own-checks-eco` and `make signoff-eco` check and sign it off,
+and `make handoff-eco` writes its views to `build/flow/handoff_eco`.
+`CREDIT_BANKS=2|4|8` selects the number of credit banks (default 4).
 
 ## What it needs
 
