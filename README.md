@@ -73,8 +73,13 @@ not been run yet, so the ECO database is **not signed off**.
 
 Open:
 
-- The whole sign-off of the ECO database, coverage and mutants of the
-  patched bench, its hand-off views in a release, and release 1.0.
+- The whole sign-off of the ECO database (its coverage and mutants passed
+  in a run of their own, with the new run `drops`: 100% lines, 99.0%
+  branches, mutants 90% and 100%), its hand-off views in a release, and
+  release 1.0.
+- Two points of the late change's specification: whether a disabling
+  packet that also changes the FIFO size clamps held returns at the old or
+  the new size, and in which cycles it folds held returns in.
 - DRC has been judged only on the 113 of 561 windows that the command draws.
 - The cell count is well above the plan's 48,000 instances (79,636 at
   synthesis); no unit or macro was cut.
