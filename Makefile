@@ -15,7 +15,7 @@ include scripts/pictures.mk
 include eco/eco.mk
 include eco/eco_layout.mk
 
-.PHONY: help check ci signoff-early-check signoff signoff-eco own-checks own-checks-eco frozen-check
+.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco own-checks own-checks-eco frozen-check
 
 help:
 	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the late change's lock, design and bench, then the flow through placement"
@@ -26,7 +26,7 @@ help:
 	@echo "make flow-ci    placement, equivalence, early sign-off and the floorplan check"
 	@echo "make scan-check scan shift simulation of the layout netlist through every chain"
 	@echo "make reset-check four-state reset simulation of the layout netlist"
-	@echo "make signoff    the design from RTL to GDS, the sign-off command and the own checks"
+	@echo "make signoff    both levels from RTL to GDS, the frozen design and the ECO: the sign-off command and the own checks of each"
 	@echo "make pictures   layout and floorplan pictures of the routed layout in build/pictures (make pictures-doc copies them to doc/)"
 	@echo "make eco-src    the late change: rtl/, tb/ and design.json copied and patched to build/eco/src (eco-bench, eco-synth run on it)"
 
@@ -94,9 +94,18 @@ frozen-check:
 SIGNOFF_FLAGS ?=
 SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null),+)
 
-signoff: own-checks
+# The frozen design's sign-off, after its own checks
+signoff-frozen: own-checks
 	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1; \
 	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/full.log
 	@python3 scripts/signoff_summary.py $(SIGNOFF_OUT)/report.json $(OWN_DIR)/results.txt \
 	  --title "Sign-off of commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary.rst; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff/summary.rst; exit $$status
+
+# Both levels, the ECO and then the frozen design; each is run even if the
+# other fails, and the target fails if either does
+signoff:
+	@status=0; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
+	  exit $$status

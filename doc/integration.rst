@@ -131,9 +131,9 @@ and IR drop are estimates too, for the reason above.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of the frozen layout to
-``build/flow/handoff``, and ``make handoff-eco`` those of the ECO database to
-``build/flow/handoff_eco``:
+``make handoff`` writes every view of both databases: the frozen layout's to
+``build/flow/handoff`` (``make handoff-frozen`` alone) and the ECO database's
+to ``build/flow/handoff_eco`` (``make handoff-eco``):
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapce
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff handoff-views handoff-eco
+.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff handoff-frozen handoff-views handoff-eco
 
 # Synthesis
 synth:
@@ -123,16 +123,19 @@ handoff-views:
 	@$(HANDOFF_RUN) CPS_HANDOFF_VIEWS=model CPS_HANDOFF_CORNER=fast CPS_MODE_SDC=constraints/cps_func.sdc CPS_MODE=func
 	@cp $(PIN_ORDER) $(HANDOFF_OUT)/cps_top.pins
 
-handoff: gds
+handoff-frozen: gds
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(HANDOFF_DIR)
 	@cp $(FLOW_DIR)/results/asap7/cps/base/6_final.gds $(HANDOFF_DIR)/cps_top.gds
 	@ls $(HANDOFF_DIR)
 
-handoff-eco: eco-gds
+handoff-eco: eco-gds handoff-frozen
 	@$(MAKE) --no-print-directory handoff-views HANDOFF_OUT=$(HANDOFF_ECO_DIR) ORFS_VARIANT=FLOW_VARIANT=eco
 	@cp $(FLOW_DIR)/results/asap7/cps/eco/6_final.gds $(HANDOFF_ECO_DIR)/cps_top.gds
-	@cmp $(HANDOFF_DIR)/cps_top.pins $(HANDOFF_ECO_DIR)/cps_top.pins 2> /dev/null || cmp $(PIN_ORDER) $(HANDOFF_ECO_DIR)/cps_top.pins
+	@cmp $(HANDOFF_DIR)/cps_top.pins $(HANDOFF_ECO_DIR)/cps_top.pins
 	@ls $(HANDOFF_ECO_DIR)
+
+# The views of both databases
+handoff: handoff-frozen handoff-eco
 
 # Port register arrivals against the mean, at a stage
 SKEW_STAGE ?= 4_cts

@@ -114,15 +114,20 @@ and pipeline models, outside CI), `make synth`, `make place`,
 `make timing-place`, `make pictures`, and from placement to GDS `make cts`,
 `make groute`, `make route`, `make final`, `make gds`, with `make skew` for
 the port flops' clock arrival and `make scan-check` and `make reset-check`
-on a layout netlist. `make signoff` rebuilds the layout from the RTL to GDS,
-runs the project's own checks (floorplan and outline, SLVT share, port-flop
-skew, scan shift, reset) and the whole sign-off run, and writes a summary to
-`build/signoff/summary.rst`; it takes about two hours. `make handoff` writes the hand-off views of the
-final layout to `build/flow/handoff`: GDS, LEF abstract, Liberty timing
-models at the slow and fast corners, netlist, SPEF, the functional SDC and
-the pin order file. `make eco` builds the ECO database from the final
-layout, `make own-checks-eco` and `make signoff-eco` check and sign it off,
-and `make handoff-eco` writes its views to `build/flow/handoff_eco`.
+on a layout netlist. `make signoff` signs off both databases: it rebuilds
+the frozen layout from the RTL to GDS and the ECO database from it, and for
+each runs the project's own checks (floorplan and outline, SLVT share,
+port-flop skew, scan shift, reset; for the ECO also its macros and pins
+against the frozen layout) and the whole sign-off run, the ECO first
+(`make signoff-eco`, summary in `build/signoff/summary_eco.rst`), then the
+frozen design (`make signoff-frozen`, summary in `build/signoff/summary.rst`);
+each takes about two and a half hours. `SIGNOFF_FLAGS=--release` or
+`--record` are passed to both runs. `make handoff` writes the hand-off views
+of both databases, the frozen layout's to `build/flow/handoff` and the ECO's
+to `build/flow/handoff_eco`: GDS, LEF abstract, Liberty timing models at the
+slow and fast corners, netlist, SPEF, SDC of both modes and the pin order
+file, identical for both. `make eco` builds the ECO database from the final
+layout.
 `CREDIT_BANKS=2|4|8` selects the number of credit banks (default 4).
 
 ## What it needs
