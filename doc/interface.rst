@@ -672,6 +672,29 @@ the mode before it. Without contention r is the sixth cycle after the
 packet's second beat, so the new mode judges returns from the third cycle
 after the second beat on.
 
+The merge of a packet that disables the window folds in the returns of cycle
+r - 6 and earlier that are still held, and clamps the count at the FIFO size
+that the packet writes. Returns of cycles r - 5 and r - 4 are judged by the
+old mode but reach the accumulator after that merge has taken it, so they
+stay held. They are folded in by the window's next merges, which are drains
+from cycle r on and the window's next operations, each clamped at the FIFO
+size in force after its merge. A paste to the window is rejected and still
+folds in the held returns it finds. Without contention the packet folds in
+the returns up to cycle s and holds those of cycles s + 1 and s + 2.
+
+When the packet also changes the FIFO size, a drain of the window that runs
+before the packet folds in the returns it finds at the old size. Such a drain
+can take returns of cycle r - 7 or earlier. It runs only in a cycle in which
+the bank has no paste or configuration request and no lower-numbered window
+of the bank holds returns, so whether it comes before the packet depends on
+the other traffic of the bank. If the packet raises the size and the count
+plus these returns exceeds the old size, the count is therefore smaller after
+such a drain than without it. If the packet lowers the size or keeps it, the
+count is the same either way, and only the clamp counter can differ. The
+returns of cycles r - 5 and r - 4 depend on drains in the same way only when
+the window's next operation is a write credit or a write context that
+changes the size again.
+
 A read status of a drop counter that is answered in cycle r replies with
 every drop of a return in cycle r - 3 or earlier, and with none of a return
 in cycle r - 2 or later.
@@ -723,12 +746,17 @@ packet, and those in terms of r always hold.
    * - a packet that writes a disabled window's context and leaves it
        disabled, or writes its credit state
      - returns to it stay dropped in every cycle
-   * - returns held for a window when it is disabled (taken in while it was
-       closed or open, not yet folded in)
-     - kept and never counted. The disabling packet folds in those it finds,
-       and a drain or the window's next operation folds in the rest, with
-       the clamp. A read credit whose second beat comes in a return's cycle
-       or later includes that return.
+   * - returns held for a window when a packet disables it (taken in while
+       it was closed or open, not yet folded in)
+     - kept and never counted. The packet folds in those of cycle s (r - 6)
+       and earlier, clamped at the FIFO size that it writes. Those of cycles
+       s + 1 and s + 2 (r - 5 and r - 4) stay held until a drain, from cycle
+       r on, or the window's next operation folds them in, clamped at the
+       FIFO size after that merge. A paste then is rejected and still folds
+       them in. When the packet changes the size, returns of cycle r - 7 or
+       earlier that a drain folded in before the packet were clamped at the
+       old size (see Timing). A read credit whose second beat comes in a
+       return's cycle or later includes that return.
    * - both return ports to one disabled window in one cycle
      - both dropped; the bank's counter rises by 2, or to 65,535 where it
        would pass it
