@@ -337,10 +337,15 @@ and P the number of pastes of the window that are decided together (0, 1 or
 * the first accepted paste gets FIFO index tail, the second tail + 1, both
   modulo F, and the tail advances by the accepted pastes modulo F.
 
-The clamp is applied before the pastes are subtracted, so the outcome doesn't
-depend on when the returned credits are folded in. The FIFO size used is the
-one after the operation, so a context write that lowers the size below the
-count, or a credit write above the size, also clamps and is counted. The
+The clamp is applied before the pastes are subtracted, so while the FIFO size
+stays the same the outcome doesn't depend on when the returned credits are
+folded in. The FIFO size used is the one after the operation, so a context
+write that lowers the size below the count, or a credit write above the size,
+also clamps and is counted. Credits folded in before a context write that
+changes the size were clamped at the old size, and those folded in by it or
+later are clamped at the new one; where a drain folds returns in just before
+such a write depends on the other traffic of the bank (After the late change,
+Timing, gives the cycles). The
 tail is taken modulo the FIFO size at every merge.
 
 The clamp protects a FIFO only from credits that would take its count above
