@@ -198,7 +198,8 @@ what is still missing.
      - sign-off ``equiv`` of the ECO database against the patched RTL; bench
        run ``drops`` on the patched RTL
      - equivalence passes (6 of 6 items) on the ECO database of commit
-       d85dbc5; whole sign-off of ``cps_eco`` not yet run
+       d85dbc5, and again in release run R1E (commit 63a154e), whose
+       verdict is SIGNOFF PASS; bench run ``drops`` passes in it
    * - R18
      - A drop counter clocked from a leaf behind the add stage's clock gate
        misses every drop that comes without an applied return, and 23 new
@@ -208,8 +209,10 @@ what is still missing.
        most four to a leaf, nearest first; none has a clock gate.
      - ECO log (72 flops on 22 ungated leaves); port-flop skew of the ECO
        layout; sign-off timing of ``cps_eco``
-     - ECO setup after repair +8.3 ps and hold +10.4 ps in the flow;
-       ``make own-checks-eco`` skew passes; sign-off timing not yet run
+     - ECO setup after repair +8.4 ps and hold +10.4 ps in the flow;
+       ``make own-checks-eco`` skew passes; release run R1E
+       (commit 63a154e): slack passes at every mode and corner, setup
+       +19.0 ps SS and hold +10.0 ps FF, port-flop skew 12.5 ps
    * - R19
      - Returns during initialization, when every window is disabled, and
        returns of count 0 would be counted as drops if the check did not

@@ -14,8 +14,9 @@ drops credit returns to disabled windows and counts them in status counters
 12 to 15 (interface specification, After the late change). Both have the
 same outline, pins, pin order, macro places and power grid, so either fits
 the same slot in the chip floorplan. Take the ECO database, which follows
-the current specification; the README's table says which of the two has
-passed sign-off and with which run.
+the current specification. Both passed sign-off in release run R1 on
+commit 63a154e (R1E for the ECO database, R1F for L6); the README's table
+gives the figures of each.
 
 Placement and pins
 ------------------
@@ -39,9 +40,10 @@ Clock and reset
 ``clk`` is the 1.125 GHz fabric clock (888 ps). The block's clock tree starts
 at the north pin, and the flops beside the south-edge pins are balanced to
 within 5% of the period of the mean arrival, which is what the port budgets
-count from. In the sign-off of L6 the mean arrival was 339.5 ps at SS,
-254.0 ps at TT and 206.0 ps at FF, and the port flops lay within 10.8 ps of
-it at every corner.
+count from. In the sign-off of the ECO database (run R1E) the mean arrival
+was 340.7 ps at SS, 255.0 ps at TT and 206.7 ps at FF, and the port flops lay
+within 12.5 ps of it at every corner; in that of L6 (run R1F) it was
+339.5, 254.0 and 206.0 ps, within 10.8 ps.
 
 The budgets are the external delay allowed at each pin, counted from the
 mean clock arrival, with a driving BUFx2 and 4 fF of load assumed at each
@@ -117,8 +119,10 @@ IR drop feeds each rail over its 30 pin shapes on M9 as ideal supplies, so it
 leaves out the chip grid and bumps above them; the chip team adds their drop
 on top. Macro power in that analysis is the specification's figure for each
 SRAM and register file (3.0, 2.5, 1.5 and 2.0 mW), because the kit's macros
-have no power model. In L6 the drop was 1.76% of VDD and 1.49% of VSS at
-143.3 mW on the sustained workload at TT (run S6).
+have no power model. In the ECO database the drop was 1.76% of VDD
+(12.3 mV) and 1.49% of VSS (10.4 mV) at 143.2 mW on the sustained workload
+at TT, of it 103.6 mW in the macros and 10.3 mW in the clock tree (run R1E);
+in L6 it was 1.76% and 1.49% at 143.3 mW (run R1F).
 
 Estimates
 ---------

@@ -30,3 +30,6 @@ route,L6,48920bf,42.5,0.0,6.3,28,0,31352,96705,scan chains restitched in leaf or
 signoff,S6,48920bf,44.6,0.0,5.4,,0,15666,96705,make signoff SIGNOFF_FLAGS=--record on a clean clone of d985d94; 27 checks pass; FAIL only on the pending row the run made stale; IR 1.76% VDD 1.49% VSS; 143.3 mW; all 14 figures recorded
 eco,E1,48920bf+eco,8.4,0.0,10.4,,0,31569,99046,make eco on 7150e57: 2527 cells added 249 removed 1 moved 5525 nets rerouted; equivalence with the patched RTL passes; own checks pass; whole sign-off not run
 signoff,S7,48920bf,44.6,0.0,5.4,,0,15666,96705,make signoff on a clean clone of e0d4c91 without --record; SIGNOFF PASS 29 checks with an empty signoff/pending; own checks all pass; record within 2% on 16 items
+signoff,S8,48920bf+eco,19.0,0.0,10.0,,,15884,99046,make signoff-eco SIGNOFF_FLAGS=--record with 8 jobs on 77b7745; the 14 figures of cps_eco recorded in runs/signoff.csv (commit 63a154e); report not kept
+signoff,R1E,48920bf+eco,19.0,0.0,10.0,,0,15884,99046,release run: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 on a clean clone of 63a154e; SIGNOFF PASS cps_eco 30 checks; own checks all pass; IR 1.76% VDD 1.49% VSS; 143.2 mW; 4671 s
+signoff,R1F,48920bf,44.6,0.0,5.4,,0,15666,96705,release run: the same make signoff on a clean clone of 63a154e after R1E; SIGNOFF PASS cps 29 checks; own checks all pass; figures of S7 again; IR 1.76% VDD 1.49% VSS; 143.3 mW; 5025 s

@@ -1,6 +1,91 @@
 Sign-off excerpts
 =================
 
+Release run R1, from ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``
+on a clean clone of commit 63a154e with an empty build folder: the flow
+rebuilt layout L6 and the ECO database, and the sign-off command ran on
+each with ``--release``. The ECO database (``cps_eco``, run R1E, 11:29 to
+12:47)::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 78 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  bench        15 of 15 items passed, 147 s
+    PASS  design       14 of 14 items passed, 184 s
+    PASS  crossings    2 of 2 items passed, 288 s
+    PASS  equiv        6 of 6 items passed, 418 s
+    PASS  coverage     3 of 3 items passed, 443 s
+    PASS  frozen       3 of 3 items passed, 664 s
+    PASS  electrical   13 of 13 items passed, 1085 s
+    PASS  parasitics   3 of 3 items passed, 1092 s
+    PASS  slack        36 of 36 items passed, 1107 s
+    PASS  corners      11 of 11 items passed, 1108 s
+    PASS  placement    4 of 4 items passed, 1116 s
+    PASS  lvs          7 of 7 items passed, 1214 s
+    PASS  gatesim      24 of 24 items passed, 1253 s
+    PASS  grid         7 of 7 items passed, 1333 s
+    PASS  power        3 of 3 items passed, 1721 s
+    PASS  rtl          7 of 7 items passed, 2068 s
+    PASS  ir           2 of 2 items passed, 2202 s
+    PASS  macros       19 of 19 items passed, 2226 s
+    PASS  drc          3 of 3 items passed, 2234 s
+    PASS  mutants      2 of 2 items passed, 2306 s
+    PASS  exceptions   3 of 3 items passed, 4133 s
+    PASS  clocks       10 of 10 items passed, 4135 s
+    PASS  constrained  19 of 19 items passed, 4135 s
+    PASS  sdc          20 of 20 items passed, 4137 s
+    PASS  routing      6 of 6 items passed, 4671 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Layout L6 (``cps``, run R1F, 12:56 to 14:20)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  structure    7 of 7 items passed, 82 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        14 of 14 items passed, 112 s
+    PASS  crossings    2 of 2 items passed, 210 s
+    PASS  coverage     3 of 3 items passed, 240 s
+    PASS  lvs          7 of 7 items passed, 730 s
+    PASS  grid         7 of 7 items passed, 797 s
+    PASS  equiv        6 of 6 items passed, 839 s
+    PASS  placement    4 of 4 items passed, 895 s
+    PASS  gatesim      22 of 22 items passed, 1049 s
+    PASS  macros       19 of 19 items passed, 1162 s
+    PASS  parasitics   3 of 3 items passed, 1247 s
+    PASS  electrical   13 of 13 items passed, 1247 s
+    PASS  slack        36 of 36 items passed, 1252 s
+    PASS  corners      11 of 11 items passed, 1252 s
+    PASS  power        3 of 3 items passed, 1272 s
+    PASS  rtl          7 of 7 items passed, 1369 s
+    PASS  ir           2 of 2 items passed, 1612 s
+    PASS  drc          3 of 3 items passed, 1766 s
+    PASS  mutants      2 of 2 items passed, 1870 s
+    PASS  exceptions   3 of 3 items passed, 4493 s
+    PASS  clocks       10 of 10 items passed, 4495 s
+    PASS  constrained  19 of 19 items passed, 4495 s
+    PASS  sdc          20 of 20 items passed, 4497 s
+    PASS  routing      6 of 6 items passed, 5025 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check of both passed (``build/signoff/own_eco/results.txt`` and
+``build/signoff/own/results.txt``); the record of the late change in
+``runs/`` gives them in full.
+
+
 Whole run S7 on layout L6 (frozen RTL, commit 48920bf), from ``make signoff``
 on a clean clone of commit e0d4c91, without ``--record``, with
 ``patience = 3``; the sign-off command ran from about 05:40 to 07:31, and
