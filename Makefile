@@ -27,6 +27,7 @@ help:
 	@echo "make scan-check scan shift simulation of the layout netlist through every chain"
 	@echo "make reset-check four-state reset simulation of the layout netlist"
 	@echo "make signoff    both levels from RTL to GDS, the frozen design and the ECO: the sign-off command and the own checks of each"
+	@echo "make handoff    hand-off views of both databases in build/flow/handoff and build/flow/handoff_eco (make views copies the small ones to views/)"
 	@echo "make pictures   layout and floorplan pictures of the routed layout in build/pictures (make pictures-doc copies them to doc/)"
 	@echo "make eco-src    the late change: rtl/, tb/ and design.json copied and patched to build/eco/src (eco-bench, eco-synth run on it)"
 
@@ -78,9 +79,10 @@ own-checks-eco: eco
 	$(call run_own_checks,$(OWN_ECO_DIR),$(OWN_ECO_CHECKS),SKEW_STAGE=6_final NETLIST=$(ECO_NETLIST) \
 	  FINAL_DEF=$(ECO_EXPORT_DIR)/6_final.def ORFS_VARIANT=FLOW_VARIANT=eco)
 
-# Sign-off of the ECO's layout, after its own checks
+# Sign-off of the ECO's layout, after its own checks and a fresh build of its
+# hand-off views, which the run compares with the copies in views/cps_eco
 SIGNOFF_ECO_OUT = $(BUILD)/signoff/eco_full
-signoff-eco: own-checks-eco
+signoff-eco: own-checks-eco handoff-eco
 	@signoff run signoff/cps_eco.toml --out $(SIGNOFF_ECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/eco_full.log 2>&1; \
 	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/eco_full.log
 	@python3 scripts/signoff_summary.py $(SIGNOFF_ECO_OUT)/report.json $(OWN_ECO_DIR)/results.txt \
@@ -94,8 +96,9 @@ frozen-check:
 SIGNOFF_FLAGS ?=
 SIGNOFF_COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)$(if $(shell git status --porcelain --untracked-files=no 2> /dev/null),+)
 
-# The frozen design's sign-off, after its own checks
-signoff-frozen: own-checks
+# The frozen design's sign-off, after its own checks and a fresh build of its
+# hand-off views, which the run compares with the copies in views/cps
+signoff-frozen: own-checks handoff-frozen
 	@signoff run signoff/cps.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/full.log 2>&1; \
 	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/full.log
 	@python3 scripts/signoff_summary.py $(SIGNOFF_OUT)/report.json $(OWN_DIR)/results.txt \
