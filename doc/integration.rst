@@ -163,3 +163,12 @@ to ``build/flow/handoff_eco`` (``make handoff-eco``):
    * - ``cps_top.pins``
      - the pin order file, the same for both databases
 
+The LEF abstract, both timing models, both constraint files and the pin order
+file are delivered in the repository, under ``views/cps`` for L6 and
+``views/cps_eco`` for the ECO database (about 8.1 MB each). The GDS (189 MB
+for L6 and 193 MB for the ECO database), the SPEF (160 and 165 MB) and the
+netlist (38 MB each) are too large to commit, so you get them from
+``make handoff``. Each ``make signoff`` rebuilds the views of the level it
+signs off and the sign-off command compares the delivered ones with them, so
+the delivered views are those of the signed-off layout.
+

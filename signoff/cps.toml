@@ -50,6 +50,24 @@ sdc = ["constraints/cps_shift.sdc"]
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
 
+# Delivered views, copied to views/cps by make views; the sign-off targets
+# build them afresh with make handoff before the run
+[[rebuilt]]
+committed = "views/cps/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/cps/*.lib"
+built = "$flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/cps/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/cps/*.pins"
+built = "$flow/handoff/*.pins"
+
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

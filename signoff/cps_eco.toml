@@ -57,6 +57,24 @@ sdc = ["constraints/cps_shift.sdc"]
 [power]
 macro_mw.fakeregfile_64x64 = 2.0
 
+# Delivered views, copied to views/cps_eco by make views; the sign-off targets
+# build them afresh with make handoff before the run
+[[rebuilt]]
+committed = "views/cps_eco/*.lef"
+built = "$flow/handoff_eco/*.lef"
+
+[[rebuilt]]
+committed = "views/cps_eco/*.lib"
+built = "$flow/handoff_eco/*.lib"
+
+[[rebuilt]]
+committed = "views/cps_eco/*.sdc"
+built = "$flow/handoff_eco/*.sdc"
+
+[[rebuilt]]
+committed = "views/cps_eco/*.pins"
+built = "$flow/handoff_eco/*.pins"
+
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

@@ -150,8 +150,10 @@ each took about 80 minutes in release run R1. `SIGNOFF_FLAGS=--release` or
 of both databases, the frozen layout's to `build/flow/handoff` and the ECO's
 to `build/flow/handoff_eco`: GDS, LEF abstract, Liberty timing models at the
 slow and fast corners, netlist, SPEF, SDC of both modes and the pin order
-file, identical for both. `make eco` builds the ECO database from the final
-layout.
+file, identical for both. `make views` copies the LEF, Liberty, SDC and pin
+files of both to `views/`, where they are committed, and each level's
+sign-off rebuilds its views and compares them with those copies. `make eco`
+builds the ECO database from the final layout.
 `CREDIT_BANKS=2|4|8` selects the number of credit banks (default 4).
 
 ## What it needs
