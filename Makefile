@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/pictures.mk
 include eco/eco.mk
 include eco/eco_layout.mk
+include flow/fast.mk
 
 .PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco own-checks own-checks-eco frozen-check
 

@@ -19,7 +19,8 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $::cps_macro_clock_pins] macro clock pins taken off the clock"
 
-# Gather the loads of scan_en behind the repair buffers and inverters, with
+# Gather the loads of scan_en behind the repair buffers and inverters (clock
+# inverters among them, which repair may pick at placement), with
 # their sense: an inverted load gets an inverter at its leaf of the new tree
 set enable_net [[$block findBTerm scan_en] getNet]
 set queue [list [list $enable_net 0]]
@@ -33,11 +34,11 @@ while {[llength $queue]} {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
       lappend old_buffers $inst
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [list [$out getNet] [expr {$inverted ^ [string match INV* $master]}]]
+          lappend queue [list [$out getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
         }
       }
     } elseif {$inverted} {

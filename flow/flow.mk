@@ -28,6 +28,8 @@ RTL_TOP       = $(RTL_TREE)/rtl/cps_top.sv
 $(shell mkdir -p $(RTL_TREE) && git archive $(RTL_COMMIT) rtl | tar -x -C $(RTL_TREE))
 endif
 FLOW_SDC      = constraints/cps_flow.sdc
+FUNC_SDC      = constraints/cps_func.sdc
+SHIFT_SDC     = constraints/cps_shift.sdc
 PIN_ORDER     = flow/cps.pins
 FLOW_CONFIG   = flow/config.mk
 
@@ -172,7 +174,7 @@ place-export: place
 	$(call ORFS_RUN,export,export:) CPS_EXPORT_STAGE=3_place CPS_EXPORT_DIR=$(EXPORT_DIR)
 
 # Checks of the placed design: constraints of every mode, endpoints, macros, supplies
-MODE_SDCS = constraints/cps_func.sdc constraints/cps_shift.sdc
+MODE_SDCS = $(FUNC_SDC) $(SHIFT_SDC)
 flow-checks: gplace
 	@$(call ORFS_RUN,ci_checks,check: all passed) CPS_CHECK_STAGE=3_3_place_gp CPS_CHECK_SDC=$(FLOW_SDC) CPS_CHECK_LAYOUT=1
 	@for sdc in $(MODE_SDCS); do \
@@ -182,13 +184,13 @@ flow-checks: gplace
 # Setup timing at placement
 SLVT_LIMIT_PCT = 32
 timing-place: place
-	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=3_place \
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=$(FUNC_SDC) CPS_TIMING_STAGE=3_place \
 	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
 # Timing of a later stage
 TIMING_STAGE ?= 4_cts
 timing:
-	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=$(TIMING_STAGE) \
+	@$(call ORFS_RUN,timing,timing:) CPS_FUNC_SDC=$(FUNC_SDC) CPS_TIMING_STAGE=$(TIMING_STAGE) \
 	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
 # SLVT share of the final cells against the specification's limit
@@ -197,7 +199,7 @@ slvt: final
 
 # The same on a layout already built, such as the ECO's
 slvt-run:
-	@$(call ORFS_RUN,timing,slvt: PASS) CPS_FUNC_SDC=constraints/cps_func.sdc CPS_TIMING_STAGE=6_final \
+	@$(call ORFS_RUN,timing,slvt: PASS) CPS_FUNC_SDC=$(FUNC_SDC) CPS_TIMING_STAGE=6_final \
 	  CPS_SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT)
 
 # Equivalence of the globally placed netlist with the RTL, scan held off
@@ -259,3 +261,12 @@ flow-ci: gplace-export
 
 .PHONY: flow-ci-checks gplace-export place-export place-checks picture
 flow-ci-checks: flow-checks equivalence fpcheck
+
+# Setup endpoints within a margin at a stage, by the plan's path groups
+PATHS_STAGE  ?= 3_place
+PATHS_MARGIN ?= 100
+path-groups:
+	@$(call ORFS_RUN,path_groups,paths:) CPS_FUNC_SDC=$(FUNC_SDC) CPS_PATHS_STAGE=$(PATHS_STAGE) \
+	  CPS_PATHS_MARGIN=$(PATHS_MARGIN) CPS_PATHS_REPORT=$(CURDIR)/$(FLOW_DIR)/reports/paths_$(PATHS_STAGE).rpt
+	@python3 scripts/path_groups.py $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).rpt --margin $(PATHS_MARGIN) \
+	  --title "$(FLOW_DIR) $(PATHS_STAGE)" | tee $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).txt

@@ -62,7 +62,7 @@ while {[llength $queue]} {
     if {[$iterm isOutputSignal]} continue
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       incr buffers
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} {

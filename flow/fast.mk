@@ -1,0 +1,44 @@
+# Faster grade: the patched sources at 1.25 GHz in the frozen outline
+
+FAST_DIR     = $(BUILD)/fast
+FAST_SRC     = $(FAST_DIR)/src
+FAST_STAMP   = $(FAST_DIR)/stamps/src
+FAST_PATCHES = $(wildcard eco/fast_*.patch)
+FAST_CONFIG  = flow/config_fast.mk
+FAST_SETUP   = FLOW_DIR=$(FAST_DIR) FLOW_CONFIG=$(FAST_CONFIG) \
+               FLOW_SDC=constraints/cps_fast_flow.sdc FUNC_SDC=constraints/cps_fast_func.sdc \
+               RTL_TOP=$(FAST_SRC)/rtl/cps_top.sv
+
+.PHONY: fast-src fast-force
+
+fast-src: $(FAST_STAMP)
+
+# Copy the late change's patched sources and apply the faster grade's
+# patches, only when their content has changed. The design file's patch must
+# exist; an RTL patch for speed is applied where it exists.
+$(FAST_STAMP): eco-src fast-force
+	@hash=$$(cat $(ECO_STAMP) $(FAST_PATCHES) flow/fast.mk | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ]; then echo "fast-src: sources unchanged, kept"; exit 0; fi; \
+	rm -f $@; rm -rf $(FAST_SRC); mkdir -p $(FAST_SRC) $(dir $@); \
+	echo "fast-src: copying $(ECO_SRC) to $(FAST_SRC)"; \
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(FAST_SRC)/; \
+	sed -i 's#"$(ECO_SRC)/#"$(FAST_SRC)/#g' $(FAST_SRC)/design.json; \
+	[ -f eco/fast_design.patch ] || { echo "fast-src: FAIL, no eco/fast_design.patch"; exit 1; }; \
+	for part in design rtl; do \
+	  patch_file=eco/fast_$$part.patch; \
+	  [ -f $$patch_file ] || continue; \
+	  echo "fast-src: applying $$patch_file"; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(FAST_SRC) < $$patch_file \
+	    || { echo "fast-src: FAIL, $$patch_file does not apply"; exit 1; }; \
+	done; \
+	python3 -m json.tool $(FAST_SRC)/design.json > /dev/null \
+	  || { echo "fast-src: FAIL, the copy's design.json does not parse"; exit 1; }; \
+	echo $$hash > $@; \
+	echo "fast-src: done"
+
+# Any flow target on the faster grade: make fast-place, fast-timing-place,
+# fast-gds and so on
+fast-%: fast-src fast-force
+	@$(MAKE) --no-print-directory $* $(FAST_SETUP) RTL_FILES="$(addprefix $(FAST_SRC)/,$(strip $(file < $(FAST_SRC)/rtl/files.f)))"
+
+fast-force:
