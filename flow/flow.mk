@@ -270,3 +270,31 @@ path-groups:
 	  CPS_PATHS_MARGIN=$(PATHS_MARGIN) CPS_PATHS_REPORT=$(CURDIR)/$(FLOW_DIR)/reports/paths_$(PATHS_STAGE).rpt
 	@python3 scripts/path_groups.py $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).rpt --margin $(PATHS_MARGIN) \
 	  --title "$(FLOW_DIR) $(PATHS_STAGE)" | tee $(FLOW_DIR)/reports/paths_$(PATHS_STAGE).txt
+
+# Hold buffers of the final layout traced to their paths: the worst hold path
+# through each buffer of one endpoint class, at the fast corner, and the same
+# path's setup at the slow one
+HOLD_TRACE_DIR   ?= build/hold_trace
+HOLD_TRACE_CLASS ?= flop D
+HOLD_TRACE_STAGES = 4_cts 5_1_grt
+HOLD_TRACE_COMPARE ?=
+.PHONY: hold-trace
+hold-trace:
+	@mkdir -p $(HOLD_TRACE_DIR)
+	@python3 scripts/buffer_classes.py $(FLOW_DIR)/results/asap7/cps/base/6_final.v \
+	  --names $(HOLD_TRACE_DIR)/hold_buffers.tsv > $(HOLD_TRACE_DIR)/buffer_classes.txt
+	@for stage in $(HOLD_TRACE_STAGES); do \
+	  flow/orfs_run.sh $(HOLD_TRACE_DIR)/export_$$stage.log "export:" $(ORFS) run \
+	    RUN_SCRIPT=flow/export.tcl RUN_LOG_NAME_STEM=export_$$stage LOG_DIR=$(abspath $(HOLD_TRACE_DIR)) \
+	    CPS_EXPORT_STAGE=$$stage CPS_EXPORT_DIR=$(HOLD_TRACE_DIR) || exit 1; \
+	  python3 scripts/buffer_classes.py $(HOLD_TRACE_DIR)/$$stage.v --names $(HOLD_TRACE_DIR)/hold_buffers_$$stage.tsv \
+	    > $(HOLD_TRACE_DIR)/buffer_classes_$$stage.txt || exit 1; \
+	done
+	@flow/orfs_run.sh $(HOLD_TRACE_DIR)/hold_trace.log "hold_trace: traced" $(ORFS) run \
+	  RUN_SCRIPT=flow/hold_trace.tcl RUN_LOG_NAME_STEM=hold_trace LOG_DIR=$(abspath $(HOLD_TRACE_DIR)) \
+	  CPS_FUNC_SDC=constraints/cps_func.sdc CPS_HOLD_TRACE_CLASS="$(HOLD_TRACE_CLASS)" \
+	  CPS_HOLD_TRACE_BUFFERS=$(HOLD_TRACE_DIR)/hold_buffers.tsv CPS_HOLD_TRACE_DIR=$(HOLD_TRACE_DIR)
+	@python3 scripts/hold_trace.py $(HOLD_TRACE_DIR)/hold_paths.json --csv $(HOLD_TRACE_DIR)/hold_paths.csv \
+	  $(foreach stage,$(HOLD_TRACE_STAGES),--stage $(stage)=$(HOLD_TRACE_DIR)/hold_buffers_$(stage).tsv) \
+	  $(if $(HOLD_TRACE_COMPARE),--compare $(HOLD_TRACE_COMPARE)) > $(HOLD_TRACE_DIR)/hold_classes.txt
+	@cat $(HOLD_TRACE_DIR)/hold_classes.txt

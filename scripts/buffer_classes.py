@@ -48,6 +48,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="instance name prefix of the buffers to classify")
+    parser.add_argument("--names", help="file to write each buffer's name and class to, a tab between")
     args = parser.parse_args()
 
     print(f"buffer_classes: reading {args.netlist}", file=sys.stderr)
@@ -95,9 +96,17 @@ def main():
     if not selected:
         sys.exit(f"buffer_classes: no instance named {args.prefix}* in {args.netlist}")
     classes = collections.Counter()
+    named = []
     for name in selected:
-        found = endpoints(name, {name})
-        classes[" + ".join(sorted(found))] += 1
+        key = " + ".join(sorted(endpoints(name, {name})))
+        classes[key] += 1
+        named.append((name.lstrip("\\"), key))
+
+    # Names and classes for a later trace
+    if args.names:
+        with open(args.names, "w") as names:
+            names.writelines(f"{name}\t{key}\n" for name, key in named)
+        print(f"buffer_classes: {len(named)} names in {args.names}", file=sys.stderr)
 
     # Cone of scan_en through buffers and inverters
     cone = collections.Counter()
