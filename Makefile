@@ -16,7 +16,7 @@ include eco/eco.mk
 include eco/eco_layout.mk
 include flow/fast.mk
 
-.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco own-checks own-checks-eco frozen-check
+.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check
 
 help:
 	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the late change's lock, design and bench, then the flow through placement"
@@ -106,10 +106,33 @@ signoff-frozen: own-checks handoff-frozen
 	  --title "Sign-off of commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary.rst; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff/summary.rst; exit $$status
 
-# Both levels, the ECO and then the frozen design; each is run even if the
-# other fails, and the target fails if either does
+# The faster grade's own checks: those of the frozen layout, with its signal
+# pins and supply straps against the frozen layout's
+OWN_FAST_DIR    = $(BUILD)/signoff/own_fast
+OWN_FAST_CHECKS = fpcheck:fast-fpcheck-run slvt:fast-slvt-run skew:fast-skew scan:scan-check reset:reset-check \
+                  frozen:frozen-check-fast
+FAST_NETLIST    = $(FAST_DIR)/export/6_final.v
+
+own-checks-fast: fast-gds gds
+	$(call run_own_checks,$(OWN_FAST_DIR),$(OWN_FAST_CHECKS),SKEW_STAGE=6_final NETLIST=$(FAST_NETLIST) \
+	  FROZEN_DEF=$(FAST_DIR)/export/6_final.def)
+
+# Sign-off of the faster grade, after its own checks
+SIGNOFF_FAST_OUT = $(BUILD)/signoff/fast_full
+signoff-fast: own-checks-fast handoff-fast
+	@signoff run signoff/cps_fast.toml --out $(SIGNOFF_FAST_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/fast_full.log 2>&1; \
+	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/fast_full.log
+	@python3 scripts/signoff_summary.py $(SIGNOFF_FAST_OUT)/report.json $(OWN_FAST_DIR)/results.txt \
+	  --title "Sign-off of the faster grade, commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary_fast.rst; \
+	  status=$$?; tail -n 1 $(BUILD)/signoff/summary_fast.rst; exit $$status
+
+# Every level, or those that SIGNOFF_LEVELS names (eco, frozen, fast); each is
+# run even if another fails, and the target fails if any does
+SIGNOFF_LEVELS ?= eco frozen fast
 signoff:
 	@status=0; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; \
-	  $(MAKE) --no-print-directory signoff-frozen || status=1; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    case $$level in eco|frozen|fast) ;; *) echo "signoff: unknown level $$level (eco, frozen, fast)"; exit 1;; esac; \
+	    $(MAKE) --no-print-directory signoff-$$level || status=1; \
+	  done; \
 	  exit $$status
