@@ -53,3 +53,13 @@ reset-check-selftest:
 	else \
 	  echo "reset-check-selftest: FAIL the reset run did not fail on the netlist with an output flop out of reset"; exit 1; \
 	fi
+
+# A new implementation against the frozen layout: die, signal pins, and the
+# supply wires on M8 and M9, whose M9 straps are the block's supply pins.
+# Macros may move. Give the new layout's DEF as FROZEN_DEF=path.
+FROZEN_START ?= build/flow/export/6_final.def
+FROZEN_DEF   ?=
+.PHONY: frozen-check-fast
+frozen-check-fast:
+	@if [ -z "$(FROZEN_DEF)" ]; then echo "frozen-check: FAIL no DEF given (FROZEN_DEF=path)"; exit 1; fi
+	@python3 scripts/frozen_check.py --interface $(FROZEN_START) $(FROZEN_DEF)
