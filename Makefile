@@ -19,7 +19,7 @@ include flow/fast.mk
 .PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check
 
 help:
-	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the late change's lock, design and bench, then the flow through placement"
+	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change and of the faster grade, then the flow through placement"
 	@echo "make bench      every testbench run"
 	@echo "make model      the protocol and pipeline model checks"
 	@echo "make synth      synthesis of cps_top (CREDIT_BANKS=$(CREDIT_BANKS))"
@@ -33,11 +33,14 @@ help:
 	@echo "make eco-src    the late change: rtl/, tb/ and design.json copied and patched to build/eco/src (eco-bench, eco-synth run on it)"
 
 # run the function sign-off checks, coverage included from RTL freeze on,
-# then the flow through placement
+# those of the late change's and the faster grade's sources, then the flow
+# through placement
 check:
 	signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) eco-src
 	signoff run signoff/cps_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
+	$(MAKE) fast-checks
+	signoff run signoff/cps_fast.toml --only lock,design,bench --out $(BUILD)/signoff/fast_function
 	$(MAKE) flow-ci
 
 ci: check

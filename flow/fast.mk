@@ -42,3 +42,25 @@ fast-%: fast-src fast-force
 	@$(MAKE) --no-print-directory $* $(FAST_SETUP) RTL_FILES="$(addprefix $(FAST_SRC)/,$(strip $(file < $(FAST_SRC)/rtl/files.f)))"
 
 fast-force:
+
+# The faster grade's constraints differ from release 1.0's in the clock
+# period alone, comments aside; the RTL is the late change's unless
+# eco/fast_rtl.patch changes it
+FAST_SDC_BASE ?= constraints/cps_flow.sdc
+FAST_SDC_NEW  ?= constraints/cps_fast_flow.sdc
+.PHONY: fast-checks
+fast-checks: fast-src
+	@changed=$$(diff <(grep -v '^ *#' $(FAST_SDC_BASE)) <(grep -v '^ *#' $(FAST_SDC_NEW)) | grep '^[<>]'); \
+	expected=$$(printf '%s\n' '< create_clock -name clk -period 888 [get_ports clk]' '> create_clock -name clk -period 800 [get_ports clk]'); \
+	if [ "$$changed" = "$$expected" ]; then \
+	  echo "fast-checks: PASS $(FAST_SDC_NEW) differs from $(FAST_SDC_BASE) in the period alone"; \
+	else \
+	  echo "fast-checks: FAIL $(FAST_SDC_NEW) differs from $(FAST_SDC_BASE) beyond the period:"; echo "$$changed"; exit 1; \
+	fi
+	@if diff -rq $(ECO_SRC)/rtl $(FAST_SRC)/rtl > /dev/null; then \
+	  echo "fast-checks: PASS the faster grade's RTL equals the late change's patched RTL"; \
+	elif [ -f eco/fast_rtl.patch ]; then \
+	  echo "fast-checks: note: the faster grade's RTL is changed by eco/fast_rtl.patch and needs its own proof"; \
+	else \
+	  echo "fast-checks: FAIL the faster grade's RTL differs from the late change's with no patch"; exit 1; \
+	fi

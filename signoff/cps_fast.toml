@@ -51,6 +51,24 @@ sdc = ["constraints/cps_fast_func.sdc"]
 name = "shift"
 sdc = ["constraints/cps_shift.sdc"]
 
+# Delivered views, copied to views/cps_fast by make views; the sign-off
+# target builds them afresh with make handoff-fast before the run
+[[rebuilt]]
+committed = "views/cps_fast/*.lef"
+built = "$flow/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/cps_fast/*.lib"
+built = "$flow/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/cps_fast/*.sdc"
+built = "$flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/cps_fast/*.pins"
+built = "$flow/handoff/*.pins"
+
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
