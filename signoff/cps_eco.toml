@@ -112,3 +112,61 @@ max = 950
 [[goal]]
 figure = "nets_rerouted"
 max = 8000
+
+# Own checks of make signoff, each on a copy of the build with one fault
+# planted in the ECO's files
+[[fault]]
+name = "scan_chain_swapped"
+build = "python3 tests/faults/netlist_fault.py scan build/flow/eco_export/6_final.v"
+command = "make scan-check NETLIST=build/flow/eco_export/6_final.v"
+says = "scan: FAIL chain"
+release = true
+needs = ["build/flow/eco_export/6_final.v"]
+
+[[fault]]
+name = "flop_without_reset"
+build = "python3 tests/faults/netlist_fault.py reset build/flow/eco_export/6_final.v"
+command = "make reset-check NETLIST=build/flow/eco_export/6_final.v"
+says = "reset: FAIL edge"
+release = true
+needs = ["build/flow/eco_export/6_final.v"]
+
+[[fault]]
+name = "pin_out_of_order"
+build = "python3 tests/faults/def_fault.py swap-pins build/flow/eco_export/6_final.def"
+command = "make fpcheck-run FINAL_DEF=build/flow/eco_export/6_final.def ORFS_VARIANT=FLOW_VARIANT=eco"
+says = "is out of order on the south edge"
+release = true
+needs = ["build/flow/eco_export/6_final.def"]
+
+[[fault]]
+name = "slvt_excess"
+build = "make -f tests/faults/faults.mk fault-slvt ORFS_VARIANT=FLOW_VARIANT=eco"
+command = "make slvt-run ORFS_VARIANT=FLOW_VARIANT=eco"
+says = "slvt: FAIL"
+release = true
+needs = ["build/flow/results/asap7/cps/eco/6_final.odb"]
+
+[[fault]]
+name = "port_flop_off_tree"
+build = "make -f tests/faults/faults.mk fault-skew ORFS_VARIANT=FLOW_VARIANT=eco"
+command = "make skew SKEW_STAGE=6_final ORFS_VARIANT=FLOW_VARIANT=eco"
+says = "skew: FAIL responses"
+release = true
+needs = ["build/flow/results/asap7/cps/eco/6_final.odb"]
+
+[[fault]]
+name = "macro_moved"
+build = "python3 tests/faults/def_fault.py move-macro build/flow/eco_export/6_final.def"
+command = "make frozen-check"
+says = "frozen-check: macro"
+release = true
+needs = ["build/flow/export/6_final.def", "build/flow/eco_export/6_final.def"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/def_fault.py move-pin build/flow/eco_export/6_final.def"
+command = "make frozen-check"
+says = "frozen-check: pin"
+release = true
+needs = ["build/flow/export/6_final.def", "build/flow/eco_export/6_final.def"]
