@@ -90,3 +90,137 @@ beside the frozen flow's:
 
 ``make own-checks-eco`` runs the project's own checks on the result, and
 ``make frozen-check`` compares its macros and pins with the frozen layout.
+
+Scope of the netlist update
+---------------------------
+
+The netlist update of the next ECO must change only the fan-in cones of the
+registers that the RTL change alters, and leave every other cell and
+connection of the start netlist as it is. ``changed_registers.txt`` lists
+those registers, written by hand from ``rtl.patch``, each with its kind and
+the reason from the patch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Kind
+     - Register
+   * - ``data``
+     - the logic at its D pin changes
+   * - ``enable``
+     - only the enable of its clock gate changes
+   * - ``new``
+     - added by the change
+
+Check an ECO netlist against its start with::
+
+    make eco-cone-check
+
+The check compares L6's netlist (``build/flow/export/6_final.v``) with the
+ECO database's netlist by instance name and connectivity, and passes only
+when every difference lies inside the cones. For another database, set
+``ECO_CONE_START``, ``ECO_CONE_NETLIST`` and ``ECO_CONE_REGISTERS``. Every
+difference outside the cones is written to
+``build/eco_cone_check/outside.tsv``, with the unit whose registers the cell
+serves.
+
+A cone runs back from the D pins of the ``data`` and ``new`` registers, and
+from the enable pins of the clock gates of the ``enable`` registers, through
+logic to register outputs, macro outputs and ports. Cells added or changed
+are judged by the cones of the ECO netlist, and removed cells by those of
+the start netlist. These differences also count as inside:
+
+- buffers and inverters that timing repair hung on a cone net or on a new
+  register's output, and those that serve only a new register's scan and
+  clock pins
+- a pin that was moved behind such buffers and still sees the same signal
+  and polarity
+- the scan input of the chain neighbour that now takes a new register's
+  output
+
+The check counts buffers on a cone's input nets (register outputs that feed
+a cone) apart from those on inner cone nets, so that you can see how far
+repair reached into shared nets. Everything else is outside, including hold
+buffers on other paths, new tie cells and any change to the clock or scan
+enable tree. Filler and tap cells have no connections and are not compared.
+A pattern that matches no register, a netlist that can't be read and a cell
+missing from the LEF files fail the check.
+
+The 1.0 ECO
+~~~~~~~~~~~
+
+The 1.0 ECO was made before this rule, and its database is the one
+released. On it, ``make eco-cone-check`` fails in 10 s: of the 6,287
+differences between L6 and the ECO netlist, 2,976 lie inside the cones of
+the 496 changed registers (230 data, 194 enable and 72 new) and 3,311
+outside::
+
+    eco_cone_check: FAIL 3311 of 6287 differences lie outside the cones of 496 changed registers [10 s]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 9 9 49
+
+   * - Unit served
+     - Added
+     - Removed
+     - Pins
+     - Changes
+   * - ``u_ingress1``
+     - 235
+     - 66
+     - 610
+     - SECDED decode into ``beat_data``, ``beat_check`` and the corrected
+       and uncorrectable flags rebuilt (192 cells from the netlist update,
+       512 pins rewired), 41 repair buffers
+   * - ``g_staging[0]``
+     - 239
+     - 31
+     - 367
+     - ones counts into ``group_count_q`` rebuilt (75 cells from the update,
+       189 pins rewired), 164 repair buffers, 109 scan inputs
+   * - ``g_staging[1]``
+     - 241
+     - 45
+     - 307
+     - the same (105 cells from the update, 178 pins rewired), 135 hold
+       buffers, 94 scan inputs
+   * - ``u_engine``
+     - 266
+     - 0
+     - 712
+     - 203 repair buffers with 582 pins behind them, 63 tie cells of the
+       bank macros replaced, 67 scan inputs
+   * - ``u_push1``, ``u_push0``
+     - 49
+     - 2
+     - 46
+     - hold buffers and scan inputs
+   * - ``u_ingress0``, ``u_config``, ``u_reset``, ``g_context[1]``
+     - 39
+     - 0
+     - 34
+     - hold buffers and scan inputs
+   * - shared by two units
+     - 10
+     - 0
+     - 9
+     - hold buffers
+   * - scan enable tree
+     - 2
+     - 0
+     - 1
+     - two buffers that repair put between the ``scan_en`` port and the
+       tree, which the new flops' scan enables load
+
+The three inverters and the XNOR that the ECO put into ingress 1's check
+bits (Late change as an ECO on layout L6, section Results) are among the
+``u_ingress1`` cells added outside the cones, as ``eco22861``,
+``eco22862``, ``eco23744`` and ``_085725__eco23745``. No clock tree cell
+changed.
+
+The check passes on L6 against itself and on a copy of L6's netlist with one
+cell added in front of ``u_config.value_q[3]``, and fails on a copy with
+one cell of ingress 1's check path given another threshold voltage. These
+runs use the list without its ``new`` registers, which L6 lacks.

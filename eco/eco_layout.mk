@@ -39,3 +39,15 @@ eco-final: eco-layout
 eco-gds: eco-final
 	@$(STAMP) $(FLOW_STAMPS)/eco_gds $(ECO_FINAL_STAMP) -- \
 	$(ECO_ORFS) do-gds
+
+# Netlist changes of the ECO outside the fan-in cones of the changed registers
+ECO_CONE_START     ?= $(EXPORT_DIR)/6_final.v
+ECO_CONE_NETLIST   ?= $(ECO_EXPORT_DIR)/6_final.v
+ECO_CONE_REGISTERS ?= eco/changed_registers.txt
+ECO_CONE_LEFS       = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+.PHONY: eco-cone-check
+eco-cone-check:
+	@mkdir -p $(BUILD)/eco_cone_check
+	@python3 scripts/eco_cone_check.py --start $(ECO_CONE_START) --eco $(ECO_CONE_NETLIST) \
+	  --registers $(ECO_CONE_REGISTERS) $(addprefix --lef ,$(ECO_CONE_LEFS)) --details $(BUILD)/eco_cone_check/outside.tsv
