@@ -81,3 +81,61 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["ing0_hdr[28]", "ing0_hdr[29]", "ing0_hdr[30]", "ing0_hdr[31]", "ing0_hdr[32]", "ing0_hdr[33]", "ing0_hdr[34]", "ing0_hdr[35]", "ing0_hdr[36]", "ing0_hdr[37]", "ing0_hdr[38]", "ing0_hdr[39]", "ing0_hdr[40]", "ing0_hdr[41]", "ing0_hdr[42]", "ing0_hdr[43]", "ing0_hdr[44]", "ing0_hdr[45]", "ing0_hdr[46]", "ing0_hdr[47]", "ing1_hdr[28]", "ing1_hdr[29]", "ing1_hdr[30]", "ing1_hdr[31]", "ing1_hdr[32]", "ing1_hdr[33]", "ing1_hdr[34]", "ing1_hdr[35]", "ing1_hdr[36]", "ing1_hdr[37]", "ing1_hdr[38]", "ing1_hdr[39]", "ing1_hdr[40]", "ing1_hdr[41]", "ing1_hdr[42]", "ing1_hdr[43]", "ing1_hdr[44]", "ing1_hdr[45]", "ing1_hdr[46]", "ing1_hdr[47]"]
 reason = "header bits 47 to 28 are reserved and ignored, as the interface specification states"
+
+# Own checks of make signoff, each on a copy of the build with one fault
+# planted in the faster grade's files
+[[fault]]
+name = "scan_chain_swapped"
+build = "python3 tests/faults/netlist_fault.py scan build/fast/export/6_final.v"
+command = "make scan-check NETLIST=build/fast/export/6_final.v"
+says = "scan: FAIL chain"
+release = true
+needs = ["build/fast/export/6_final.v"]
+
+[[fault]]
+name = "flop_without_reset"
+build = "python3 tests/faults/netlist_fault.py reset build/fast/export/6_final.v"
+command = "make reset-check NETLIST=build/fast/export/6_final.v"
+says = "reset: FAIL edge"
+release = true
+needs = ["build/fast/export/6_final.v"]
+
+[[fault]]
+name = "pin_out_of_order"
+build = "python3 tests/faults/def_fault.py swap-pins build/fast/export/6_final.def"
+command = "make fast-fpcheck-run"
+says = "is out of order on the south edge"
+release = true
+needs = ["build/fast/export/6_final.def"]
+
+[[fault]]
+name = "slvt_excess"
+build = "make -f tests/faults/faults.mk fault-slvt FLOW_DIR=build/fast FLOW_CONFIG=flow/config_fast.mk"
+command = "make fast-slvt-run"
+says = "slvt: FAIL"
+release = true
+needs = ["build/fast/results/asap7/cps/base/6_final.odb"]
+
+[[fault]]
+name = "port_flop_off_tree"
+build = "make -f tests/faults/faults.mk fault-skew FLOW_DIR=build/fast FLOW_CONFIG=flow/config_fast.mk"
+command = "make fast-skew SKEW_STAGE=6_final"
+says = "skew: FAIL responses"
+release = true
+needs = ["build/fast/results/asap7/cps/base/6_final.odb"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/def_fault.py move-pin build/fast/export/6_final.def"
+command = "make frozen-check-fast FROZEN_DEF=build/fast/export/6_final.def"
+says = "frozen-check: pin"
+release = true
+needs = ["build/flow/export/6_final.def", "build/fast/export/6_final.def"]
+
+[[fault]]
+name = "supply_strap_moved"
+build = "python3 tests/faults/def_fault.py move-strap build/fast/export/6_final.def"
+command = "make frozen-check-fast FROZEN_DEF=build/fast/export/6_final.def"
+says = "wire on M9"
+release = true
+needs = ["build/flow/export/6_final.def", "build/fast/export/6_final.def"]
