@@ -16,10 +16,10 @@ include eco/eco.mk
 include eco/eco_layout.mk
 include flow/fast.mk
 
-.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check
+.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check eco-early fast-early-ci
 
 help:
-	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change and of the faster grade, then the flow through placement"
+	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change and of the faster grade, then the flow through placement and the early sign-off of every level"
 	@echo "make bench      every testbench run"
 	@echo "make model      the protocol and pipeline model checks"
 	@echo "make synth      synthesis of cps_top (CREDIT_BANKS=$(CREDIT_BANKS))"
@@ -34,16 +34,24 @@ help:
 
 # run the function sign-off checks, coverage included from RTL freeze on,
 # those of the late change's and the faster grade's sources, then the flow
-# through placement
+# through placement and the early sign-off of every level
 check:
 	signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) eco-src
 	signoff run signoff/cps_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 	$(MAKE) fast-checks
 	signoff run signoff/cps_fast.toml --only lock,design,bench --out $(BUILD)/signoff/fast_function
-	$(MAKE) flow-ci
+	$(MAKE) -j 3 --output-sync=target flow-ci eco-early fast-early-ci
 
 ci: check
+
+# Early sign-off of the other levels: the ECO on its synthesized netlist,
+# since CI doesn't lay it out, and the faster grade on its global placement
+eco-early: eco-synth
+	$(SIGNOFF_RUN) signoff/cps_eco.toml --early $(ECO_SYNTH_DIR)/cps_top.v --out $(BUILD)/signoff/eco_early -j $(FLOW_CORES)
+
+fast-early-ci:
+	$(MAKE) --no-print-directory fast-early SIGNOFF_CONFIG=signoff/cps_fast.toml
 
 # Sign-off: the layout from the RTL to GDS, the sign-off command on it, and
 # the project's own checks of what the command doesn't measure. Each own

@@ -5,9 +5,10 @@ The architecture plan was reviewed before design work began, from the
 requirements and the plan alone. Each
 row below is a fault that was shown with a concrete failing case, the fix now
 in the specification, and the test or run that covers it. Rows R14 to R16 come
-from a second review of the plan and the requirements, and rows R17 to R21
+from a second review of the plan and the requirements, rows R17 to R21
 from a review of the late change, given the requirements, the specification
-of the change and its plan. The status column says what has been run and
+of the change and its plan, and rows R22 to R26 from a review of the faster
+grade's plan and limits, against its budgets and at limits and mode changes. The status column says what has been run and
 what is still missing.
 
 .. list-table::
@@ -240,3 +241,80 @@ what is still missing.
        ``CREDIT_BANKS``; only the four-bank database is built.
      - specification, After the late change
      - fixed in the text; no two- or eight-bank build is run
+   * - R22
+     - Every path loses 88 ps at 800 ps, not only the merge. The late
+       change's ingress check-bit path (+19.0 ps at 888 ps in sign-off), its
+       status multiplexer (+8.4 ps in the flow) and every path behind a
+       240 ps macro read go to about -30 to -80 ps, while the plan budgeted
+       the credit engine alone.
+     - high
+     - The first placement at 800 ps is read by path group, and each group
+       with less than about 100 ps at 888 ps gets its own budget and means,
+       sharing the 32% SLVT cap (plan, Faster grade).
+     - ``make fast-path-groups`` at placement and on the routed layout;
+       sign-off ``slack`` of ``cps_fast``
+     - first placement (run F0, before timing repair): worst group ingress
+       queue and arbitration at -217.7 ps; routed layout F1 meets every
+       group in the flow, worst +29.0 ps, SLVT 7.9%; sign-off run S9:
+       setup +23.0 ps at SS
+   * - R23
+     - Two pastes to one window in consecutive cycles run the merge from the
+       result flop back into itself. The plan's single merge row took L6's
+       bank-read figure for it and offered useful skew, which gains nothing
+       on a loop, and the same flop drives the responses.
+     - high
+     - Separate rows for the bank read into the D registers and for the
+       loop. Useful skew only at the bank clocks, bounded by the paths into
+       the bank at SS and the macros' 50 ps hold at FF. The loop gets cells
+       and placement. A response copy of the result flop only if a path
+       report asks for it.
+     - flow slack of both groups; sign-off slack at SS and hold at FF;
+       port-flop skew
+     - routed layout F1: bank read into D +30.1 ps, merge loop +60.7 ps,
+       responses +94.9 ps in the flow; no useful skew and no response copy
+       were needed; sign-off run S9: hold +3.0 ps at FF; port-flop skew
+       14.8 ps against 40 ps (own check)
+   * - R24
+     - A database on a smaller die, or with push 0's pins moved, or with
+       other M9 supply straps, passes every locked item, since the die area
+       is only a ceiling and the limits don't check pins.
+     - high
+     - ``signoff/cps_fast.toml`` has a [frozen] table that starts from L6
+       and keeps pins, pin order and outline. The own frozen check
+       ``make frozen-check-fast`` compares die, signal pins and the M8 and
+       M9 supply wires with L6's.
+     - sign-off ``frozen`` of ``cps_fast``; the own check, seen to fail on a
+       moved pin and a moved strap
+     - sign-off ``frozen`` passes (3 of 3 items, run S11); the own check
+       passes on F1 (1,503 signal pins, 2 supply pins, 90 supply wires)
+       and, as planted faults of ``signoff/cps_fast.toml``, fails on a moved
+       pin and on a moved M9 strap (faults-only run of a copy without
+       ``release = true``)
+   * - R25
+     - At 800 ps the macros draw about 11% more than the requirements'
+       figures, and the block about 159 mW instead of 143 mW. A drop
+       analysis at the old figures reads about 0.2 points low where the
+       engine is packed round the banks.
+     - medium
+     - The locked limits scale every macro's power by 888/800 and name the
+       64x64 bank; ``signoff/cps_fast.toml`` sets no macro power of its own.
+       The drop is checked on the first layout at 800 ps.
+     - sign-off ``power`` and ``ir`` of ``cps_fast``
+     - run S10 on F1: 157.9 mW on the workload at TT; drop VDD 1.95% at
+       bank 3, VSS 1.66% at bank 0, against 1.76% and 1.49% for the ECO
+       database at 888 ps (3% allowed)
+   * - R26
+     - A retimed engine can fold a return in cycle r - 6 or r - 5 of a
+       disabling packet on the wrong side. The locked bench checks that
+       boundary only through totals, and equivalence compares the fast
+       netlist with the fast RTL, not with the 1.0 function.
+     - medium
+     - A change for speed that keeps every register is proved equal to the
+       patched 1.0 RTL; one that moves registers reruns the pipeline model
+       and adds directed runs at each boundary it touches.
+     - ``make fast-checks`` (the faster grade's RTL equals the late change's
+       patched RTL) and sign-off ``equiv`` of ``cps_fast``
+     - no RTL change was made for speed: the RTL is the patched 1.0 RTL,
+       byte for byte, so the sign-off equivalence of the fast netlist
+       (6 of 6 items, run S11) is against the 1.0 function; no register
+       moved, so no model rerun or directed run was needed

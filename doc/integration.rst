@@ -8,15 +8,19 @@ in the Alliston-CPS interface specification.
 Which database
 --------------
 
-Two databases are built from this repository. Layout L6 is the frozen design
-(RTL of commit 48920bf). The ECO database is L6 with the late change, which
-drops credit returns to disabled windows and counts them in status counters
-12 to 15 (interface specification, After the late change). Both have the
-same outline, pins, pin order, macro places and power grid, so either fits
-the same slot in the chip floorplan. Take the ECO database, which follows
-the current specification. Both passed sign-off in release run R1 on
-commit 63a154e (R1E for the ECO database, R1F for L6); the README's table
-gives the figures of each.
+Three databases are built from this repository. Layout L6 is the frozen
+design (RTL of commit 48920bf). The ECO database is L6 with the late change,
+which drops credit returns to disabled windows and counts them in status
+counters 12 to 15 (interface specification, After the late change). Both
+have the same outline, pins, pin order, macro places and power grid, and
+both passed sign-off in release run R1 on commit 63a154e (R1E for the ECO
+database, R1F for L6). The faster grade runs the late change's function at
+1.25 GHz (800 ps). It is a layout of its own with the outline, pins, pin
+order file and M8 and M9 supply straps of L6, so it fits the same slot and
+the same chip grid; its macros may sit elsewhere, though in this layout they
+stand where L6 has them. Take the ECO database for a chip at 1.125 GHz and
+the faster grade for one at 1.25 GHz. The README's table gives the figures
+of each and the runs that made them.
 
 Placement and pins
 ------------------
@@ -37,7 +41,8 @@ connects to them from above.
 Clock and reset
 ---------------
 
-``clk`` is the 1.125 GHz fabric clock (888 ps). The block's clock tree starts
+``clk`` is the 1.125 GHz fabric clock (888 ps), or 1.25 GHz (800 ps) for
+the faster grade, with the same port budgets in absolute time. The block's clock tree starts
 at the north pin, and the flops beside the south-edge pins are balanced to
 within 5% of the period of the mean arrival, which is what the port budgets
 count from. In the sign-off of the ECO database (run R1E) the mean arrival
@@ -122,7 +127,11 @@ SRAM and register file (3.0, 2.5, 1.5 and 2.0 mW), because the kit's macros
 have no power model. In the ECO database the drop was 1.76% of VDD
 (12.3 mV) and 1.49% of VSS (10.4 mV) at 143.2 mW on the sustained workload
 at TT, of it 103.6 mW in the macros and 10.3 mW in the clock tree (run R1E);
-in L6 it was 1.76% and 1.49% at 143.3 mW (run R1F).
+in L6 it was 1.76% and 1.49% at 143.3 mW (run R1F). The faster grade's
+analysis takes the macro power scaled by 888/800 (3.33, 2.775, 1.665 and
+2.22 mW), and its drop was 1.95% of VDD (13.7 mV, at bank 3) and 1.66% of
+VSS (11.6 mV) at 157.9 mW on the workload at TT, 114.4 mW of it in the
+macros (run S10).
 
 Estimates
 ---------
@@ -135,9 +144,10 @@ and IR drop are estimates too, for the reason above.
 Hand-off views
 --------------
 
-``make handoff`` writes every view of both databases: the frozen layout's to
-``build/flow/handoff`` (``make handoff-frozen`` alone) and the ECO database's
-to ``build/flow/handoff_eco`` (``make handoff-eco``):
+``make handoff`` writes every view of the three databases: the frozen
+layout's to ``build/flow/handoff`` (``make handoff-frozen`` alone), the ECO
+database's to ``build/flow/handoff_eco`` (``make handoff-eco``) and the
+faster grade's to ``build/fast/handoff`` (``make handoff-fast``):
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +171,13 @@ to ``build/flow/handoff_eco`` (``make handoff-eco``):
      - constraints of the functional and the scan shift mode, with the port
        budgets resolved against the built clock tree
    * - ``cps_top.pins``
-     - the pin order file, the same for both databases
+     - the pin order file, the same for every database
 
 The LEF abstract, both timing models, both constraint files and the pin order
-file are delivered in the repository, under ``views/cps`` for L6 and
-``views/cps_eco`` for the ECO database (about 8.1 MB each). The GDS (189 MB
+file are delivered in the repository, under ``views/cps`` for L6,
+``views/cps_eco`` for the ECO database and ``views/cps_fast`` for the faster
+grade (about 8.1 MB each). The three LEF abstracts differ only in their first
+line, which names the database. The GDS (189 MB
 for L6 and 193 MB for the ECO database), the SPEF (160 and 165 MB) and the
 netlist (38 MB each) are too large to commit, so you get them from
 ``make handoff``. Each ``make signoff`` rebuilds the views of the level it

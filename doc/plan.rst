@@ -575,3 +575,120 @@ macro and pin. Start cells' placement can't be held as a whole, because the
 fillers are replaced and unused frozen cells are removed. The ECO netlist is
 proved equivalent to the patched RTL by the sign-off command's ``equiv``
 check, and every path of the ECO database is timed, not only the new ones.
+
+Faster grade
+------------
+
+The faster grade runs the current function, the late change included, at
+1.25 GHz (800 ps) as a drop-in replacement for layout L6. Its die, outline,
+signal pins, pin order file and supply straps on M8 and M9 are those of L6,
+so a chip floorplan, grid and fabric stop built for L6 take it unchanged.
+Macro placement, the grid below M8 and the clock tree may change. It is a new
+layout, not an ECO: ``make fast-TARGET`` runs any flow target of the frozen
+design on the late change's patched sources with the faster clock
+(``flow/config_fast.mk``), in ``build/fast``. The RTL is not changed for
+speed, so every cycle count at the ports is that of release 1.0: the
+response in cycle 5, the one-cycle merge, and a returned credit usable in the
+next cycle. ``make fast-checks``, which CI runs, confirms that the sources'
+RTL equals the late change's and that the constraints differ from release
+1.0's in the clock period alone. Port budgets stay in absolute time, so the
+time left inside the block shrinks by the full 88 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - External delay
+     - Time left at 800 ps, 27 ps uncertainty
+   * - credit return pin to its flop
+     - 490 ps
+     - 283 ps
+   * - ingress pin to its flop
+     - 400 ps
+     - 373 ps
+   * - push flop to pin
+     - 400 ps
+     - 373 ps
+   * - response flop to pin
+     - 355 ps
+     - 418 ps, less the flop's clock arrival above the mean
+   * - after a macro read (bank, staging, context)
+     - 240 ps access with the 10% derate
+     - about 510 ps of logic and wire before the capture's setup
+
+Every path group that had less than about 100 ps of setup slack at SS at
+888 ps gets a budget and means of its own. The budget of each group is 0 ps
+at SS in sign-off, with at least 10 ps left in the flow's routed timing, and
+the groups share the 32% SLVT cap: repair may give any of them SLVT cells,
+and the share of the whole layout is held by the SLVT check. Slack at 888 ps
+is the routed flow timing of the late change's layout (``make path-groups``,
+which sorts every endpoint within 100 ps into the groups below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 52
+
+   * - Path group
+     - Slack at 888 ps
+     - To find at 800 ps
+     - Means
+   * - status multiplexer into the reply value (``u_config.value_q``)
+     - +8.4 ps
+     - 80 ps
+     - synthesis for the 800 ps clock and timing repair
+   * - ingress check bits (``data_q`` to ``beat_check``)
+     - +10.2 ps
+     - 78 ps
+     - synthesis and repair; a new layout takes none of the ECO's cells on
+       this path
+   * - accumulator read (``pin_window`` to ``read_stage``)
+     - +25.8 ps
+     - 62 ps
+     - synthesis and repair
+   * - context reads into the staging command
+     - +28.3 ps
+     - 60 ps
+     - synthesis, repair and placement
+   * - bank read into the D registers
+     - +41.1 ps
+     - 47 ps
+     - D registers placed at the bank pins. Useful skew is allowed here
+       alone, as an earlier clock at the bank, at most the setup slack of
+       the paths into the bank at SS and at most what leaves the bank
+       inputs' 50 ps hold met at FF
+   * - credit engine, D registers into the configuration result
+     - +47.1 ps
+     - 41 ps
+     - synthesis and repair
+   * - ingress queue and arbitration
+     - +49.8 ps
+     - 38 ps
+     - synthesis and repair after the clock tree
+   * - D registers into the result flop
+     - +49.9 ps
+     - 38 ps
+     - synthesis and repair
+   * - merge loop, from the result flop back through bypass, add, clamp and
+       select to itself
+     - +64.1 ps (L6)
+     - 24 ps
+     - cells and placement alone. Useful skew gains nothing on a loop that
+       starts and ends at one flop, and the result flop drives the
+       responses, so its clock stays within 5% of the mean arrival. A copy
+       of the result flop for the responses, still at edge 5, is the RTL
+       remedy if a path report asks for it
+   * - push flops and crossbar
+     - +68.5 ps
+     - 20 ps
+     - repair
+   * - staging recheck after a data macro read, and the response path
+     - over 100 ps
+     - none
+     - none beyond the flow's; both are read in every report
+
+The first layout at 800 ps, the frozen flow unchanged but for the clock, met
+every budget: no RTL change, useful skew, floorplan change or exception was
+needed (run record Faster grade). Its placer put the credit engine round the
+four banks at the centre, as in L6, and the static drop was checked on it
+with the macro power of the faster grade's limits.

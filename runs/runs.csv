@@ -33,3 +33,8 @@ signoff,S7,48920bf,44.6,0.0,5.4,,0,15666,96705,make signoff on a clean clone of 
 signoff,S8,48920bf+eco,19.0,0.0,10.0,,,15884,99046,make signoff-eco SIGNOFF_FLAGS=--record with 8 jobs on 77b7745; the 14 figures of cps_eco recorded in runs/signoff.csv (commit 63a154e); report not kept
 signoff,R1E,48920bf+eco,19.0,0.0,10.0,,0,15884,99046,release run: make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 on a clean clone of 63a154e; SIGNOFF PASS cps_eco 30 checks; own checks all pass; IR 1.76% VDD 1.49% VSS; 143.2 mW; 4671 s
 signoff,R1F,48920bf,44.6,0.0,5.4,,0,15666,96705,release run: the same make signoff on a clean clone of 63a154e after R1E; SIGNOFF PASS cps 29 checks; own checks all pass; figures of S7 again; IR 1.76% VDD 1.49% VSS; 143.3 mW; 5025 s
+place,F0,48920bf+eco,-217.7,-55936.2,-13.6,,,,94944,faster grade at 800 ps: the frozen flow with the faster clock through detailed placement (make fast-timing-place on 1293ff7); ideal clocks and no timing repair yet; worst ingress 1 header queue pointer into ingress 0's queue; SLVT 15.5%
+route,F1,48920bf+eco,29.0,0.0,5.1,14,0,31642,100961,faster grade routed by the same flow (make fast-gds on 1293ff7) after the scan_en tree fix; every path group met in the flow; 7668 hold buffers; SLVT 7.9%; port skew worst 14.8 ps; flow about 260 s
+signoff,S9,48920bf+eco,23.0,0.0,3.0,,,,100961,signoff run signoff/cps_fast.toml --only slack and electrical on F1; 36 of 36 slack items pass; worst setup rst_n into u_push0.push_valid; worst hold staging 0 write data into a data macro
+signoff,S10,48920bf+eco,,,,,,,100961,signoff run signoff/cps_fast.toml --only power ir and grid on F1; 157.9 mW on the workload; IR 1.95% VDD 1.66% VSS with the scaled macro power
+signoff,S11,48920bf+eco,23.0,0.0,3.0,,0,15956,100961,signoff run signoff/cps_fast.toml --record with 8 jobs on F1 (commit ad883aa); SIGNOFF PASS 30 checks; 14 figures recorded in runs/signoff.csv; 2881 s

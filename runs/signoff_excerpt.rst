@@ -1,6 +1,46 @@
 Sign-off excerpts
 =================
 
+Record run S11 of the faster grade, ``signoff run signoff/cps_fast.toml
+--record -j 8`` on commit ad883aa with the layout that ``make fast-gds``
+built (run F1), 20:41 to 21:29::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 41 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 79 s
+    PASS  bench        15 of 15 items passed, 119 s
+    PASS  crossings    2 of 2 items passed, 169 s
+    PASS  design       14 of 14 items passed, 187 s
+    PASS  equiv        6 of 6 items passed, 275 s
+    PASS  coverage     3 of 3 items passed, 304 s
+    PASS  frozen       3 of 3 items passed, 427 s
+    PASS  grid         7 of 7 items passed, 473 s
+    PASS  parasitics   3 of 3 items passed, 659 s
+    PASS  electrical   13 of 13 items passed, 660 s
+    PASS  placement    4 of 4 items passed, 666 s
+    PASS  slack        36 of 36 items passed, 666 s
+    PASS  corners      11 of 11 items passed, 666 s
+    PASS  lvs          7 of 7 items passed, 766 s
+    PASS  gatesim      24 of 24 items passed, 892 s
+    PASS  rtl          7 of 7 items passed, 1043 s
+    PASS  power        3 of 3 items passed, 1070 s
+    PASS  macros       19 of 19 items passed, 1176 s
+    PASS  ir           2 of 2 items passed, 1263 s
+    PASS  drc          3 of 3 items passed, 1360 s
+    PASS  mutants      2 of 2 items passed, 1362 s
+    PASS  exceptions   3 of 3 items passed, 2528 s
+    PASS  constrained  19 of 19 items passed, 2529 s
+    PASS  clocks       10 of 10 items passed, 2530 s
+    PASS  sdc          20 of 20 items passed, 2530 s
+    PASS  routing      6 of 6 items passed, 2881 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps_fast: 30 passed; not applicable: antenna, levels, faults, record
+
 Release run R1, from ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8``
 on a clean clone of commit 63a154e with an empty build folder: the flow
 rebuilt layout L6 and the ECO database, and the sign-off command ran on

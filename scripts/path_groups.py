@@ -56,21 +56,22 @@ def main():
             start, _, end, _, slack = match.groups()
             slack = float(slack)
             name = group_of(start, end)
-            worst = groups.setdefault(name, [slack, 0, 0, start, end])
+            worst = groups.setdefault(name, [slack, 0, 0, start, end, 0.0])
             if slack < worst[0]:
-                worst[:] = [slack, worst[1], worst[2], start, end]
+                worst[0], worst[3], worst[4] = slack, start, end
             worst[1] += 1
             if slack < 0:
                 worst[2] += 1
+                worst[5] += slack
             lines += 1
     if not lines:
         sys.exit("path_groups: FAIL no endpoint in the report")
 
     if args.title:
         print(args.title)
-    print(f"{'group':32} {'worst ps':>9} {'< margin':>9} {'failing':>8}  worst path")
-    for name, (slack, count, failing, start, end) in sorted(groups.items(), key=lambda item: item[1][0]):
-        print(f"{name:32} {slack:9.1f} {count:9d} {failing:8d}  {start} -> {end}")
+    print(f"{'group':32} {'worst ps':>9} {'TNS ps':>10} {'< margin':>9} {'failing':>8}  worst path")
+    for name, (slack, count, failing, start, end, total) in sorted(groups.items(), key=lambda item: item[1][0]):
+        print(f"{name:32} {slack:9.1f} {total:10.1f} {count:9d} {failing:8d}  {start} -> {end}")
     print(f"path_groups: {lines} endpoints within {args.margin:g} ps")
 
 
