@@ -16,7 +16,7 @@ include eco/eco.mk
 include eco/eco_layout.mk
 include flow/fast.mk
 
-.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check eco-early fast-early-ci
+.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check eco-early fast-early-ci flow-ci-serial
 
 help:
 	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change and of the faster grade, then the flow through placement and the early sign-off of every level"
@@ -41,9 +41,14 @@ check:
 	signoff run signoff/cps_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 	$(MAKE) fast-checks
 	signoff run signoff/cps_fast.toml --only lock,design,bench --out $(BUILD)/signoff/fast_function
-	$(MAKE) -j 3 --output-sync=target flow-ci eco-early fast-early-ci
+	$(MAKE) -j 3 --output-sync=target flow-ci-serial eco-early fast-early-ci
 
 ci: check
+
+# The flow's stages run one at a time inside each of these: a stage's make
+# call names several steps, which must not share the parallel job slots
+flow-ci-serial:
+	$(MAKE) -j1 --no-print-directory flow-ci
 
 # Early sign-off of the other levels: the ECO on its synthesized netlist,
 # since CI doesn't lay it out, and the faster grade on its global placement
@@ -51,7 +56,7 @@ eco-early: eco-synth
 	$(SIGNOFF_RUN) signoff/cps_eco.toml --early $(ECO_SYNTH_DIR)/cps_top.v --out $(BUILD)/signoff/eco_early -j $(FLOW_CORES)
 
 fast-early-ci:
-	$(MAKE) --no-print-directory fast-early SIGNOFF_CONFIG=signoff/cps_fast.toml
+	$(MAKE) -j1 --no-print-directory fast-early SIGNOFF_CONFIG=signoff/cps_fast.toml
 
 # Sign-off: the layout from the RTL to GDS, the sign-off command on it, and
 # the project's own checks of what the command doesn't measure. Each own
