@@ -183,11 +183,21 @@ Hold buffers are counted by ``scripts/buffer_classes.py`` on each final
 netlist. The flow times are from the stage logs of each run, on this
 machine with 4 threads (8 in routing).
 
+Release run
+-----------
+
+Release run R2F is ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8`` on a clean clone of commit 6fafba7
+with an empty build folder (3,920 s). The flow rebuilt L6 and the faster
+grade from the RTL with the flow figures of F1 (+27.1 ps setup and +5.1 ps
+hold after the routed repair), every own check passed, and the sign-off
+command ended SIGNOFF PASS for ``cps_fast`` with 32 checks passed: its
+seven planted faults were each caught, and the 16 recorded figures of run
+S11 came out again (``runs/signoff_excerpt.rst``).
+
 What was not done
 -----------------
 
 No RTL change for speed, no useful skew and no floorplan change were tried,
 since the first layout met every budget; the plan's remedies for the merge
-loop and the bank read stay unused. The faster grade's faults have not yet
-run in a release run of the whole configuration, which the sign-off command
-requires for faults marked ``release = true``.
+loop and the bank read stay unused, and so only one attempt was made.

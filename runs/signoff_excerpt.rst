@@ -1,6 +1,48 @@
 Sign-off excerpts
 =================
 
+Release 1.1, release run R2F of the faster grade: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8`` on a clean clone
+of commit 6fafba7 with an empty build folder, 21:59 to 23:05 (3,920 s). The
+flow rebuilt L6 and the faster grade from the RTL, the own checks passed,
+and the sign-off command ran with ``--release``, its seven faults planted::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 44 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 79 s
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  bench        15 of 15 items passed, 112 s
+    PASS  design       14 of 14 items passed, 171 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  coverage     3 of 3 items passed, 222 s
+    PASS  frozen       3 of 3 items passed, 248 s
+    PASS  crossings    2 of 2 items passed, 623 s
+    PASS  grid         7 of 7 items passed, 637 s
+    PASS  lvs          7 of 7 items passed, 643 s
+    PASS  parasitics   3 of 3 items passed, 830 s
+    PASS  electrical   13 of 13 items passed, 830 s
+    PASS  slack        36 of 36 items passed, 833 s
+    PASS  corners      11 of 11 items passed, 834 s
+    PASS  gatesim      24 of 24 items passed, 871 s
+    PASS  macros       19 of 19 items passed, 902 s
+    PASS  rtl          7 of 7 items passed, 931 s
+    PASS  power        3 of 3 items passed, 956 s
+    PASS  ir           2 of 2 items passed, 1182 s
+    PASS  drc          3 of 3 items passed, 1285 s
+    PASS  mutants      2 of 2 items passed, 1330 s
+    PASS  exceptions   3 of 3 items passed, 2713 s
+    PASS  clocks       10 of 10 items passed, 2714 s
+    PASS  constrained  19 of 19 items passed, 2714 s
+    PASS  sdc          20 of 20 items passed, 2715 s
+    PASS  routing      6 of 6 items passed, 2886 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 407 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps_fast: 32 passed; not applicable: antenna, levels
+
 Record run S11 of the faster grade, ``signoff run signoff/cps_fast.toml
 --record -j 8`` on commit ad883aa with the layout that ``make fast-gds``
 built (run F1), 20:41 to 21:29::

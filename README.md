@@ -31,12 +31,20 @@ which each sign-off run compares with a fresh build, gives every own check
 of `make signoff` a planted fault that a release run must see caught, and
 signs off all three levels with one `make signoff`.
 
-The release run of 1.1 is one clean checkout of one commit per level,
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`.
-Until each level's release run is recorded here, its figures are those of
-the runs named in the table: the record run S11 for the faster grade, and
-release run R1 of release 1.0 (commit 63a154e) for L6 and the ECO database,
-whose layouts are rebuilt unchanged.
+Release 1.1 is built from commit 6fafba7. Its release run is one clean
+checkout of that commit per level,
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`,
+with only records landing in between:
+
+| Level | Release run | Verdict |
+|---|---|---|
+| `cps_fast`, the faster grade | R2F, 3,920 s | SIGNOFF PASS, 32 checks passed (7 of 7 planted faults caught, 16 of 16 recorded figures within 2%); own checks all pass |
+| `cps_eco`, the ECO database | R2E | not yet run |
+| `cps`, layout L6 | R2L | not yet run |
+
+Until a level's release run is recorded here, its figures in the table
+below are those of release run R1 of release 1.0 (commit 63a154e), whose
+layouts the flow rebuilds unchanged.
 
 ## Targets and results
 
@@ -53,9 +61,9 @@ the kit gives them typical timing views only; power and IR drop are
 estimates too, with the macros' power taken from the specification (scaled
 by 888/800 for the faster grade).
 
-| Target | Limit | L6, frozen RTL, 888 ps (run R1F) | ECO database, 888 ps (run R1E) | Faster grade, 800 ps (run S11) |
+| Target | Limit | L6, frozen RTL, 888 ps (run R1F) | ECO database, 888 ps (run R1E) | Faster grade, 800 ps (runs S11 and R2F) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS (29 passed, 5 N/A); own checks all pass | SIGNOFF PASS (30 passed, 4 N/A); own checks all pass | SIGNOFF PASS (30 passed, 4 N/A, faults not planted outside a release run); own checks all pass |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS (29 passed, 5 N/A); own checks all pass | SIGNOFF PASS (30 passed, 4 N/A); own checks all pass | SIGNOFF PASS in release run R2F (32 passed, 2 N/A, 7 planted faults caught); own checks all pass |
 | Throughput | 1 line per cycle (100%) | 100.0% | 100.0% | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run | the same | the same RTL as the ECO database |
 | Credits never negative, return usable next cycle | | asserted in every bench run | the same | the same |
@@ -92,17 +100,18 @@ the faster grade in the faster grade's run record.
 Release 1.0 signed off L6 and the ECO database in release run R1 on commit
 63a154e. In release 1.1 so far:
 
-- The faster grade is **signed off** in record run S11 (SIGNOFF PASS for
-  `cps_fast`, 30 checks passed; not applicable: antenna, levels, faults,
-  record), with its own checks passing: floorplan and scan, SLVT share,
+- The faster grade is **signed off** in release run R2F on commit 6fafba7
+  (SIGNOFF PASS for `cps_fast`, 32 checks passed; not applicable: antenna,
+  levels), with its own checks passing: floorplan and scan, SLVT share,
   port-flop skew, scan shift through the 16 chains, four-state reset, and
   its signal pins and supply straps against L6. Its seven planted faults
-  were caught in a faults-only run; a release run plants them again.
+  were caught, and its figures are those of record run S11.
 - L6 and the ECO database are unchanged: L6 rebuilt from the clock tree on
   gives the same DEF and netlist byte for byte. Their delivered views pass
   `rebuilt` (6 of 6 items at each level), and their planted faults were
   caught in faults-only runs (5 of 5 for `cps`, 7 of 7 for `cps_eco`).
-- The release run of each level on one commit is still to be made.
+- The release runs of `cps_eco` and `cps` on commit 6fafba7 are still to
+  be made.
 
 Closed in release 1.1: the hand-off views are delivered and rebuilt at
 every level, each own check has a planted fault, and the hold buffers of L6
