@@ -1,6 +1,49 @@
 Sign-off excerpts
 =================
 
+Release 1.1, release run R2E of the ECO database: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8`` on a clean clone
+of commit 6fafba7 with an empty build folder, 23:06 to 00:08 (3,709 s). The
+flow rebuilt L6 from the RTL and the ECO database from it, the own checks
+passed, and the sign-off command ran with ``--release``, its seven faults
+planted::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 38 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  bench        15 of 15 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 164 s
+    PASS  design       14 of 14 items passed, 170 s
+    PASS  crossings    2 of 2 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  coverage     3 of 3 items passed, 258 s
+    PASS  frozen       3 of 3 items passed, 341 s
+    PASS  placement    4 of 4 items passed, 352 s
+    PASS  lvs          7 of 7 items passed, 582 s
+    PASS  gatesim      24 of 24 items passed, 707 s
+    PASS  macros       19 of 19 items passed, 809 s
+    PASS  parasitics   3 of 3 items passed, 816 s
+    PASS  electrical   13 of 13 items passed, 816 s
+    PASS  slack        36 of 36 items passed, 819 s
+    PASS  corners      11 of 11 items passed, 819 s
+    PASS  power        3 of 3 items passed, 837 s
+    PASS  rtl          7 of 7 items passed, 932 s
+    PASS  ir           2 of 2 items passed, 1073 s
+    PASS  mutants      2 of 2 items passed, 1223 s
+    PASS  drc          3 of 3 items passed, 1223 s
+    PASS  exceptions   3 of 3 items passed, 2502 s
+    PASS  clocks       10 of 10 items passed, 2503 s
+    PASS  constrained  19 of 19 items passed, 2503 s
+    PASS  sdc          20 of 20 items passed, 2504 s
+    PASS  routing      6 of 6 items passed, 2693 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 438 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps_eco: 32 passed; not applicable: antenna, levels
+
 Release 1.1, release run R2F of the faster grade: ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8`` on a clean clone
 of commit 6fafba7 with an empty build folder, 21:59 to 23:05 (3,920 s). The

@@ -39,7 +39,7 @@ with only records landing in between:
 | Level | Release run | Verdict |
 |---|---|---|
 | `cps_fast`, the faster grade | R2F, 3,920 s | SIGNOFF PASS, 32 checks passed (7 of 7 planted faults caught, 16 of 16 recorded figures within 2%); own checks all pass |
-| `cps_eco`, the ECO database | R2E | not yet run |
+| `cps_eco`, the ECO database | R2E, 3,709 s | SIGNOFF PASS, 32 checks passed (7 of 7 planted faults caught, 6 of 6 delivered views rebuilt, 16 of 16 recorded figures within 2%); own checks all pass; the figures of release run R1E again |
 | `cps`, layout L6 | R2L | not yet run |
 
 Until a level's release run is recorded here, its figures in the table
@@ -61,9 +61,9 @@ the kit gives them typical timing views only; power and IR drop are
 estimates too, with the macros' power taken from the specification (scaled
 by 888/800 for the faster grade).
 
-| Target | Limit | L6, frozen RTL, 888 ps (run R1F) | ECO database, 888 ps (run R1E) | Faster grade, 800 ps (runs S11 and R2F) |
+| Target | Limit | L6, frozen RTL, 888 ps (run R1F) | ECO database, 888 ps (runs R1E and R2E) | Faster grade, 800 ps (runs S11 and R2F) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS (29 passed, 5 N/A); own checks all pass | SIGNOFF PASS (30 passed, 4 N/A); own checks all pass | SIGNOFF PASS in release run R2F (32 passed, 2 N/A, 7 planted faults caught); own checks all pass |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS (29 passed, 5 N/A); own checks all pass | SIGNOFF PASS in release run R2E (32 passed, 2 N/A, 7 planted faults caught); own checks all pass | SIGNOFF PASS in release run R2F (32 passed, 2 N/A, 7 planted faults caught); own checks all pass |
 | Throughput | 1 line per cycle (100%) | 100.0% | 100.0% | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run | the same | the same RTL as the ECO database |
 | Credits never negative, return usable next cycle | | asserted in every bench run | the same | the same |
@@ -83,7 +83,7 @@ by 888/800 for the faster grade).
 | Power | | 143.3 mW on the workload, TT | 143.2 mW on the workload, TT | 157.9 mW on the workload, TT |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines (773 of 773), 99.0% branches (299 of 302) | the same sources, 100% lines and 99.0% branches |
 | Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) | 90% and 100% |
-| Delivered views | equal to a fresh build | `views/cps`, compared by `rebuilt` from release 1.1 on | `views/cps_eco`, the same | `views/cps_fast`, `rebuilt` 6 of 6 items |
+| Delivered views | equal to a fresh build | `views/cps`, compared by `rebuilt` from release 1.1 on | `views/cps_eco`, `rebuilt` 6 of 6 items | `views/cps_fast`, `rebuilt` 6 of 6 items |
 | ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 1 moved, 2,527 added, 249 removed, 5,525 nets rerouted; goals 6 of 6 | |
 
 The hold buffer counts are from the final netlists of L6, the ECO and the
@@ -106,12 +106,14 @@ Release 1.0 signed off L6 and the ECO database in release run R1 on commit
   port-flop skew, scan shift through the 16 chains, four-state reset, and
   its signal pins and supply straps against L6. Its seven planted faults
   were caught, and its figures are those of record run S11.
-- L6 and the ECO database are unchanged: L6 rebuilt from the clock tree on
-  gives the same DEF and netlist byte for byte. Their delivered views pass
-  `rebuilt` (6 of 6 items at each level), and their planted faults were
-  caught in faults-only runs (5 of 5 for `cps`, 7 of 7 for `cps_eco`).
-- The release runs of `cps_eco` and `cps` on commit 6fafba7 are still to
-  be made.
+- The ECO database is **signed off** again in release run R2E on commit
+  6fafba7 (SIGNOFF PASS for `cps_eco`, 32 checks passed; not applicable:
+  antenna, levels), with the figures of release 1.0, its delivered views
+  rebuilt and its seven planted faults caught; every own check passes.
+- Layout L6 is unchanged: rebuilt from the clock tree on, it gives the same
+  DEF and netlist byte for byte. Its delivered views pass `rebuilt` (6 of 6
+  items) and its five planted faults were caught in a faults-only run. Its
+  release run on commit 6fafba7 is still to be made.
 
 Closed in release 1.1: the hand-off views are delivered and rebuilt at
 every level, each own check has a planted fault, and the hold buffers of L6
