@@ -40,3 +40,4 @@ signoff,S10,48920bf+eco,,,,,,,100961,signoff run signoff/cps_fast.toml --only po
 signoff,S11,48920bf+eco,23.0,0.0,3.0,,0,15956,100961,signoff run signoff/cps_fast.toml --record with 8 jobs on F1 (commit ad883aa); SIGNOFF PASS 30 checks; 14 figures recorded in runs/signoff.csv; 2881 s
 signoff,R2F,48920bf+eco,23.0,0.0,3.0,,0,15956,100961,release 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8 on a clean clone of 6fafba7; SIGNOFF PASS cps_fast 32 checks (faults 7 of 7 caught; record 16 of 16); own checks all pass; figures of S11 again; IR 1.95% VDD 1.66% VSS; 157.9 mW; 3920 s
 signoff,R2E,48920bf+eco,19.0,0.0,10.0,,0,15884,99046,release 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8 on a clean clone of 6fafba7; SIGNOFF PASS cps_eco 32 checks (faults 7 of 7 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1E again; 3709 s
+signoff,R2L,48920bf,44.6,0.0,5.4,,0,15666,96705,release 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8 on a clean clone of 6fafba7; SIGNOFF PASS cps 31 checks (faults 5 of 5 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1F again; 3736 s

@@ -1,6 +1,48 @@
 Sign-off excerpts
 =================
 
+Release 1.1, release run R2L of layout L6: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8`` on a clean
+clone of commit 6fafba7 with an empty build folder, 00:08 to 01:11
+(3,736 s). The flow rebuilt L6 from the RTL, the own checks passed, and the
+sign-off command ran with ``--release``, its five faults planted::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 34 s
+    PASS  structure    7 of 7 items passed, 41 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        14 of 14 items passed, 82 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  crossings    2 of 2 items passed, 117 s
+    PASS  coverage     3 of 3 items passed, 143 s
+    PASS  equiv        6 of 6 items passed, 189 s
+    PASS  lvs          7 of 7 items passed, 528 s
+    PASS  placement    4 of 4 items passed, 640 s
+    PASS  grid         7 of 7 items passed, 646 s
+    PASS  electrical   13 of 13 items passed, 653 s
+    PASS  parasitics   3 of 3 items passed, 657 s
+    PASS  slack        36 of 36 items passed, 659 s
+    PASS  corners      11 of 11 items passed, 659 s
+    PASS  gatesim      22 of 22 items passed, 692 s
+    PASS  power        3 of 3 items passed, 894 s
+    PASS  rtl          7 of 7 items passed, 932 s
+    PASS  ir           2 of 2 items passed, 1106 s
+    PASS  macros       19 of 19 items passed, 1115 s
+    PASS  drc          3 of 3 items passed, 1132 s
+    PASS  mutants      2 of 2 items passed, 1224 s
+    PASS  exceptions   3 of 3 items passed, 2537 s
+    PASS  clocks       10 of 10 items passed, 2538 s
+    PASS  constrained  19 of 19 items passed, 2538 s
+    PASS  sdc          20 of 20 items passed, 2539 s
+    PASS  routing      6 of 6 items passed, 2815 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 469 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps: 31 passed; not applicable: frozen, antenna, levels
+
 Release 1.1, release run R2E of the ECO database: ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8`` on a clean clone
 of commit 6fafba7 with an empty build folder, 23:06 to 00:08 (3,709 s). The

@@ -40,11 +40,12 @@ with only records landing in between:
 |---|---|---|
 | `cps_fast`, the faster grade | R2F, 3,920 s | SIGNOFF PASS, 32 checks passed (7 of 7 planted faults caught, 16 of 16 recorded figures within 2%); own checks all pass |
 | `cps_eco`, the ECO database | R2E, 3,709 s | SIGNOFF PASS, 32 checks passed (7 of 7 planted faults caught, 6 of 6 delivered views rebuilt, 16 of 16 recorded figures within 2%); own checks all pass; the figures of release run R1E again |
-| `cps`, layout L6 | R2L | not yet run |
+| `cps`, layout L6 | R2L, 3,736 s | SIGNOFF PASS, 31 checks passed (5 of 5 planted faults caught, 6 of 6 delivered views rebuilt, 16 of 16 recorded figures within 2%); own checks all pass; the figures of release run R1F again |
 
-Until a level's release run is recorded here, its figures in the table
-below are those of release run R1 of release 1.0 (commit 63a154e), whose
-layouts the flow rebuilds unchanged.
+Each level ended SIGNOFF PASS with its own checks passing. The 1.0
+levels gave the figures of release run R1 of release 1.0 (commit 63a154e)
+again, so the table below names both runs. CI passed on commit 6fafba7 in
+602 s.
 
 ## Targets and results
 
@@ -61,9 +62,9 @@ the kit gives them typical timing views only; power and IR drop are
 estimates too, with the macros' power taken from the specification (scaled
 by 888/800 for the faster grade).
 
-| Target | Limit | L6, frozen RTL, 888 ps (run R1F) | ECO database, 888 ps (runs R1E and R2E) | Faster grade, 800 ps (runs S11 and R2F) |
+| Target | Limit | L6, frozen RTL, 888 ps (runs R1F and R2L) | ECO database, 888 ps (runs R1E and R2E) | Faster grade, 800 ps (runs S11 and R2F) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS (29 passed, 5 N/A); own checks all pass | SIGNOFF PASS in release run R2E (32 passed, 2 N/A, 7 planted faults caught); own checks all pass | SIGNOFF PASS in release run R2F (32 passed, 2 N/A, 7 planted faults caught); own checks all pass |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in release run R2L (31 passed, 3 N/A, 5 planted faults caught); own checks all pass | SIGNOFF PASS in release run R2E (32 passed, 2 N/A, 7 planted faults caught); own checks all pass | SIGNOFF PASS in release run R2F (32 passed, 2 N/A, 7 planted faults caught); own checks all pass |
 | Throughput | 1 line per cycle (100%) | 100.0% | 100.0% | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run | the same | the same RTL as the ECO database |
 | Credits never negative, return usable next cycle | | asserted in every bench run | the same | the same |
@@ -83,7 +84,7 @@ by 888/800 for the faster grade).
 | Power | | 143.3 mW on the workload, TT | 143.2 mW on the workload, TT | 157.9 mW on the workload, TT |
 | Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines (773 of 773), 99.0% branches (299 of 302) | the same sources, 100% lines and 99.0% branches |
 | Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) | 90% and 100% |
-| Delivered views | equal to a fresh build | `views/cps`, compared by `rebuilt` from release 1.1 on | `views/cps_eco`, `rebuilt` 6 of 6 items | `views/cps_fast`, `rebuilt` 6 of 6 items |
+| Delivered views | equal to a fresh build | `views/cps`, `rebuilt` 6 of 6 items | `views/cps_eco`, `rebuilt` 6 of 6 items | `views/cps_fast`, `rebuilt` 6 of 6 items |
 | ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 1 moved, 2,527 added, 249 removed, 5,525 nets rerouted; goals 6 of 6 | |
 
 The hold buffer counts are from the final netlists of L6, the ECO and the
@@ -97,8 +98,8 @@ the faster grade in the faster grade's run record.
 
 ## Status
 
-Release 1.0 signed off L6 and the ECO database in release run R1 on commit
-63a154e. In release 1.1 so far:
+Every database is **signed off** in the release runs of release 1.1 on
+commit 6fafba7, with an empty `signoff/pending`:
 
 - The faster grade is **signed off** in release run R2F on commit 6fafba7
   (SIGNOFF PASS for `cps_fast`, 32 checks passed; not applicable: antenna,
@@ -110,10 +111,10 @@ Release 1.0 signed off L6 and the ECO database in release run R1 on commit
   6fafba7 (SIGNOFF PASS for `cps_eco`, 32 checks passed; not applicable:
   antenna, levels), with the figures of release 1.0, its delivered views
   rebuilt and its seven planted faults caught; every own check passes.
-- Layout L6 is unchanged: rebuilt from the clock tree on, it gives the same
-  DEF and netlist byte for byte. Its delivered views pass `rebuilt` (6 of 6
-  items) and its five planted faults were caught in a faults-only run. Its
-  release run on commit 6fafba7 is still to be made.
+- Layout L6 is **signed off** again in release run R2L on commit 6fafba7
+  (SIGNOFF PASS for `cps`, 31 checks passed; not applicable: frozen,
+  antenna, levels), with the figures of release 1.0, its delivered views
+  rebuilt and its five planted faults caught; every own check passes.
 
 Closed in release 1.1: the hand-off views are delivered and rebuilt at
 every level, each own check has a planted fault, and the hold buffers of L6
