@@ -35,6 +35,12 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHL* DLL*
   ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFF*_ASAP7_75t_R
   FAx1_*}
+# A patch for a metal-only change is built from the spares' masters alone
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+  set_dont_use {*_ASAP7_75t_L *_ASAP7_75t_SL}
+  unset_dont_use [concat $::env(SYNTH_ONLY_CELLS) DFFHQNx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L DFFHQNx3_ASAP7_75t_L \
+    TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L]
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Read the design
