@@ -5,3 +5,8 @@ include flow/config.mk
 
 export SDC_FILE     = constraints/cps_fast_flow.sdc
 export CPS_FLOW_SDC = constraints/cps_fast_flow.sdc
+
+# Spare clusters after global placement (flow/spare_plan.txt, unless the
+# build is release 1.1's without them)
+export CPS_SPARE_PLAN ?=
+export PRE_RESIZE_TCL = flow/resize_pre.tcl

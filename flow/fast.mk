@@ -1,13 +1,18 @@
 # Faster grade: the patched sources at 1.25 GHz in the frozen outline
 
-FAST_DIR     = $(BUILD)/fast
+# FAST_SPARES=0 builds release 1.1's faster grade, without spares, in a
+# folder of its own, so that it never overwrites the database with spares
+FAST_SPARES ?= 1
+FAST_DIR     = $(BUILD)/$(if $(filter 0,$(FAST_SPARES)),fast11,fast)
 FAST_SRC     = $(FAST_DIR)/src
 FAST_STAMP   = $(FAST_DIR)/stamps/src
 FAST_PATCHES = $(wildcard eco/fast_*.patch)
 FAST_CONFIG  = flow/config_fast.mk
 FAST_SETUP   = FLOW_DIR=$(FAST_DIR) FLOW_CONFIG=$(FAST_CONFIG) \
                FLOW_SDC=constraints/cps_fast_flow.sdc FUNC_SDC=constraints/cps_fast_func.sdc \
-               RTL_TOP=$(FAST_SRC)/rtl/cps_top.sv
+               RTL_TOP=$(FAST_SRC)/rtl/cps_top.sv \
+               CPS_SPARE_PLAN=$(if $(filter 0,$(FAST_SPARES)),,flow/spare_plan.txt) \
+               PLACE_INPUTS="flow/resize_pre.tcl flow/spares.tcl flow/spare_plan.txt"
 
 .PHONY: fast-src fast-force
 

@@ -50,7 +50,7 @@ FLOORPLAN_HOOKS = flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/tapce
 PLACE_HOOKS     = flow/pin_band.tcl flow/scan_stitch.tcl
 
 .PHONY: synth floorplan gplace place equivalence early fpcheck flow-ci pins flow-checks timing-place
-.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff handoff-frozen handoff-views handoff-eco handoff-fast views
+.PHONY: cts groute route final gds skew congestion timing slvt slvt-run fpcheck-final fpcheck-run handoff handoff-frozen handoff-views handoff-eco handoff-fast handoff-meco views
 
 # Synthesis
 synth:
@@ -79,8 +79,9 @@ gplace: floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
+PLACE_INPUTS ?=
 place: gplace
-	@$(STAMP) $(FLOW_STAMPS)/place $(FLOW_STAMPS)/gplace flow/pin_band_off.tcl -- \
+	@$(STAMP) $(FLOW_STAMPS)/place $(FLOW_STAMPS)/gplace flow/pin_band_off.tcl $(PLACE_INPUTS) -- \
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock trees of clk and scan_en, then repair with the budgets that follow the tree
@@ -143,15 +144,39 @@ handoff-eco: eco-gds
 	@cp $(FLOW_DIR)/results/asap7/cps/eco/6_final.gds $(HANDOFF_ECO_DIR)/cps_top.gds
 	@ls $(HANDOFF_ECO_DIR)
 
-# The faster grade's views, from its own folder
-FAST_HANDOFF_DIR = $(BUILD)/fast/handoff
+# The faster grade's views, from its own folder (build/fast11 for release
+# 1.1's build without spares)
+FAST_HANDOFF_DIR = $(FAST_DIR)/handoff
 handoff-fast: fast-gds
 	@$(MAKE) --no-print-directory fast-handoff-views HANDOFF_OUT=$(FAST_HANDOFF_DIR)
-	@cp $(BUILD)/fast/results/asap7/cps/base/6_final.gds $(FAST_HANDOFF_DIR)/cps_top.gds
+	@cp $(FAST_DIR)/results/asap7/cps/base/6_final.gds $(FAST_HANDOFF_DIR)/cps_top.gds
 	@ls $(FAST_HANDOFF_DIR)
 
+# The metal-only change's views
+MECO_HANDOFF_DIR = $(FAST_DIR)/handoff_meco
+handoff-meco: meco-gds
+	@$(MAKE) --no-print-directory fast-handoff-views HANDOFF_OUT=$(MECO_HANDOFF_DIR) ORFS_VARIANT=FLOW_VARIANT=meco
+	@cp $(FAST_DIR)/results/asap7/cps/meco/6_final.gds $(MECO_HANDOFF_DIR)/cps_top.gds
+	@ls $(MECO_HANDOFF_DIR)
+
+# Release 1.1's faster grade rebuilt without spares in its own folder, and
+# its views compared with those delivered; the first line of each names the
+# folder it was built in and is left out
+FAST11_VIEWS = views/cps_fast_1.1
+.PHONY: fast11-check
+fast11-check:
+	@$(MAKE) --no-print-directory handoff-fast FAST_SPARES=0
+	@status=0; for view in $(HANDOFF_COMMITTED); do \
+	  if cmp -s <(tail -n +2 $(FAST11_VIEWS)/$$view) <(tail -n +2 $(BUILD)/fast11/handoff/$$view); then \
+	    echo "fast11-check: $$view equals the delivered view"; \
+	  else \
+	    echo "fast11-check: FAIL $$view differs from $(FAST11_VIEWS)/$$view"; status=1; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "fast11-check: PASS release 1.1's faster grade rebuilds its $(words $(HANDOFF_COMMITTED)) delivered views"; exit $$status
+
 # The views of every database
-handoff: handoff-frozen handoff-eco handoff-fast
+handoff: handoff-frozen handoff-eco handoff-fast handoff-meco
 
 # The small views of both databases, copied from a fresh hand-off to views/,
 # where each sign-off run compares them with the views it has just built
@@ -160,9 +185,10 @@ views: handoff
 	@mkdir -p views/cps views/cps_eco
 	@cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/cps/
 	@cp $(addprefix $(HANDOFF_ECO_DIR)/,$(HANDOFF_COMMITTED)) views/cps_eco/
-	@mkdir -p views/cps_fast
+	@mkdir -p views/cps_fast views/cps_meco
 	@cp $(addprefix $(FAST_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/cps_fast/
-	@ls -l views/cps views/cps_eco views/cps_fast
+	@cp $(addprefix $(MECO_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) views/cps_meco/
+	@ls -l views/cps views/cps_eco views/cps_fast views/cps_meco
 
 # Port register arrivals against the mean, at a stage
 SKEW_STAGE ?= 4_cts
@@ -226,7 +252,7 @@ FPCHECK_RUN = flow/orfs_run.sh $(FLOW_LOGS)/check_floorplan.log "fpcheck: PASS" 
 	RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan OPENROAD_EXE="$(VIEW_EXE)"
 FPCHECK_DEF ?= $(EXPORT_DIR)/3_3_place_gp.def
 fpcheck: gplace-export
-	@$(FPCHECK_RUN) FPCHECK_DEF=$(FPCHECK_DEF) FPCHECK_LEGAL=0
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(FPCHECK_DEF) FPCHECK_LEGAL=0 FPCHECK_TREE=0
 
 # Early sign-off of the globally placed design
 EARLY_DIR = $(FLOW_DIR)/early
@@ -237,16 +263,26 @@ early: gplace-export
 # Checks after detailed placement, and a picture of it
 PICTURE = $(FLOW_DIR)/cps_place.png
 place-checks: place-export timing-place
-	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_place.def FPCHECK_LEGAL=1
+	@$(FPCHECK_RUN) FPCHECK_DEF=$(EXPORT_DIR)/3_place.def FPCHECK_LEGAL=1 FPCHECK_TREE=0
 
 # The same check of the final layout: outline, utilization, pins, macros, chains
 fpcheck-final: final
 	@$(MAKE) --no-print-directory fpcheck-run
 
+# With a spare plan, the spares' dont_touch is read from the final database
+# first, since a DEF holds none
 FINAL_DEF ?= $(EXPORT_DIR)/6_final.def
 FINAL_OUTLINE ?= $(FLOW_DIR)/reports/asap7/cps/base/outline.txt
+FINAL_ODB ?= $(FLOW_DIR)/results/asap7/cps/$(notdir $(FLOW_LOGS))/6_final.odb
+CPS_SPARE_PLAN ?=
+SPARES_DB_RUN = flow/orfs_run.sh $(FLOW_LOGS)/check_spares_db.log "fpcheck: database PASS" $(ORFS) run \
+	RUN_SCRIPT=scripts/check_spares_db.tcl RUN_LOG_NAME_STEM=check_spares_db FPCHECK_ODB=$(FINAL_ODB)
 fpcheck-run:
-	@$(FPCHECK_RUN) FPCHECK_DEF=$(FINAL_DEF) FPCHECK_OUTLINE=$(FINAL_OUTLINE) FPCHECK_LEGAL=1
+	@failed=""; \
+	$(if $(CPS_SPARE_PLAN),$(SPARES_DB_RUN) || failed="the database check";) \
+	$(FPCHECK_RUN) FPCHECK_DEF=$(FINAL_DEF) FPCHECK_OUTLINE=$(FINAL_OUTLINE) FPCHECK_LEGAL=1 FPCHECK_TREE=1 \
+	  || failed="$${failed:+$$failed and }the layout check"; \
+	if [ -n "$$failed" ]; then echo "fpcheck: FAIL, $$failed failed"; exit 1; fi
 
 # Congestion map of a stage's placement, from a global route of its own
 CONGESTION_STAGE ?= 4_cts

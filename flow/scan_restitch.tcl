@@ -5,11 +5,11 @@ set block [ord::get_db_block]
 # Group the scan flops by the clock net at their CLK pins. Consecutive flops
 # on one leaf are clocked together, so their short QN to SI paths need no hold
 # delay; stitched by location before the tree existed, about two links in three
-# crossed leaves and took a hold buffer each.
+# crossed leaves and took a hold buffer each. Spare flops join no chain.
 set leaves [dict create]
 set flops 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock [[$inst findITerm CLK] getNet]
   lassign [$inst getLocation] x y
   dict lappend leaves [$clock getName] [list $inst $x $y]
@@ -40,7 +40,7 @@ set centres [lsort -integer -index 1 $centres]
 # Take off every scan input and the buffers that served only scan paths
 set removed 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     [$inst findITerm SI] disconnect
   }
 }
