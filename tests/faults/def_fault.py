@@ -112,7 +112,48 @@ def move_strap(text, arguments):
     return text[:start] + pins[:pin.start()] + block + pins[pin.end():] + text[end:]
 
 
-FAULTS = {"swap-pins": swap_pins, "move-pin": move_pin, "move-macro": move_macro, "move-strap": move_strap}
+def net_block(nets, name):
+    match = re.search(rf"^\s*- {re.escape(name)} .*?;\n", nets, re.M | re.S)
+    if not match:
+        sys.exit(f"fault: net {name} is not in the DEF")
+    return match
+
+
+def remove_spare(text, arguments):
+    # Delete the cell and every pin of it in the nets
+    name = arguments.spare
+    start, end = section(text, "COMPONENTS")
+    components = text[start:end]
+    match = re.search(rf"^\s*- {re.escape(name)} (\S+) .*?;\n", components, re.M | re.S)
+    if not match:
+        sys.exit(f"fault: spare {name} is not in the DEF")
+    count = int(re.match(r"COMPONENTS (\d+) ;", components).group(1))
+    components = components[:match.start()] + components[match.end():]
+    components = components.replace(f"COMPONENTS {count} ;", f"COMPONENTS {count - 1} ;", 1)
+    text = text[:start] + components + text[end:]
+
+    start, end = section(text, "NETS")
+    nets, pins = re.subn(rf" \( {re.escape(name)} \w+ \)", "", text[start:end])
+    print(f"fault: spare {name} ({match.group(1)}) removed with {pins} net pins")
+    return text[:start] + nets + text[end:]
+
+
+def float_spare_input(text, arguments):
+    # Take one input off its cluster's tie net, which the cluster name gives
+    name, pin = arguments.spare, arguments.spare_pin
+    tie_net = re.match(r"(spare_\w+_\d\d)_", name).group(1) + "_low"
+    start, end = section(text, "NETS")
+    nets = text[start:end]
+    match = net_block(nets, tie_net)
+    block, found = re.subn(rf" \( {re.escape(name)} {re.escape(pin)} \)", "", match.group(0))
+    if found != 1:
+        sys.exit(f"fault: {name} {pin} is not on {tie_net}")
+    print(f"fault: input {pin} of {name} taken off {tie_net}")
+    return text[:start] + nets[:match.start()] + block + nets[match.end():] + text[end:]
+
+
+FAULTS = {"swap-pins": swap_pins, "move-pin": move_pin, "move-macro": move_macro, "move-strap": move_strap,
+          "remove-spare": remove_spare, "float-spare-input": float_spare_input}
 
 
 def main():
@@ -124,6 +165,8 @@ def main():
     parser.add_argument("--masters", default=r"^fake", help="pattern of macro masters")
     parser.add_argument("--net", default="VDD", help="supply net whose strap moves")
     parser.add_argument("--by", type=int, default=2160, help="distance in database units")
+    parser.add_argument("--spare", default="spare_engine_07_nand2_2", help="spare cell to remove or float")
+    parser.add_argument("--spare-pin", default="B", help="input of the spare to take off its tie net")
     arguments = parser.parse_args()
 
     print(f"fault: {arguments.fault} in {arguments.def_file}")
