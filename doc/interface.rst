@@ -523,7 +523,8 @@ Status counters
 ~~~~~~~~~~~~~~~
 
 Each counter is 16 bits, counts up from 0 after reset, saturates at 65,535 and
-is not cleared by a read.
+is not cleared by a read. The drop counters after the metal-only change are
+the exception (After the late change, Cleared on read).
 
 .. list-table::
    :header-rows: 1
@@ -654,13 +655,50 @@ any window and is not counted.
 You read a drop counter with the read status operation, like the other status
 counters. Each is 16 bits and reads 0 after reset. It rises by one for each
 dropped return, by two when both return ports drop a return to its bank in
-the same cycle, and saturates at 65,535. A read does not clear it. A read
-status with a counter number above 15 is invalid.
+the same cycle, and saturates at 65,535. Before the metal-only change a read
+does not clear it. A read status with a counter number above 15 is invalid.
 
 This numbering is that of the delivered design, with four credit banks. A
 build with another number of banks (``CREDIT_BANKS``) puts window w in bank
 w mod ``CREDIT_BANKS``, numbers its drop counters from 12 to
 11 + ``CREDIT_BANKS``, and treats every number above the last as invalid.
+
+Cleared on read
+^^^^^^^^^^^^^^^
+
+In the faster grade after the metal-only change (``cps_meco``), a read
+clears the drop counter that it reads, so that each reply gives the drops
+since the previous read of the same counter. Let r be the cycle in which
+``rsp0_valid`` answers a read status packet of counter 12 to 15. The
+counter is cleared at the clock edge at the end of cycle r, the edge that
+takes the value for the reply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Cycle of the dropped return
+     - Reply of the read answered in r
+     - Counter after the clear
+   * - r - 3 or earlier
+     - included, unless an earlier read of the counter reported it
+     - not included
+   * - r - 2
+     - not included
+     - included, one drop or two when both return ports drop in that cycle
+   * - r - 1 or later
+     - not included
+     - counted as usual
+
+Each drop is therefore reported by one read, and you add up the replies,
+the last one included, for the drops over a longer time. A saturated counter
+replies 65,535 and is cleared like any other, so the drops beyond 65,535
+between two reads are lost. Reads of counters 0 to 11 and rejected packets
+clear nothing, and neither do the other operations, whatever their counter
+field holds. After reset every counter reads 0.
+
+The clear doesn't depend on the reply line. A reply that is pushed poisoned
+still clears the counter, and the counts that it carried are lost.
 
 Timing
 ~~~~~~

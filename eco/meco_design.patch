@@ -1,0 +1,11 @@
+--- a/design.json
++++ b/design.json
+@@ -62,7 +62,7 @@
+       "+test=windows",
+       "+test=random +seed=1",
+       "+test=random +seed=2",
+-      "+test=drops"
++      "+test=drops,read_clear,read_pairs,read_saturated,read_disable,read_others,read_reset,read_masked"
+     ],
+     "timescale": "1ns/1ps"
+   },
