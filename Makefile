@@ -15,8 +15,11 @@ include scripts/pictures.mk
 include eco/eco.mk
 include eco/eco_layout.mk
 include flow/fast.mk
+include eco/meco.mk
+include eco/meco_layout.mk
+include scripts/layers.mk
 
-.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast own-checks own-checks-eco own-checks-fast frozen-check eco-early fast-early-ci flow-ci-serial
+.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast signoff-meco signoff-fast11 own-checks own-checks-eco own-checks-fast own-checks-meco frozen-check eco-early fast-early-ci flow-ci-serial
 
 help:
 	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change and of the faster grade, then the flow through placement and the early sign-off of every level"
@@ -142,13 +145,41 @@ signoff-fast: own-checks-fast handoff-fast
 	  --title "Sign-off of the faster grade, commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary_fast.rst; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff/summary_fast.rst; exit $$status
 
-# Every level, or those that SIGNOFF_LEVELS names (eco, frozen, fast); each is
+# The metal-only change's own checks: those of the faster grade on its
+# variant, its base against the record, and its netlist changes inside the
+# changed registers' cones
+OWN_MECO_DIR    = $(BUILD)/signoff/own_meco
+MECO_NETLIST    = $(FAST_DIR)/meco_export/6_final.v
+MECO_DEF        = $(FAST_DIR)/meco_export/6_final.def
+OWN_MECO_CHECKS = fpcheck:fast-fpcheck-run slvt:fast-slvt-run skew:fast-skew scan:scan-check reset:reset-check \
+                  frozen:frozen-check-fast base:base-check cones:eco-cone-check
+
+own-checks-meco: meco-gds gds
+	$(call run_own_checks,$(OWN_MECO_DIR),$(OWN_MECO_CHECKS),SKEW_STAGE=6_final NETLIST=$(MECO_NETLIST) \
+	  FINAL_DEF=$(MECO_DEF) FROZEN_DEF=$(MECO_DEF) BASE_DEF=$(MECO_DEF) ORFS_VARIANT=FLOW_VARIANT=meco \
+	  CPS_SPARES_USED=$(CURDIR)/$(MECO_FLOW_DIR)/patch.txt ECO_CONE_START=$(FAST_DIR)/export/6_final.v \
+	  ECO_CONE_NETLIST=$(MECO_NETLIST) ECO_CONE_REGISTERS=$(MECO_REGISTERS))
+
+# Sign-off of the metal-only change, after its own checks
+SIGNOFF_MECO_OUT = $(BUILD)/signoff/meco_full
+signoff-meco: own-checks-meco handoff-meco
+	@signoff run signoff/cps_meco.toml --out $(SIGNOFF_MECO_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/meco_full.log 2>&1; \
+	  grep -E "^ *(PASS|FAIL|ERROR|N/A) |^SIGNOFF" $(BUILD)/signoff/meco_full.log
+	@python3 scripts/signoff_summary.py $(SIGNOFF_MECO_OUT)/report.json $(OWN_MECO_DIR)/results.txt \
+	  --title "Sign-off of the metal-only change, commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary_meco.rst; \
+	  status=$$?; tail -n 1 $(BUILD)/signoff/summary_meco.rst; exit $$status
+
+# Release 1.1's faster grade, rebuilt without spares, against its delivered views
+signoff-fast11: fast11-check
+
+# Every level, or those that SIGNOFF_LEVELS names (eco, frozen, fast, meco, and
+# fast11, the rebuild of release 1.1's faster grade); each is
 # run even if another fails, and the target fails if any does
-SIGNOFF_LEVELS ?= eco frozen fast
+SIGNOFF_LEVELS ?= eco frozen fast meco fast11
 signoff:
 	@status=0; \
 	  for level in $(SIGNOFF_LEVELS); do \
-	    case $$level in eco|frozen|fast) ;; *) echo "signoff: unknown level $$level (eco, frozen, fast)"; exit 1;; esac; \
+	    case $$level in eco|frozen|fast|meco|fast11) ;; *) echo "signoff: unknown level $$level (eco, frozen, fast, meco, fast11)"; exit 1;; esac; \
 	    $(MAKE) --no-print-directory signoff-$$level || status=1; \
 	  done; \
 	  exit $$status

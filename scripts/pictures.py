@@ -42,6 +42,9 @@ GROUP_COLOURS = {"ingress": 0x107a7a, "push": 0x8c5a0a, "responses": 0xb0307a, "
 DENSITY_COLOURS = [0xe8e8e8, 0xcfcfcf, 0xb0b0b0, 0x8c8c8c]
 DENSITY_STEPS = [0.25, 0.50, 0.75]
 TEXT = 0x1a1a1a
+MARK = 0xff1010
+MARK_RADIUS = 2.5
+MARK_RING = 0.6
 
 # Font units (glyph 0.7 high, characters 0.6 and lines 1.1 apart), then sizes in um
 GLYPH = 0.7
@@ -510,7 +513,7 @@ def macro_styles(canvas):
         canvas.style(function, frame, fill, width=2)
 
 
-def draw_layout(design, macros, density, path):
+def draw_layout(design, macros, density, path, marked=None):
     canvas = Canvas()
     for level, colour in enumerate(DENSITY_COLOURS):
         canvas.style(f"density{level}", colour)
@@ -520,6 +523,8 @@ def draw_layout(design, macros, density, path):
     macro_styles(canvas)
     canvas.style("scale", 0x000000)
     canvas.style("text", TEXT)
+    if marked:
+        canvas.style("mark", MARK, width=2)
 
     # Shade the cell density in four steps, each bin averaged with its neighbours
     area, bin_size = density
@@ -541,12 +546,24 @@ def draw_layout(design, macros, density, path):
         canvas.add(macro.function, macro.box)
         macro_label(canvas, macro, LABEL_GLYPH)
 
+    # Fill each marked cell and ring it, so that a single cell shows at die scale
+    if marked:
+        for box in marked:
+            canvas.add("mark", box)
+            canvas.add("mark", ring(box.center(), um(MARK_RADIUS), um(MARK_RING)))
+
     # Add the header, legend and scale
     header = f"{design.name} routed layout, {os.path.basename(design.path)}: " \
              f"die {die.width() / DBU:g} x {die.height() / DBU:g} um"
-    frame = frame_and_header(canvas, design, header, um(9), um(25), LABEL_GLYPH)
+    frame = frame_and_header(canvas, design, header, um(9), um(33 if marked else 25), LABEL_GLYPH)
     y = die.bottom - um(8)
     legend(canvas, [(function, title) for function, title, _, _ in FUNCTIONS], die.left, y, LABEL_GLYPH)
+    if marked:
+        swatch = um(LABEL_GLYPH * 1.6)
+        canvas.add("mark", ring(db.Point(die.left + swatch // 2, y - um(16) + um(LABEL_GLYPH) // 2),
+                                um(LABEL_GLYPH) * 3 // 4, um(MARK_RING)))
+        canvas.text("text", f"spares used by the change ({len(marked)} cells)", die.left + swatch + um(1.5),
+                    y - um(16), LABEL_GLYPH)
     y -= um(8)
     title = f"cell density over {3 * bin_size / DBU:g} um"
     legend(canvas, [(f"density{level}", words) for level, words in
@@ -555,6 +572,12 @@ def draw_layout(design, macros, density, path):
     canvas.text("text", title, die.left, y, LABEL_GLYPH)
     scale_bar(canvas, die.right - um(50) - um(12), y + um(2.5), 50, SMALL_GLYPH)
     canvas.render(path, frame)
+
+
+def ring(centre, radius, width):
+    outer = db.Box(centre.x - radius, centre.y - radius, centre.x + radius, centre.y + radius)
+    inner = outer.enlarged(-width, -width)
+    return db.Region(db.Polygon.ellipse(outer, 48)) - db.Region(db.Polygon.ellipse(inner, 48))
 
 
 def core_of(design):
@@ -683,6 +706,42 @@ def read_order(path):
     return order
 
 
+# Instance names one per line, or the spare lines of the patch report
+def read_marks(path):
+    names = []
+    report = []
+    others = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "spare" and len(words) > 1:
+                report.append(words[1])
+            elif len(words) == 1:
+                names.append(words[0])
+            else:
+                others.append(line.strip())
+    if report:
+        return report
+    if others:
+        fail(f"{path}: cannot read the line '{others[0]}'")
+    if not names:
+        fail(f"{path} names no instance")
+    return names
+
+
+def marked_boxes(design, masters, names):
+    placed = {name: (master_name, x, y, orientation) for name, master_name, x, y, orientation in design.components}
+    boxes = []
+    for name in names:
+        if name not in placed:
+            fail(f"instance {name} to mark is not placed in the layout")
+        master_name, x, y, orientation = placed[name]
+        boxes.append(placed_box(masters[master_name], x, y, orientation))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layout and floorplan pictures of a routed DEF")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -690,10 +749,11 @@ def main():
     parser.add_argument("--pins", required=True, help="pin order file")
     parser.add_argument("--band", type=float, required=True, help="south pin band height (um)")
     parser.add_argument("--out", required=True, help="folder for layout.png and floorplan.png")
+    parser.add_argument("--mark", help="instances to highlight in the layout picture, or the patch report")
     arguments = parser.parse_args()
 
     # Check every input before the long reads
-    for path in [arguments.def_path, arguments.pins] + arguments.lef:
+    for path in [arguments.def_path, arguments.pins] + arguments.lef + ([arguments.mark] if arguments.mark else []):
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     os.makedirs(arguments.out, exist_ok=True)
@@ -738,7 +798,15 @@ def main():
     area, cells, others = cell_density(design, masters, bin_size)
     say(f"{cells} standard cells in {DENSITY_BIN:g} um bins ({others} fill and tap cells left out)")
 
-    draw_layout(design, macros, (area, bin_size), os.path.join(arguments.out, "layout.png"))
+    marked = None
+    if arguments.mark:
+        names = read_marks(arguments.mark)
+        if len(set(names)) != len(names):
+            fail(f"{arguments.mark} names an instance twice")
+        marked = marked_boxes(design, masters, names)
+        say(f"{len(marked)} instances to mark from {arguments.mark}")
+
+    draw_layout(design, macros, (area, bin_size), os.path.join(arguments.out, "layout.png"), marked)
     order = read_order(arguments.pins)
     draw_floorplan(design, macros, channels, order, arguments.band, os.path.join(arguments.out, "floorplan.png"))
     say("done")
