@@ -19,10 +19,10 @@ include eco/meco.mk
 include eco/meco_layout.mk
 include scripts/layers.mk
 
-.PHONY: help check ci signoff-early-check signoff signoff-frozen signoff-eco signoff-fast signoff-meco signoff-fast11 own-checks own-checks-eco own-checks-fast own-checks-meco frozen-check eco-early fast-early-ci flow-ci-serial
+.PHONY: help check ci meco-early signoff-early-check signoff signoff-frozen signoff-eco signoff-fast signoff-meco signoff-fast11 own-checks own-checks-eco own-checks-fast own-checks-meco frozen-check eco-early fast-early-ci flow-ci-serial
 
 help:
-	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change and of the faster grade, then the flow through placement and the early sign-off of every level"
+	@echo "make check      what CI runs: sign-off of lock, design, bench, coverage and mutants, the lock, design and bench of the late change, the faster grade and the metal-only change, then the flow through placement and the early sign-off of every level"
 	@echo "make bench      every testbench run"
 	@echo "make model      the protocol and pipeline model checks"
 	@echo "make synth      synthesis of cps_top (CREDIT_BANKS=$(CREDIT_BANKS))"
@@ -30,21 +30,26 @@ help:
 	@echo "make flow-ci    placement, equivalence, early sign-off and the floorplan check"
 	@echo "make scan-check scan shift simulation of the layout netlist through every chain"
 	@echo "make reset-check four-state reset simulation of the layout netlist"
-	@echo "make signoff    both levels from RTL to GDS, the frozen design and the ECO: the sign-off command and the own checks of each"
-	@echo "make handoff    hand-off views of both databases in build/flow/handoff and build/flow/handoff_eco (make views copies the small ones to views/)"
+	@echo "make signoff    every level from RTL to GDS (cps, cps_eco, cps_fast, cps_meco) with the sign-off command and the own checks of each, and the rebuild of release 1.1's faster grade against its views (SIGNOFF_LEVELS selects)"
+	@echo "make handoff    hand-off views of the four databases (make views copies the small ones to views/)"
 	@echo "make pictures   layout and floorplan pictures of the routed layout in build/pictures (make pictures-doc copies them to doc/)"
 	@echo "make eco-src    the late change: rtl/, tb/ and design.json copied and patched to build/eco/src (eco-bench, eco-synth run on it)"
+	@echo "make fast-gds   the faster grade with spares in build/fast (FAST_SPARES=0: release 1.1's, without spares, in build/fast11)"
+	@echo "make meco       the metal-only change on the routed faster grade, checked against views/cps_fast/base_layers.txt (meco-bench runs its testbench)"
 
 # run the function sign-off checks, coverage included from RTL freeze on,
-# those of the late change's and the faster grade's sources, then the flow
-# through placement and the early sign-off of every level
+# those of the late change's, the faster grade's and the metal-only change's
+# sources, then the flow through placement and the early sign-off of every
+# level
 check:
 	signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 	$(MAKE) eco-src
 	signoff run signoff/cps_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco_function
 	$(MAKE) fast-checks
 	signoff run signoff/cps_fast.toml --only lock,design,bench --out $(BUILD)/signoff/fast_function
-	$(MAKE) -j 3 --output-sync=target flow-ci-serial eco-early fast-early-ci
+	$(MAKE) meco-src
+	signoff run signoff/cps_meco.toml --only lock,design,bench --out $(BUILD)/signoff/meco_function
+	$(MAKE) -j 4 --output-sync=target flow-ci-serial eco-early fast-early-ci meco-early
 
 ci: check
 
@@ -57,6 +62,10 @@ flow-ci-serial:
 # since CI doesn't lay it out, and the faster grade on its global placement
 eco-early: eco-synth
 	$(SIGNOFF_RUN) signoff/cps_eco.toml --early $(ECO_SYNTH_DIR)/cps_top.v --out $(BUILD)/signoff/eco_early -j $(FLOW_CORES)
+
+# The metal-only change on its synthesized netlist, since CI doesn't lay it out
+meco-early: meco-synth
+	$(SIGNOFF_RUN) signoff/cps_meco.toml --early $(MECO_SYNTH_DIR)/cps_top.v --out $(BUILD)/signoff/meco_early -j $(FLOW_CORES)
 
 fast-early-ci:
 	$(MAKE) -j1 --no-print-directory fast-early SIGNOFF_CONFIG=signoff/cps_fast.toml

@@ -81,3 +81,16 @@ meco-gds: meco-final
 meco-gds-run:
 	@$(STAMP) $(MECO_STAMPS)/gds $(MECO_STAMPS)/final -- \
 	$(MECO_ORFS) do-gds
+
+# Setup at SS and hold at FF into the changed registers, before the change
+# (the faster grade) and after it
+MECO_PINS ?= *drop_count*/D
+.PHONY: meco-paths
+meco-paths: meco-gds
+	@$(MAKE) --no-print-directory fast-meco-paths-run MECO_PATHS_LAYOUT=base MECO_PATHS_VARIANT=
+	@$(MAKE) --no-print-directory fast-meco-paths-run MECO_PATHS_LAYOUT=meco MECO_PATHS_VARIANT=FLOW_VARIANT=meco
+meco-paths-run:
+	@mkdir -p $(MECO_DIR)
+	@flow/orfs_run.sh $(FAST_DIR)/logs/asap7/cps/$(MECO_PATHS_LAYOUT)/meco_paths.log "meco paths:" $(ORFS) $(MECO_PATHS_VARIANT) run \
+	  RUN_SCRIPT=eco/meco_paths.tcl RUN_LOG_NAME_STEM=meco_paths CPS_FUNC_SDC=$(FUNC_SDC) CPS_MECO_PINS='$(MECO_PINS)' \
+	  CPS_MECO_PATHS=$(CURDIR)/$(MECO_DIR)/paths_$(MECO_PATHS_LAYOUT).txt

@@ -98,10 +98,6 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $base]} {
 }
 puts "meco: base layers unchanged, [dict size $base] instances"
 
-# Timing on the extracted wires, for the log; sign-off times the final layout
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-puts "meco: [format {setup WNS %.1f ps, hold WNS %.1f ps} [sta::worst_slack -max] [sta::worst_slack -min]] on the routed wires"
-
 # Save as the fill stage of the change's own results
 file mkdir $::env(CPS_MECO_RESULTS)
 write_db $::env(CPS_MECO_RESULTS)/6_1_fill.odb

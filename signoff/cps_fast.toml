@@ -106,7 +106,7 @@ build = "python3 tests/faults/def_fault.py swap-pins build/fast/export/6_final.d
 command = "make fast-fpcheck-run"
 says = "is out of order on the south edge"
 release = true
-needs = ["build/fast/export/6_final.def"]
+needs = ["build/fast/export/6_final.def", "build/fast/results/asap7/cps/base/6_final.odb"]
 
 [[fault]]
 name = "slvt_excess"
@@ -139,3 +139,27 @@ command = "make frozen-check-fast FROZEN_DEF=build/fast/export/6_final.def"
 says = "wire on M9"
 release = true
 needs = ["build/flow/export/6_final.def", "build/fast/export/6_final.def"]
+
+[[fault]]
+name = "spare_removed"
+build = "python3 tests/faults/def_fault.py remove-spare build/fast/export/6_final.def"
+command = "make fast-fpcheck-run"
+says = "of cluster spare_engine_07 is missing"
+release = true
+needs = ["build/fast/export/6_final.def", "build/fast/results/asap7/cps/base/6_final.odb"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/def_fault.py float-spare-input build/fast/export/6_final.def"
+command = "make fast-fpcheck-run"
+says = "spare_engine_07_nand2_2 input B floats"
+release = true
+needs = ["build/fast/export/6_final.def", "build/fast/results/asap7/cps/base/6_final.odb"]
+
+[[fault]]
+name = "spare_not_dont_touch"
+build = "make -f tests/faults/faults.mk fault-spare-touch FLOW_DIR=build/fast FLOW_CONFIG=flow/config_fast.mk"
+command = "make fast-fpcheck-run"
+says = "is not dont_touch"
+release = true
+needs = ["build/fast/export/6_final.def", "build/fast/results/asap7/cps/base/6_final.odb"]

@@ -99,3 +99,85 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Own checks of make signoff, each on a copy of the build with one fault
+# planted in the change's files or in its start
+[[fault]]
+name = "base_cell_moved"
+build = "python3 tests/faults/base_fault.py build/fast/export/6_final.def"
+command = "make meco-base-check-run"
+says = "base-record: FAIL the base layers differ"
+release = true
+needs = ["build/fast/export/6_final.def"]
+
+[[fault]]
+name = "scan_chain_swapped"
+build = "python3 tests/faults/netlist_fault.py scan build/fast/meco_export/6_final.v"
+command = "make scan-check NETLIST=build/fast/meco_export/6_final.v"
+says = "scan: FAIL chain"
+release = true
+needs = ["build/fast/meco_export/6_final.v"]
+
+[[fault]]
+name = "flop_without_reset"
+build = "python3 tests/faults/netlist_fault.py reset build/fast/meco_export/6_final.v"
+command = "make reset-check NETLIST=build/fast/meco_export/6_final.v"
+says = "reset: FAIL edge"
+release = true
+needs = ["build/fast/meco_export/6_final.v"]
+
+[[fault]]
+name = "pin_out_of_order"
+build = "python3 tests/faults/def_fault.py swap-pins build/fast/meco_export/6_final.def"
+command = "make fast-fpcheck-run FINAL_DEF=build/fast/meco_export/6_final.def ORFS_VARIANT=FLOW_VARIANT=meco CPS_SPARES_USED=build/meco/flow/patch.txt"
+says = "is out of order on the south edge"
+release = true
+needs = ["build/fast/meco_export/6_final.def", "build/fast/results/asap7/cps/meco/6_final.odb", "build/meco/flow/patch.txt"]
+
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/def_fault.py float-spare-input build/fast/meco_export/6_final.def"
+command = "make fast-fpcheck-run FINAL_DEF=build/fast/meco_export/6_final.def ORFS_VARIANT=FLOW_VARIANT=meco CPS_SPARES_USED=build/meco/flow/patch.txt"
+says = "spare_engine_07_nand2_2 input B floats"
+release = true
+needs = ["build/fast/meco_export/6_final.def", "build/fast/results/asap7/cps/meco/6_final.odb", "build/meco/flow/patch.txt"]
+
+[[fault]]
+name = "slvt_excess"
+build = "make -f tests/faults/faults.mk fault-slvt FLOW_DIR=build/fast FLOW_CONFIG=flow/config_fast.mk ORFS_VARIANT=FLOW_VARIANT=meco"
+command = "make fast-slvt-run ORFS_VARIANT=FLOW_VARIANT=meco"
+says = "slvt: FAIL"
+release = true
+needs = ["build/fast/results/asap7/cps/meco/6_final.odb"]
+
+[[fault]]
+name = "port_flop_off_tree"
+build = "make -f tests/faults/faults.mk fault-skew FLOW_DIR=build/fast FLOW_CONFIG=flow/config_fast.mk ORFS_VARIANT=FLOW_VARIANT=meco"
+command = "make fast-skew SKEW_STAGE=6_final ORFS_VARIANT=FLOW_VARIANT=meco"
+says = "skew: FAIL responses"
+release = true
+needs = ["build/fast/results/asap7/cps/meco/6_final.odb"]
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/def_fault.py move-pin build/fast/meco_export/6_final.def"
+command = "make frozen-check-fast FROZEN_DEF=build/fast/meco_export/6_final.def"
+says = "frozen-check: pin"
+release = true
+needs = ["build/flow/export/6_final.def", "build/fast/meco_export/6_final.def"]
+
+[[fault]]
+name = "supply_strap_moved"
+build = "python3 tests/faults/def_fault.py move-strap build/fast/meco_export/6_final.def"
+command = "make frozen-check-fast FROZEN_DEF=build/fast/meco_export/6_final.def"
+says = "wire on M9"
+release = true
+needs = ["build/flow/export/6_final.def", "build/fast/meco_export/6_final.def"]
+
+[[fault]]
+name = "change_outside_cones"
+build = "python3 tests/faults/cone_fault.py build/fast/meco_export/6_final.v"
+command = "make eco-cone-check ECO_CONE_START=build/fast/export/6_final.v ECO_CONE_NETLIST=build/fast/meco_export/6_final.v ECO_CONE_REGISTERS=eco/meco_changed_registers.txt"
+says = "lie outside the cones"
+release = true
+needs = ["build/fast/export/6_final.v", "build/fast/meco_export/6_final.v"]
+

@@ -127,8 +127,18 @@ def main():
         polarity = "inverted" if inversions % 2 else "true"
         print(f"chains: chain {index:2d} from {start}: {len(flops)} flops, {inversions} inversions, {polarity}")
 
-    # Check that every flop is on exactly one chain
+    # Check that every flop is on exactly one chain. Spare flops join none:
+    # their scan input and enable must be tied to their cluster's tie net
     sequential = [instance for instance in netlist.instances if SEQUENTIAL.match(base(instance.cell))]
+    spares = [instance for instance in sequential if instance.name.startswith("spare_")]
+    sequential = [instance for instance in sequential if not instance.name.startswith("spare_")]
+    for instance in spares:
+        if instance.name in members:
+            faults.append(f"spare flop {instance.name} is on chain {members[instance.name][0]}")
+        for pin in ("SI", "SE"):
+            net = instance.pins.get(pin, [None])[0]
+            if not net or not net.endswith("_low") or not instance.name.startswith(net[:-len("_low")]):
+                faults.append(f"spare flop {instance.name} takes {pin} from {net}, not from its cluster's tie net")
     missing = [instance.name for instance in sequential if instance.name not in members]
     shared = [name for name, chains in members.items() if len(chains) > 1]
     for name in missing[:10]:
@@ -150,7 +160,7 @@ def main():
             enables += 1
 
     print(f"chains: {len(sequential)} flops, {sum(lengths)} on chains, {enables} enabled by scan_en,"
-          f" lengths {min(lengths)} to {max(lengths)}")
+          f" lengths {min(lengths)} to {max(lengths)}; {len(spares)} spare flops outside the chains")
 
     # Write the testbench settings
     cycles = 2 * max(lengths) + arguments.extra
