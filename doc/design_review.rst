@@ -7,8 +7,10 @@ row below is a fault that was shown with a concrete failing case, the fix now
 in the specification, and the test or run that covers it. Rows R14 to R16 come
 from a second review of the plan and the requirements, rows R17 to R21
 from a review of the late change, given the requirements, the specification
-of the change and its plan, and rows R22 to R26 from a review of the faster
-grade's plan and limits, against its budgets and at limits and mode changes. The status column says what has been run and
+of the change and its plan, rows R22 to R26 from a review of the faster
+grade's plan and limits, against its budgets and at limits and mode changes,
+and rows R27 to R31 from a review of the spare cells and the metal-only
+change. The status column says what has been run and
 what is still missing.
 
 .. list-table::
@@ -318,3 +320,85 @@ what is still missing.
        byte for byte, so the sign-off equivalence of the fast netlist
        (6 of 6 items, run S11) is against the 1.0 function; no register
        moved, so no model rerun or directed run was needed
+   * - R27
+     - The metal-only change starts from a rebuild of ``cps_fast``. After a
+       tool update or an edited setting, hold repair adds one buffer or a
+       cell lands one site away; the frozen check compares the change with
+       that rebuild and passes, and the new masks are drawn for a placement
+       that is not the one on the wafers.
+     - high
+     - ``views/cps_fast/base_layers.txt`` records the checksum of the master,
+       place and orientation of every instance of the delivered faster
+       grade, fill included (``make base-record``, scripts/base_record.py).
+       The change's build checks its start against it and stops on a
+       difference; the change's own checks hold its result to it too.
+     - ``make meco-base-check-run`` in ``make meco``; the own check
+       ``base`` of ``cps_meco``; fault ``base_cell_moved``
+     - the start and the change's layout match the record (712,689
+       instances); a copy of the start with one inverter moved one site
+       makes the build stop ("every master's count matches, so cells were
+       moved or turned")
+   * - R28
+     - 1% spares are about 1,000 cells of about twelve types, about 90 a
+       unit. Spread by density, the configuration unit gets about 30 and
+       the pin-band units none, so a 150-gate fix there takes spares 30 to
+       60 um away on 800 ps paths, and the count can't be corrected after
+       tape-out.
+     - high
+     - The fix is about 100 gates in any one unit, and the count is
+       derived per unit instance: 200 combinational spares within 30 um of
+       the unit's median flop and 100 of its tenth-percentile flop, over
+       the unit's area, with the pin-band units' share in the band's rows
+       outside its room (plan, Spare cells). 134 clusters, 3,752 cells,
+       3.6% of the standard cells.
+     - the floorplan and scan check (spares by master and unit, and in
+       reach, for each unit)
+     - passes on the faster grade of run S12: every unit has at least 118
+       spares within reach at its tenth percentile and 204 at its median;
+       the first change used 95 spares, at most 23.6 um from where they
+       were aimed
+   * - R29
+     - A spare flop with a tied clock can't be used without adding a sink
+       to the clock tree, which the metal-only change must keep, and
+       nothing would check the new sink's arrival or its load on the leaf
+       against a +3.0 ps hold margin.
+     - medium
+     - Spare flops' clock pins join the root net after global placement, so
+       the tree builder gives them ungated leaves and balances the tree
+       with them. Their D, scan input and scan enable are tied, they join
+       no chain, and they are not dont_touch.
+     - the floorplan and scan check and the scan shift check; sign-off
+       ``clocks`` and ``slack`` of ``cps_fast``; ``clock_tree`` kept in the
+       frozen check of ``cps_meco``
+     - 134 spare flops on ungated leaves, 10 to 13 buffers below clk, none
+       on a chain; hold and skew in run S12 below
+   * - R30
+     - Both the 1.1 and the 1.2 databases are level ``cps_fast`` in one
+       build folder. A build of 1.1 for its views overwrites the database
+       with spares, the next metal-only build starts from a base without
+       spares, and the claim that 1.1 rebuilds is never run.
+     - medium
+     - ``FAST_SPARES=0`` builds release 1.1's faster grade in
+       ``build/fast11``. Its delivered views are kept in
+       ``views/cps_fast_1.1``, and ``make signoff`` rebuilds it and compares
+       its views with them (``make fast11-check``).
+     - ``make fast11-check``, a level of ``make signoff``
+     - two rebuilds of release 1.1's faster grade at the pinned thread
+       count gave the same DEF, netlist and synthesis, byte for byte, as the
+       F1 database; the comparison of views is in the release run
+   * - R31
+     - Counter 13 holds 40 and is read. The reply line is pushed poisoned
+       after a double-bit error (a write error mask makes one on purpose),
+       and the counter is already cleared, so the 40 drops are never
+       reported.
+     - medium
+     - The interface specification states that a poisoned reply still
+       clears the counter and loses its counts (After the late change,
+       Cleared on read).
+     - run ``read_masked`` of the metal-only change's bench
+     - the run sets a double-bit error mask on the read packet's line: the
+       reply replaces that line's words and goes out clean, and the counter
+       is cleared. In this design a write error mask does not poison the
+       reply, so the loss that the row describes is not reached by the
+       bench; the rule is stated for a reply poisoned in any other way
+

@@ -692,3 +692,191 @@ every budget: no RTL change, useful skew, floorplan change or exception was
 needed (run record Faster grade). Its placer put the credit engine round the
 four banks at the centre, as in L6, and the static drop was checked on it
 with the macro power of the faster grade's limits.
+
+Spare cells
+-----------
+
+From release 1.2 on, the faster grade carries spare cells in its base
+layers, so that a fix found after its tape-out can be made in the metal and
+via masks alone. The block should take a fix of up to about 100 gates in
+any one unit. Such a fix mostly gates or selects the inputs of a word's
+registers and decodes the condition for it, so it needs mainly two-input
+AND gates and multiplexers, some inverters, and a few other gates. The
+first change, the drop counters cleared on read, is of that kind: 64
+registers, each behind one new gate, and a decode of about 30 gates.
+
+Each spare cluster holds the cells below, in LVT at the drive strengths that
+the flow allows (the platform bars the ``xp`` sizes). The kit has no
+two-input multiplexer, so an AO22 with an inverter serves as one. A spare
+whose function holds a patch cell's with its other inputs left tied low may
+stand in for it: an AO22 for an AND2 and an AOI21 for a NAND2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell
+     - Per cluster
+     - Serves as
+   * - ``INVx2``
+     - 3
+     - inverter, the multiplexer's select
+   * - ``BUFx2``
+     - 1
+     - buffer, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - decode
+   * - ``AND2x2``
+     - 8
+     - gating of a register input
+   * - ``OR2x2``
+     - 2
+     - decode
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - decode, NAND2 and NOR2
+   * - ``AO22x1``
+     - 4
+     - two-input multiplexer, AND2
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - compare, parity
+   * - ``SDFHx1``
+     - 1
+     - a register, of the design's own flop type
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster
+
+A cluster has 26 combinational spares. A spare counts as within reach of
+its logic up to 30 um in a straight line, a wire of about 10 ps at SS on the
+800 ps paths. Each unit instance needs twice the fix, 200 combinational
+spares, within reach of its median flop, and one whole fix, 100, within
+reach of its tenth-percentile flop, so that a fix finds its spares near any
+part of the unit and not only in its centre. The clusters of a unit are
+placed over the area that its flops cover, counted in 5 um squares, by
+Lloyd's iterations from points spread evenly along the unit, so that sparse
+parts get clusters as well as dense ones. The units whose flops sit in the
+pin band (the ingress and push ports, most of staging 1) get their band
+share in the band's rows above its low-density room, and no spare sits in a
+macro's keep-out. The staging channels are open to spares, since the flops
+in them would otherwise have none in reach. The counts were raised from a
+first cut by area until every unit met both figures in the floorplan and
+scan check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 26 26
+
+   * - Unit instance
+     - Clusters
+     - In the pin band
+     - Spares in reach, tenth percentile
+     - Spares in reach, median
+   * - engine (``u_engine``)
+     - 40
+     - 1
+     - 118
+     - 207
+   * - staging 0
+     - 26
+     - 3
+     - 130
+     - 209
+   * - staging 1
+     - 24
+     - 11
+     - 133
+     - 207
+   * - configuration
+     - 6
+     - 2
+     - 197
+     - 246
+   * - ingress 0
+     - 10
+     - 8
+     - 170
+     - 206
+   * - ingress 1
+     - 8
+     - 6
+     - 165
+     - 234
+   * - push 0
+     - 6
+     - 6
+     - 163
+     - 216
+   * - push 1
+     - 6
+     - 6
+     - 156
+     - 204
+   * - context 0
+     - 2
+     - 0
+     - 268
+     - 322
+   * - context 1
+     - 2
+     - 0
+     - 268
+     - 315
+   * - reset
+     - 2
+     - 0
+     - 250
+     - 325
+   * - crossbar
+     - 2
+     - 0
+     - 328
+     - 343
+   * - all
+     - 134
+     - 43
+     -
+     -
+
+The figures are those of ``make fast-fpcheck-run`` on the layout of run S12,
+which counts the spares of every cluster within reach of each of a unit's
+flops. The small units need only two clusters of their own, since their
+neighbours' clusters are in reach.
+
+The spare flop's clock pin joins the root clock net after global placement,
+so the tree builder takes it as a sink and gives it an ungated leaf, and the
+tree is balanced with it; a fix that uses one changes only its data pins.
+Its D, scan input and scan enable are tied low, it joins no scan chain, and
+it is not dont_touch, which would stop the tree builder. The combinational
+spares, the tie cells and the tie nets are dont_touch, so that repair and
+resizing leave them alone. The spares are placed after global placement and
+before repair (``flow/spares.tcl``, a hook of the resize stage), so that
+repair, the clock tree and routing see them.
+
+They cost 3,752 cells, 3.6% of the layout's 104,585 standard cells, and
+400.5 um2, 2.4% of its cell area. Utilization goes from 60.1% to 60.9%. The
+leakage and power that they add are in the run record Spares and a
+metal-only change.
+
+The delivered base is recorded: ``make base-record`` writes
+``views/cps_fast/base_layers.txt`` with a checksum of the master, place and
+orientation of every instance, fill and taps included, and the metal-only
+change's build stops on a start layout whose base differs from it. Release
+1.1's faster grade, without spares, stays buildable with ``make fast-gds
+FAST_SPARES=0`` in ``build/fast11``, and ``make fast11-check`` compares its
+views with release 1.1's, kept in ``views/cps_fast_1.1``.
+
+A metal-only change is a patch in ``eco/`` on the faster grade's sources
+and a script on the routed faster grade (``make meco``). The patched RTL is
+synthesized onto the spares' masters alone. Starting from each changed
+register's D input, its fan-in is taken into the patch until a net is
+reached whose function a net of the layout already has, found by simulating
+both netlists under the same random states and proved, with the rest of the
+patch, by an SMT solver; a counterexample of a failed proof is simulated in
+the next round. Each patch cell is then mapped onto the nearest free spare
+that gives its function, from the registers back, the changed nets are
+routed again, and the result must keep every instance of the base. A change
+that does not fit the spares or their places changes the spare plan of the
+faster grade, not the change, as long as that base is not taped out.

@@ -189,8 +189,7 @@ Release run
 Release run R2F is ``make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8`` on a clean clone of commit 6fafba7
 with an empty build folder (3,920 s). The flow rebuilt L6 and the faster
-grade from the RTL with the flow figures of F1 (+27.1 ps setup and +5.1 ps
-hold after the routed repair), every own check passed, and the sign-off
+grade from the RTL with the flow figures of F1, every own check passed, and the sign-off
 command ended SIGNOFF PASS for ``cps_fast`` with 32 checks passed: its
 seven planted faults were each caught, and the 16 recorded figures of run
 S11 came out again (``runs/signoff_excerpt.rst``).
@@ -201,3 +200,28 @@ What was not done
 No RTL change for speed, no useful skew and no floorplan change were tried,
 since the first layout met every budget; the plan's remedies for the merge
 loop and the bank read stay unused, and so only one attempt was made.
+
+Flow figures and repeatability
+------------------------------
+
+Two figures of F1's setup stand in the flow, from two stages and two
+reports. +27.1 ps setup and +5.1 ps hold are the line that the detailed
+route stage prints after its repair on the routed wires
+(``tools/route_repair.tcl``, ``logs/asap7/cps/base/5_2_route.log``),
+before fill, on the router's own extraction. +29.0 ps is ``make
+fast-path-groups PATHS_STAGE=6_final`` (``flow/path_groups.tcl``) on the
+final database after fill, extracted again with the kit's rules and timed
+with the functional constraints and propagated clocks; it is the figure of
+the path-group table above and of the README. Sign-off's +23.0 ps (run S11)
+is a third figure, on its own extraction and with its OCV.
+
+Two more builds of the faster grade from the RTL, at the pinned thread
+counts (4, and 8 in routing) and from commit cd24683, into folders of their
+own (``make fast-gds FAST_DIR=build/fast_rep1`` and ``build/fast_rep2``),
+gave the synthesized netlist, the final DEF and the final netlist of F1 byte
+for byte, the route stage's line of +27.1 ps and +5.1 ps in both, and +29.0
+ps in ``make fast-path-groups`` on the first. The build is repeatable at a
+fixed thread count, so the base record of the faster grade with spares
+(run record Spares and a metal-only change) can be checked against a
+rebuild.
+
