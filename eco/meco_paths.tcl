@@ -5,10 +5,7 @@ load_design 6_final.odb 6_final.sdc
 set ::clock_tree_built 1
 read_sdc $::env(CPS_FUNC_SDC)
 set_propagated_clock [all_clocks]
-source flow/final_pre.tcl
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 
 # Worst setup at SS and worst hold at FF into the D pins of the registers
 set pins [get_pins $::env(CPS_MECO_PINS)]
