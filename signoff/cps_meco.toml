@@ -99,6 +99,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch's 95 new nets and the 90 nets whose pins it moves, with room
+# for neighbours that the router moves; the first change rerouted 186
+[[goal]]
+figure = "nets_rerouted"
+max = 250
+
 # Own checks of make signoff, each on a copy of the build with one fault
 # planted in the change's files or in its start
 [[fault]]
