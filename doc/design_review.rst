@@ -334,7 +334,7 @@ what is still missing.
        difference; the change's own checks hold its result to it too.
      - ``make meco-base-check-run`` in ``make meco``; the own check
        ``base`` of ``cps_meco``; fault ``base_cell_moved``
-     - the start and the change's layout match the record (712,689
+     - the start and the change's layout match the record (710,290
        instances); a copy of the start with one inverter moved one site
        makes the build stop ("every master's count matches, so cells were
        moved or turned")
@@ -350,10 +350,10 @@ what is still missing.
        the unit's median flop and 100 of its tenth-percentile flop, over
        the unit's area, with the pin-band units' share in the band's rows
        outside its room (plan, Spare cells). 134 clusters, 3,752 cells,
-       3.6% of the standard cells.
+       3.5% of the standard cells.
      - the floorplan and scan check (spares by master and unit, and in
        reach, for each unit)
-     - passes on the faster grade of run S12: every unit has at least 118
+     - passes on the faster grade of run S13: every unit has at least 118
        spares within reach at its tenth percentile and 204 at its median;
        the first change used 95 spares, at most 23.6 um from where they
        were aimed
@@ -371,7 +371,10 @@ what is still missing.
        ``clocks`` and ``slack`` of ``cps_fast``; ``clock_tree`` kept in the
        frozen check of ``cps_meco``
      - 134 spare flops on ungated leaves, 10 to 13 buffers below clk, none
-       on a chain; hold and skew in run S12 below
+       on a chain; the tree has 20,827 clock pins; run S13: hold +11.8 ps
+       at FF, port-flop skew 14.8 ps of 40 ps, clock skew 32.5 ps (release
+       1.1: +3.0 ps, 16.1 ps, 32.7 ps); the first layout with spares kept
+       +0.7 ps of hold (run S12), and hold repair now keeps 10 ps
    * - R30
      - Both the 1.1 and the 1.2 databases are level ``cps_fast`` in one
        build folder. A build of 1.1 for its views overwrites the database
@@ -385,7 +388,9 @@ what is still missing.
      - ``make fast11-check``, a level of ``make signoff``
      - two rebuilds of release 1.1's faster grade at the pinned thread
        count gave the same DEF, netlist and synthesis, byte for byte, as the
-       F1 database; the comparison of views is in the release run
+       F1 database; ``make fast11-check`` rebuilt it in ``build/fast11`` and
+       found its six views equal to those delivered, and fails on a copy
+       of the views with one line changed
    * - R31
      - Counter 13 holds 40 and is read. The reply line is pushed poisoned
        after a double-bit error (a write error mask makes one on purpose),

@@ -802,7 +802,7 @@ scan check:
    * - ingress 1
      - 8
      - 6
-     - 165
+     - 166
      - 234
    * - push 0
      - 6
@@ -827,7 +827,7 @@ scan check:
    * - reset
      - 2
      - 0
-     - 250
+     - 251
      - 325
    * - crossbar
      - 2
@@ -840,7 +840,7 @@ scan check:
      -
      -
 
-The figures are those of ``make fast-fpcheck-run`` on the layout of run S12,
+The figures are those of ``make fast-fpcheck-run`` on the layout of run S13,
 which counts the spares of every cluster within reach of each of a unit's
 flops. The small units need only two clusters of their own, since their
 neighbours' clusters are in reach.
@@ -855,10 +855,14 @@ resizing leave them alone. The spares are placed after global placement and
 before repair (``flow/spares.tcl``, a hook of the resize stage), so that
 repair, the clock tree and routing see them.
 
-They cost 3,752 cells, 3.6% of the layout's 104,585 standard cells, and
-400.5 um2, 2.4% of its cell area. Utilization goes from 60.1% to 60.9%. The
-leakage and power that they add are in the run record Spares and a
-metal-only change.
+They cost 3,752 cells, 3.5% of the layout's 106,436 standard cells, and
+400.5 um2, 2.4% of its cell area. With the spares, hold repair of the faster
+grade keeps 10 ps in the flow instead of 5 ps, because sign-off read the
+data macros' write data 5 ps worse than the flow and the first layout with
+spares kept only +0.7 ps at FF; that adds about 1,900 hold buffers.
+Utilization goes from 60.1% to 61.2% in all. The leakage and power that the
+spares and the buffers add are in the run record Spares and a metal-only
+change.
 
 The delivered base is recorded: ``make base-record`` writes
 ``views/cps_fast/base_layers.txt`` with a checksum of the master, place and

@@ -224,3 +224,40 @@ The check passes on L6 against itself and on a copy of L6's netlist with one
 cell added in front of ``u_config.value_q[3]``, and fails on a copy with
 one cell of ingress 1's check path given another threshold voltage. These
 runs use the list without its ``new`` registers, which L6 lacks.
+
+Metal-only change
+-----------------
+
+The metal-only change clears the drop counters on read, in the faster grade
+with spares (level ``cps_meco``). Its patches apply to a copy of the faster
+grade's sources, in ``build/meco/src``, and its layout is a script on the
+routed faster grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``meco_rtl.patch``, ``meco_tb.patch``, ``meco_design.patch``
+     - the RTL change, the reference model and the directed runs, and the
+       runs added to the copy's ``design.json``
+   * - ``meco.mk``
+     - ``make meco-src``, ``meco-bench`` and ``meco-synth``
+   * - ``meco_changed_registers.txt``
+     - the registers that the change alters, written by hand, for the patch
+       and for ``make eco-cone-check``, which must pass on this change
+   * - ``meco_layout.mk``, ``meco_layout.tcl``
+     - ``make meco``: the base check against
+       ``views/cps_fast/base_layers.txt``, the synthesis onto the spares'
+       masters, the patch (``scripts/meco_patch.py``), the rewiring and
+       routing, and the final report, DEF, netlist and GDS as the variant
+       ``meco`` of ``build/fast``
+   * - ``meco_paths.tcl``
+     - ``make meco-paths``: setup at SS and hold at FF into the changed
+       registers, before and after the change
+
+The patch generator checks every register's next state and every output of
+the patched synthesis against the routed start by simulation, fails on a
+change that the register list doesn't name, and proves each listed register
+with the SMT solver before it maps a cell onto a spare.

@@ -41,3 +41,14 @@ signoff,S11,48920bf+eco,23.0,0.0,3.0,,0,15956,100961,signoff run signoff/cps_fas
 signoff,R2F,48920bf+eco,23.0,0.0,3.0,,0,15956,100961,release 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8 on a clean clone of 6fafba7; SIGNOFF PASS cps_fast 32 checks (faults 7 of 7 caught; record 16 of 16); own checks all pass; figures of S11 again; IR 1.95% VDD 1.66% VSS; 157.9 mW; 3920 s
 signoff,R2E,48920bf+eco,19.0,0.0,10.0,,0,15884,99046,release 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8 on a clean clone of 6fafba7; SIGNOFF PASS cps_eco 32 checks (faults 7 of 7 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1E again; 3709 s
 signoff,R2L,48920bf,44.6,0.0,5.4,,0,15666,96705,release 1.1: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8 on a clean clone of 6fafba7; SIGNOFF PASS cps 31 checks (faults 5 of 5 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1F again; 3736 s
+route,F1r,48920bf+eco,27.1,0.0,5.1,,,15956,100961,two rebuilds of release 1.1's faster grade from commit cd24683 (make fast-gds FAST_DIR=build/fast_rep1 and build/fast_rep2): DEF and netlists equal to F1 byte for byte; route stage line +27.1/+5.1 ps; make fast-path-groups PATHS_STAGE=6_final +29.0 ps
+route,F2a,48920bf+eco,19.9,0.0,8.3,,,,,faster grade with the first spare plan (125 clusters of 23 spares by flop density); route stage line; the metal-only patch did not fit it (29 spares beyond 30 um)
+route,F2b,48920bf+eco,16.4,0.0,9.0,,,,,111 clusters of 26 spares with more AND2 and AO22; the patch fit (at most 22.3 um) but the floorplan and scan check failed the reach in every unit (channel flops with no spare)
+route,F2,48920bf+eco,18.4,0.0,5.6,,,16396,104585,final spare plan: 134 clusters over each unit's area, staging channels open; floorplan and scan check passes; 6_finish figures
+signoff,S12,48920bf+eco,17.1,0.0,0.7,,0,16396,104585,signoff run signoff/cps_fast.toml --record -j 8 on F2; SIGNOFF PASS 30 checks; hold +0.7 ps at FF on staging 0 write data into a data macro; led to 10 ps hold margin
+route,F3,48920bf+eco,23.7,0.0,12.5,,,16522,106436,F2 with hold repair to 10 ps (flow/config_fast.mk); 9431 hold buffers; path groups worst +20.9 ps (accumulator); 6_finish figures
+signoff,S13,48920bf+eco,19.7,0.0,11.8,,0,16522,106436,signoff run signoff/cps_fast.toml --record -j 8 on F3 (commit 89ae43f); SIGNOFF PASS 30 checks; 14 figures recorded; 159.1 mW; IR 1.95% VDD 1.65% VSS; port skew 14.8 ps; 2877 s
+signoff,FT1,48920bf+eco,,,,,,,,faults-only run of a copy of signoff/cps_fast.toml without release = true on F3: 10 of 10 planted faults caught (427 s)
+meco,M1,48920bf+eco+meco,23.7,0.0,12.5,,,16522,106436,make meco on F3: 95 spares used at most 23.6 um from their aim; 185 nets rerouted (95 new); base layers unchanged; changed paths setup +106.2 -> +56.9 ps at SS and hold +32.2 -> +46.8 ps at FF; layers changed M2-M7 and V1-V6
+signoff,C1,48920bf+eco+meco,,,,,,,,signoff run signoff/cps_meco.toml --only coverage and mutants: lines 100% branches 99.0% mutants 90% (27 of 30) control 100% (20 of 20)
+signoff,FT2,48920bf+eco+meco,,,,,,,,faults-only run of a copy of signoff/cps_meco.toml without release = true on M1: 10 of 10 planted faults caught (430 s)
