@@ -82,7 +82,11 @@ built = "$flow/handoff_meco/*.sdc"
 committed = "views/cps_meco/*.pins"
 built = "$flow/handoff_meco/*.pins"
 
-# A metal-only change adds, removes, moves and resizes no cell
+# A metal-only change adds, removes, moves and resizes no cell. The spares
+# it uses are no figure of the command: the change's build takes only free
+# spares within 30 um of their logic and lists them in
+# build/meco/flow/patch.txt (95 for the first change), and the floorplan
+# and scan check holds every other spare to the plan
 [[goal]]
 figure = "cells_added"
 max = 0
