@@ -52,3 +52,5 @@ signoff,FT1,48920bf+eco,,,,,,,,faults-only run of a copy of signoff/cps_fast.tom
 meco,M1,48920bf+eco+meco,23.7,0.0,12.5,,,16522,106436,make meco on F3: 95 spares used at most 23.6 um from their aim; 185 nets rerouted (95 new); base layers unchanged; changed paths setup +106.2 -> +56.9 ps at SS and hold +32.2 -> +46.8 ps at FF; layers changed M2-M7 and V1-V6
 signoff,C1,48920bf+eco+meco,,,,,,,,signoff run signoff/cps_meco.toml --only coverage and mutants: lines 100% branches 99.0% mutants 90% (27 of 30) control 100% (20 of 20)
 signoff,FT2,48920bf+eco+meco,,,,,,,,faults-only run of a copy of signoff/cps_meco.toml without release = true on M1: 10 of 10 planted faults caught (430 s)
+signoff,M2,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,make signoff-meco SIGNOFF_JOBS=8 on M1: own checks all pass; SIGNOFF FAIL on record alone (no row for cps_meco yet); 30 checks passed; frozen 5 of 5; goals 7 of 7 (0 cells added removed moved resized; 186 nets rerouted)
+signoff,M3,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,signoff run signoff/cps_meco.toml --record -j 8 on M1 (commit c43cd9c); SIGNOFF PASS 30 checks; 14 figures recorded; 159.1 mW; IR 1.95% VDD 1.65% VSS; 2769 s

@@ -18,6 +18,105 @@ PICTURES_DEF=build/flow/eco_export/6_final.def`); layout L6 of the frozen
 RTL, from which it was made, is in [doc/layout.png](doc/layout.png), and
 the faster grade in [doc/layout_fast.png](doc/layout_fast.png).*
 
+## Release 1.2
+
+Release 1.2 puts 134 clusters of spare cells (3,752 cells) into the faster
+grade's base layers and proves them with a first metal-only change. Level
+`cps_fast` is now the faster grade with spares; release 1.1's faster grade
+without them stays buildable (`make fast-gds FAST_SPARES=0`, in
+`build/fast11`), and `make signoff` rebuilds it and compares its views with
+those delivered in `views/cps_fast_1.1`. The delivered base of `cps_fast` is
+recorded in `views/cps_fast/base_layers.txt`. The new level `cps_meco`
+clears the drop counters on read (interface specification, Cleared on
+read) by a metal-only ECO on the routed `cps_fast`: 95 spares rewired, 186
+nets routed again, no cell added, removed, moved or resized, and only M2 to
+M7 and V1 to V6 changed ([runs/09_metal_only_change.rst](runs/09_metal_only_change.rst)).
+The faster grade with spares is drawn in
+[doc/layout_fast_spares.png](doc/layout_fast_spares.png), and the change,
+with the spares that it uses marked, in [doc/layout_meco.png](doc/layout_meco.png).
+
+Release 1.2's development sign-off runs, each a whole `signoff run` with 8
+jobs, on the layouts that `make fast-gds` and `make meco` build from commit
+89ae43f (the records and documents landed after it); the 1.0 levels and
+release 1.1's faster grade are as released:
+
+| Figure | `cps`, L6, 888 ps | `cps_eco`, the ECO database, 888 ps | `cps_fast`, faster grade with spares, 800 ps | `cps_meco`, drop counters cleared on read, 800 ps |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, release run R2L on 6fafba7 | SIGNOFF PASS, release run R2E on 6fafba7 | SIGNOFF PASS, record run S13 (30 checks); 10 of 10 planted faults caught in run FT1 | SIGNOFF PASS, record run M3 (30 checks, 14 figures recorded); run M2 passed its 30 other checks and failed `record` alone, for want of a recorded row; 10 of 10 planted faults caught in run FT2 |
+| Own checks | pass (R2L) | pass (R2E) | pass on F3: floorplan and scan with the spares, SLVT 6.8%, port-flop skew, scan shift, reset, pins and straps against L6 | pass (M2): the checks of `cps_fast` on the change, its base against the record, and no netlist change outside the changed registers' cones |
+| Setup WNS, SS, func | +44.6 ps (R2L) | +19.0 ps (R2E) | +19.7 ps (S13) | +19.7 ps (M2); +56.9 ps into the changed registers in the flow (M1) |
+| Hold WNS, FF | +5.4 ps (R2L) | +10.0 ps (R2E) | +11.8 ps (S13) | +11.7 ps (M2); +46.8 ps into the changed registers in the flow (M1) |
+| Power on the workload, TT | 143.3 mW (R2L) | 143.2 mW (R2E) | 159.1 mW (S13) | 159.1 mW (M2) |
+| Static IR drop, VDD and VSS | 1.76%, 1.49% (R2L) | 1.76%, 1.49% (R2E) | 1.95%, 1.65% (S13) | 1.95%, 1.65% (M2) |
+| Port-flop skew | 10.8 ps of 44 ps (R2L) | 12.5 ps of 44 ps (R2E) | 14.8 ps of 40 ps (S13) | 14.8 ps of 40 ps (M2) |
+| Standard cells placed | 96,705 | 99,046 | 106,436, of them 3,752 spares and 9,431 hold buffers (F3) | the same cells, in the same places (base record) |
+| Cell area, utilization | 15,666.5 um2, 59.5% | 15,884 um2 | 16,522.1 um2, 61.2% (S13) | the same |
+| Coverage, mutants | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (R2L) | the same (R2E) | the same sources as release 1.1 (S13: 100%, 99.0%, 90%, 100%) | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (run C1) |
+| Change | | 2,527 cells added, 249 removed, 5,525 nets rerouted | 134 spare clusters added to release 1.1's flow | 95 spares rewired, 0 cells added, removed, moved or resized, 186 nets rerouted; M2 to M7 and V1 to V6 changed (run M1) |
+| Delivered views | `views/cps` | `views/cps_eco` | `views/cps_fast`, base record `views/cps_fast/base_layers.txt`; release 1.1's in `views/cps_fast_1.1`, rebuilt equal by `make fast11-check` | `views/cps_meco` |
+
+Spare capacity of each unit instance, from the floorplan and scan check on
+the layout of run S13: combinational spares within 30 um of the unit's flops
+at the tenth percentile and the median, against the plan's 100 and 200 (plan,
+Spare cells):
+
+| Unit | Clusters (in the pin band) | Tenth percentile | Median |
+|---|---|---|---|
+| engine | 40 (1) | 118 | 207 |
+| staging 0 | 26 (3) | 130 | 209 |
+| staging 1 | 24 (11) | 133 | 207 |
+| configuration | 6 (2) | 197 | 246 |
+| ingress 0 | 10 (8) | 170 | 206 |
+| ingress 1 | 8 (6) | 166 | 234 |
+| push 0 | 6 (6) | 163 | 216 |
+| push 1 | 6 (6) | 156 | 204 |
+| context 0 | 2 (0) | 268 | 322 |
+| context 1 | 2 (0) | 268 | 315 |
+| reset | 2 (0) | 251 | 325 |
+| crossbar | 2 (0) | 328 | 343 |
+
+Release 1.2 is **not yet signed off as a release**: its release runs, one
+clean checkout of one commit per level with `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`, have not been
+made. The development runs above passed, every own check passes on both new
+layouts, and faults-only runs caught every planted fault of `cps_fast` and
+`cps_meco` (runs FT1 and FT2, ten each). `signoff/pending` is empty.
+
+Closed in release 1.2:
+
+- The faster grade has spares: 134 clusters of 26 combinational spares, a
+  scan flop and a tie cell, placed by unit and held to the plan by the
+  floorplan and scan check (counts by master and unit, inputs tied, outputs
+  open, dont_touch, spare flops on ungated leaves and in no chain, reach).
+- The delivered base is recorded, and the metal-only change's build stops on
+  a start that differs from it (seen on a start with one cell moved).
+- The first metal-only change is made on spares alone, with nothing changed
+  outside the changed registers' cones (`make eco-cone-check` passes), its
+  patch proved register by register before it is mapped, and its changed
+  paths timed before and after.
+- Release 1.1's faster grade rebuilds in its own folder with its delivered
+  views (`make fast11-check`).
+- The faster grade's hold margin at FF is +11.8 ps (it was +3.0 ps), since
+  hold repair keeps 10 ps with spares.
+- The flow stage and report behind each faster-grade figure are named, and
+  the build was seen to repeat byte for byte at the pinned thread counts
+  ([runs/08_faster_grade.rst](runs/08_faster_grade.rst), Flow figures and
+  repeatability).
+
+Open in release 1.2, besides the items of release 1.1 below:
+
+- The release runs of the four levels.
+- The bench can't push a reply poisoned, so the rule that such a reply still
+  clears the counter (review row R31) is stated and not tested. The clear's
+  term `run_q == RUN_IDLE` is redundant in the bench's reach, and a variant
+  without it was not caught.
+- The metal-only script has no hold fix: the change's paths kept +46.8 ps
+  of hold at FF in the flow, so none was needed, and a spare buffer on a
+  new path would be the means.
+- The spares cost 400.5 um2 and, with the higher hold margin, about 1,900
+  hold buffers and 1.2 mW on the workload; the accumulator group lost 20.8
+  ps of setup in the flow against release 1.1.
+
 ## Release 1.1
 
 Release 1.1 adds the faster grade, `cps_fast`: the current function (the
@@ -82,8 +181,8 @@ by 888/800 for the faster grade).
 | DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | the same | the same |
 | Routing | no violation | 0 violations, opens or shorts | 0 violations, opens or shorts | 0 violations, opens or shorts |
 | Power | | 143.3 mW on the workload, TT | 143.2 mW on the workload, TT | 157.9 mW on the workload, TT |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines (773 of 773), 99.0% branches (299 of 302) | the same sources, 100% lines and 99.0% branches |
-| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) | 90% and 100% |
+| Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines (773 of 773), 99.0% branches (299 of 302) | 100% lines (773 of 773), 99.0% branches (299 of 302) in runs S11 and R2F, on the late change's RTL |
+| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) in runs S11 and R2F |
 | Delivered views | equal to a fresh build | `views/cps`, `rebuilt` 6 of 6 items | `views/cps_eco`, `rebuilt` 6 of 6 items | `views/cps_fast`, `rebuilt` 6 of 6 items |
 | ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 1 moved, 2,527 added, 249 removed, 5,525 nets rerouted; goals 6 of 6 | |
 
@@ -185,7 +284,10 @@ commit 63a154e in 951 s.
   fixes and the runs that cover them
 - [Integration notes](doc/integration.rst)
 - [Runs](runs/): the table of runs and a record of each run that decided
-  something
+  something; the spares and the metal-only change in
+  [runs/09_metal_only_change.rst](runs/09_metal_only_change.rst)
+- [Hand-off views](views/README.rst) of every database, and the faster
+  grade's base record
 - [Tools](tools/README.rst): the tool of each step and its version
 
 ## Use
@@ -196,14 +298,14 @@ The test command, which CI runs on a clean checkout:
 
 It runs the sign-off command's checks of the lock, design.json, the
 testbench, coverage and mutants, the lock, design and testbench of the late
-change on its patched copy and of the faster grade on its copy, with
-`make fast-checks` (the faster grade's constraints differ from release 1.0's
+change on its patched copy, of the faster grade on its copy and of the
+metal-only change on its copy, with `make fast-checks` (the faster grade's constraints differ from release 1.0's
 in the clock period alone, and its RTL is the late change's). Then come the
 flow through global placement with its checks (constraints of every mode,
 equivalence of the placed netlist with the RTL, early sign-off of the placed
 design, the floorplan and scan check), the early sign-off of the ECO level
-on its synthesized netlist and that of the faster grade on its own global
-placement.
+and of the metal-only change on their synthesized netlists, and that of the
+faster grade on its own global placement.
 
 Other targets: `make bench` (every testbench run), `make model` (the protocol
 and pipeline models, outside CI), `make synth`, `make place`,
@@ -216,19 +318,34 @@ grade, in `build/fast`. `make eco` builds the ECO database from the final
 layout, and `make eco-cone-check` compares its netlist with L6's outside the
 changed registers' fan-in cones.
 
+`make fast-gds FAST_SPARES=0` builds release 1.1's faster grade, without
+spares, in `build/fast11`. `make meco` makes the metal-only change on the
+routed faster grade: it stops unless the start's base layers equal
+`views/cps_fast/base_layers.txt` (`make base-record` writes that record),
+synthesizes the patched RTL onto the spares' masters, maps the changed
+registers' cones onto free spares (`build/meco/flow/patch.txt`), and routes
+the changed nets again; `make meco-paths` times the changed registers'
+paths before and after, `make meco-layers` compares the two GDS files layer
+by layer, and `make meco-bench` runs its testbench.
+
 `make signoff` signs off every database: it rebuilds the frozen layout from
-the RTL to GDS, the ECO database from it and the faster grade from the
-patched RTL, and for each runs the project's own checks (floorplan and
+the RTL to GDS, the ECO database from it, the faster grade with spares from
+the patched RTL and the metal-only change on it, and for each runs the project's own checks (floorplan and
 outline, SLVT share, port-flop skew, scan shift, reset; for the ECO its
 macros and pins against the frozen layout; for the faster grade its signal
-pins and M8 and M9 supply straps against the frozen layout), writes its
+pins and M8 and M9 supply straps against the frozen layout, and with spares
+the spare plan; for the metal-only change its base against the record and
+its netlist changes against the changed registers' cones), writes its
 hand-off views and runs the whole sign-off: `make signoff-eco`,
-`make signoff-frozen` and `make signoff-fast`, each with a summary in
-`build/signoff/`. `SIGNOFF_LEVELS` selects the levels (default
-`eco frozen fast`), and `SIGNOFF_FLAGS=--release` or `--record` is passed
+`make signoff-frozen`, `make signoff-fast` and `make signoff-meco`, each
+with a summary in `build/signoff/`. It also rebuilds release 1.1's faster
+grade and compares its views with `views/cps_fast_1.1`
+(`make signoff-fast11`). `SIGNOFF_LEVELS` selects the levels (default
+`eco frozen fast meco fast11`), and `SIGNOFF_FLAGS=--release` or `--record` is passed
 to each run. A level takes about 50 to 80 minutes with `SIGNOFF_JOBS=8`.
-`make handoff` writes the hand-off views of the three databases to
-`build/flow/handoff`, `build/flow/handoff_eco` and `build/fast/handoff`:
+`make handoff` writes the hand-off views of the four databases to
+`build/flow/handoff`, `build/flow/handoff_eco`, `build/fast/handoff` and
+`build/fast/handoff_meco`:
 GDS, LEF abstract, Liberty timing models at the slow and fast corners,
 netlist, SPEF, SDC of both modes and the pin order file, the same for all.
 `make views` copies the LEF, Liberty, SDC and pin files to `views/`, where
@@ -246,6 +363,8 @@ compares them with those copies.
   [tools/README.rst](tools/README.rst), which lists their versions and the
   step each one runs.
 - For `make model`, the Debian package rumur and gcc.
+- For `make meco`, the SMT solver z3 (Debian package z3), which proves the
+  metal-only patch, and KLayout's Python module for `make meco-layers`.
 
 `build/` holds every result; each stage redoes itself when the content of its
 inputs changes.
