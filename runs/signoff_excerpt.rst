@@ -1,6 +1,59 @@
 Sign-off excerpts
 =================
 
+Release 1.2, release run R3M of the metal-only change: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco SIGNOFF_JOBS=8`` on a clean
+clone of commit 0e41c39 with an empty build folder, 06:07 to 07:17 (4,226
+s). The flow rebuilt L6 and the faster grade with spares from the RTL, whose
+base equalled the record, made the change, and the own checks passed::
+
+    fpcheck: PASS 
+    slvt: PASS 6.8% of 106436 cells, at most 32%
+    skew: PASS every port register within 40.0 ps of the mean
+    scan: PASS build/fast/meco_export/6_final.v [226 s]
+    reset: PASS build/fast/meco_export/6_final.v [7 s]
+    frozen: PASS die, 1503 signal pins, 2 supply pins and 90 supply wires on M8 and M9 as in the frozen layout
+    base: PASS the base layers equal the record views/cps_fast/base_layers.txt
+    cones: PASS eco_cone_check: PASS all 352 differences lie inside the cones of 64 changed registers [10 s]
+
+The sign-off command ran with ``--release``, its ten faults planted::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 45 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  placement    4 of 4 items passed, 96 s
+    PASS  bench        15 of 15 items passed, 118 s
+    PASS  design       14 of 14 items passed, 158 s
+    PASS  grid         7 of 7 items passed, 212 s
+    PASS  coverage     3 of 3 items passed, 261 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  frozen       5 of 5 items passed, 296 s
+    PASS  lvs          7 of 7 items passed, 627 s
+    PASS  crossings    2 of 2 items passed, 690 s
+    PASS  macros       19 of 19 items passed, 810 s
+    PASS  electrical   13 of 13 items passed, 873 s
+    PASS  parasitics   3 of 3 items passed, 874 s
+    PASS  slack        36 of 36 items passed, 877 s
+    PASS  corners      11 of 11 items passed, 877 s
+    PASS  power        3 of 3 items passed, 912 s
+    PASS  gatesim      24 of 24 items passed, 933 s
+    PASS  rtl          7 of 7 items passed, 1010 s
+    PASS  ir           2 of 2 items passed, 1168 s
+    PASS  drc          3 of 3 items passed, 1317 s
+    PASS  mutants      2 of 2 items passed, 1339 s
+    PASS  exceptions   3 of 3 items passed, 2830 s
+    PASS  clocks       10 of 10 items passed, 2831 s
+    PASS  constrained  19 of 19 items passed, 2831 s
+    PASS  sdc          20 of 20 items passed, 2832 s
+    PASS  routing      6 of 6 items passed, 3052 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 422 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps_meco: 32 passed; not applicable: antenna, levels
+
 Release 1.1, release run R2L of layout L6: ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8`` on a clean
 clone of commit 6fafba7 with an empty build folder, 00:08 to 01:11

@@ -75,10 +75,16 @@ Spare cells):
 | reset | 2 (0) | 251 | 325 |
 | crossbar | 2 (0) | 328 | 343 |
 
-Release 1.2 is **not yet signed off as a release**: its release runs, one
-clean checkout of one commit per level with `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`, have not been
-made. The development runs above passed, every own check passes on both new
+Release 1.2 is **not yet signed off as a release**. Its release runs are
+one clean checkout of commit 0e41c39 per level with `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`, with only
+records landing in between. Release run R3M of `cps_meco` ended SIGNOFF
+PASS with 32 checks (10 of 10 planted faults caught, 16 of 16 recorded
+figures within 2%, its views rebuilt), every own check passing, and the
+faster grade rebuilt from the RTL equal to the base record (4,226 s,
+[runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)). The runs of `cps`,
+`cps_eco` and `cps_fast`, with the rebuild of release 1.1's faster grade,
+are still to be made. The development runs above passed, every own check passes on both new
 layouts, and faults-only runs caught every planted fault of `cps_fast` and
 `cps_meco` (runs FT1 and FT2, ten each). `signoff/pending` is empty.
 
@@ -105,7 +111,8 @@ Closed in release 1.2:
 
 Open in release 1.2, besides the items of release 1.1 below:
 
-- The release runs of the four levels.
+- The release runs of `cps`, `cps_eco` and `cps_fast` (with `fast11`) on
+  commit 0e41c39.
 - The bench can't push a reply poisoned, so the rule that such a reply still
   clears the counter (review row R31) is stated and not tested. The clear's
   term `run_q == RUN_IDLE` is redundant in the bench's reach, and a variant
