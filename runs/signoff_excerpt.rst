@@ -1,6 +1,61 @@
 Sign-off excerpts
 =================
 
+Release 1.2, release run R3L of layout L6: ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8`` on a clean
+clone of commit 0e41c39 with an empty build folder, 09:15 to 11:33 (8,301
+s, on a new host with 15 cores at 2.0 GHz, where the same steps took about
+twice as long as in run R2L). The flow rebuilt L6 from the RTL, and the own
+checks passed::
+
+    fpcheck: PASS 
+    slvt: PASS 1.2% of 96705 cells, at most 32%
+    skew: PASS every port register within 44.4 ps of the mean
+    scan: PASS build/flow/export/6_final.v [377 s]
+    reset: PASS build/flow/export/6_final.v [20 s]
+
+The sign-off command ran with ``--release``, its five faults planted::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  size         2 of 2 items passed, 77 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 98 s
+    PASS  design       14 of 14 items passed, 140 s
+    PASS  placement    4 of 4 items passed, 185 s
+    PASS  bench        14 of 14 items passed, 193 s
+    PASS  crossings    2 of 2 items passed, 293 s
+    PASS  coverage     3 of 3 items passed, 331 s
+    PASS  equiv        6 of 6 items passed, 392 s
+    PASS  grid         7 of 7 items passed, 762 s
+    PASS  lvs          7 of 7 items passed, 1065 s
+    PASS  gatesim      22 of 22 items passed, 1228 s
+    PASS  parasitics   3 of 3 items passed, 1258 s
+    PASS  electrical   13 of 13 items passed, 1258 s
+    PASS  slack        36 of 36 items passed, 1262 s
+    PASS  corners      11 of 11 items passed, 1262 s
+    PASS  power        3 of 3 items passed, 1726 s
+    PASS  rtl          7 of 7 items passed, 1827 s
+    PASS  macros       19 of 19 items passed, 2444 s
+    PASS  drc          3 of 3 items passed, 2502 s
+    PASS  mutants      2 of 2 items passed, 2600 s
+    PASS  ir           2 of 2 items passed, 2604 s
+    PASS  exceptions   3 of 3 items passed, 5860 s
+    PASS  constrained  19 of 19 items passed, 5861 s
+    PASS  clocks       10 of 10 items passed, 5861 s
+    PASS  sdc          20 of 20 items passed, 5864 s
+    PASS  routing      6 of 6 items passed, 6522 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 863 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps: 31 passed; not applicable: frozen, antenna, levels
+
+Its summary gives release 1.0's figures again: setup +44.6 ps and hold
++5.4 ps (func, SS and FF), 143.3 mW, IR drop 1.76% on VDD and 1.49% on VSS,
+port-flop skew 10.8 ps, 96,705 cells placed.
+
 Release 1.2, release run R3M of the metal-only change: ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco SIGNOFF_JOBS=8`` on a clean
 clone of commit 0e41c39 with an empty build folder, 06:07 to 07:17 (4,226
