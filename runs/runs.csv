@@ -56,3 +56,4 @@ signoff,M2,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,make signoff-meco SIGN
 signoff,M3,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,signoff run signoff/cps_meco.toml --record -j 8 on M1 (commit c43cd9c); SIGNOFF PASS 30 checks; 14 figures recorded; 159.1 mW; IR 1.95% VDD 1.65% VSS; 2769 s
 signoff,R3M,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps_meco 32 checks (faults 10 of 10 caught; record 16 of 16; rebuilt 6 of 6); own checks all pass; the rebuilt faster grade equal to the base record; 4226 s
 signoff,R3L,48920bf,44.6,0.0,5.4,,0,15666,96705,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps 31 checks (faults 5 of 5 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1F again; 8301 s
+signoff,R3F,48920bf+eco,19.7,0.0,11.8,,0,16522,106436,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="fast fast11" SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps_fast 32 checks (faults 10 of 10 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of S13 again; fast11-check PASS (6 of 6 delivered views of release 1.1 rebuilt equal); 9102 s

@@ -1,6 +1,71 @@
 Sign-off excerpts
 =================
 
+Release 1.2, release run R3F of the faster grade with spares: ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="fast fast11" SIGNOFF_JOBS=8``
+on a clean clone of commit 0e41c39 with an empty build folder, 11:40 to
+14:12 (9,102 s, on the host of run R3L). The flow rebuilt L6 and the
+faster grade with spares from the RTL, and the own checks passed::
+
+    fpcheck: PASS 
+    slvt: PASS 6.8% of 106436 cells, at most 32%
+    skew: PASS every port register within 40.0 ps of the mean
+    scan: PASS build/fast/export/6_final.v [388 s]
+    reset: PASS build/fast/export/6_final.v [12 s]
+    frozen: PASS die, 1503 signal pins, 2 supply pins and 90 supply wires on M8 and M9 as in the frozen layout
+
+The sign-off command ran with ``--release``, its ten faults planted::
+
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      6 of 6 items passed, 6 s
+    PASS  size         2 of 2 items passed, 110 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 162 s
+    PASS  bench        15 of 15 items passed, 188 s
+    PASS  design       14 of 14 items passed, 215 s
+    PASS  crossings    2 of 2 items passed, 383 s
+    PASS  equiv        6 of 6 items passed, 458 s
+    PASS  frozen       3 of 3 items passed, 755 s
+    PASS  gatesim      24 of 24 items passed, 973 s
+    PASS  coverage     3 of 3 items passed, 1069 s
+    PASS  placement    4 of 4 items passed, 1188 s
+    PASS  grid         7 of 7 items passed, 1270 s
+    PASS  lvs          7 of 7 items passed, 1345 s
+    PASS  macros       19 of 19 items passed, 1533 s
+    PASS  parasitics   3 of 3 items passed, 1654 s
+    PASS  electrical   13 of 13 items passed, 1654 s
+    PASS  corners      11 of 11 items passed, 1660 s
+    PASS  slack        36 of 36 items passed, 1661 s
+    PASS  mutants      2 of 2 items passed, 1837 s
+    PASS  power        3 of 3 items passed, 1847 s
+    PASS  rtl          7 of 7 items passed, 1903 s
+    PASS  ir           2 of 2 items passed, 2410 s
+    PASS  drc          3 of 3 items passed, 2595 s
+    PASS  exceptions   3 of 3 items passed, 5976 s
+    PASS  constrained  19 of 19 items passed, 5978 s
+    PASS  clocks       10 of 10 items passed, 5978 s
+    PASS  sdc          20 of 20 items passed, 5981 s
+    PASS  routing      6 of 6 items passed, 6555 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 768 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cps_fast: 32 passed; not applicable: antenna, levels
+
+Its summary gives run S13's figures again: setup +19.7 ps (func, SS), hold
++11.8 ps (FF, both modes), 159.1 mW, IR drop 1.95% on VDD and 1.65% on
+VSS, port-flop skew 14.8 ps, 106,436 cells placed on 16,522.1 um2.
+Release 1.1's faster grade was then rebuilt without spares in its own
+folder and its views compared with those delivered::
+
+    fast11-check: cps_top.lef equals the delivered view
+    fast11-check: cps_top_slow.lib equals the delivered view
+    fast11-check: cps_top_fast.lib equals the delivered view
+    fast11-check: cps_top_func.sdc equals the delivered view
+    fast11-check: cps_top_shift.sdc equals the delivered view
+    fast11-check: cps_top.pins equals the delivered view
+    fast11-check: PASS release 1.1's faster grade rebuilds its 6 delivered views
+
 Release 1.2, release run R3L of layout L6: ``make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8`` on a clean
 clone of commit 0e41c39 with an empty build folder, 09:15 to 11:33 (8,301

@@ -42,18 +42,18 @@ release 1.1's faster grade are as released:
 
 | Figure | `cps`, L6, 888 ps | `cps_eco`, the ECO database, 888 ps | `cps_fast`, faster grade with spares, 800 ps | `cps_meco`, drop counters cleared on read, 800 ps |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, release run R3L on 0e41c39 (31 checks, 5 of 5 planted faults caught) | SIGNOFF PASS, release run R2E on 6fafba7 | SIGNOFF PASS, record run S13 (30 checks); 10 of 10 planted faults caught in run FT1 | SIGNOFF PASS, record run M3 (30 checks, 14 figures recorded); run M2 passed its 30 other checks and failed `record` alone, for want of a recorded row; 10 of 10 planted faults caught in run FT2 |
-| Own checks | pass (R3L) | pass (R2E) | pass on F3: floorplan and scan with the spares, SLVT 6.8%, port-flop skew, scan shift, reset, pins and straps against L6 | pass (M2): the checks of `cps_fast` on the change, its base against the record, and no netlist change outside the changed registers' cones |
-| Setup WNS, SS, func | +44.6 ps (R3L) | +19.0 ps (R2E) | +19.7 ps (S13) | +19.7 ps (M2); +56.9 ps into the changed registers in the flow (M1) |
-| Hold WNS, FF | +5.4 ps (R3L) | +10.0 ps (R2E) | +11.8 ps (S13) | +11.7 ps (M2); +46.8 ps into the changed registers in the flow (M1) |
-| Power on the workload, TT | 143.3 mW (R3L) | 143.2 mW (R2E) | 159.1 mW (S13) | 159.1 mW (M2) |
-| Static IR drop, VDD and VSS | 1.76%, 1.49% (R3L) | 1.76%, 1.49% (R2E) | 1.95%, 1.65% (S13) | 1.95%, 1.65% (M2) |
-| Port-flop skew | 10.8 ps of 44 ps (R3L) | 12.5 ps of 44 ps (R2E) | 14.8 ps of 40 ps (S13) | 14.8 ps of 40 ps (M2) |
+| Sign-off | SIGNOFF PASS, release run R3L on 0e41c39 (31 checks, 5 of 5 planted faults caught) | SIGNOFF PASS, release run R2E on 6fafba7 | SIGNOFF PASS, release run R3F on 0e41c39 (32 checks, 10 of 10 planted faults caught, 16 of 16 recorded figures of record run S13 within 2%) | SIGNOFF PASS, record run M3 (30 checks, 14 figures recorded); run M2 passed its 30 other checks and failed `record` alone, for want of a recorded row; 10 of 10 planted faults caught in run FT2 |
+| Own checks | pass (R3L) | pass (R2E) | pass (R3F): floorplan and scan with the spares, SLVT 6.8%, port-flop skew, scan shift, reset, pins and straps against L6 | pass (M2): the checks of `cps_fast` on the change, its base against the record, and no netlist change outside the changed registers' cones |
+| Setup WNS, SS, func | +44.6 ps (R3L) | +19.0 ps (R2E) | +19.7 ps (R3F, S13) | +19.7 ps (M2); +56.9 ps into the changed registers in the flow (M1) |
+| Hold WNS, FF | +5.4 ps (R3L) | +10.0 ps (R2E) | +11.8 ps (R3F, S13) | +11.7 ps (M2); +46.8 ps into the changed registers in the flow (M1) |
+| Power on the workload, TT | 143.3 mW (R3L) | 143.2 mW (R2E) | 159.1 mW (R3F, S13) | 159.1 mW (M2) |
+| Static IR drop, VDD and VSS | 1.76%, 1.49% (R3L) | 1.76%, 1.49% (R2E) | 1.95%, 1.65% (R3F, S13) | 1.95%, 1.65% (M2) |
+| Port-flop skew | 10.8 ps of 44 ps (R3L) | 12.5 ps of 44 ps (R2E) | 14.8 ps of 40 ps (R3F, S13) | 14.8 ps of 40 ps (M2) |
 | Standard cells placed | 96,705 | 99,046 | 106,436, of them 3,752 spares and 9,431 hold buffers (F3) | the same cells, in the same places (base record) |
 | Cell area, utilization | 15,666.5 um2, 59.5% | 15,884 um2 | 16,522.1 um2, 61.2% (S13) | the same |
-| Coverage, mutants | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (R3L) | the same (R2E) | the same sources as release 1.1 (S13: 100%, 99.0%, 90%, 100%) | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (run C1) |
+| Coverage, mutants | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (R3L) | the same (R2E) | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (R3F, S13) | 100% lines, 99.0% branches; 27 of 30 and 20 of 20 (run C1) |
 | Change | | 2,527 cells added, 249 removed, 5,525 nets rerouted | 134 spare clusters added to release 1.1's flow | 95 spares rewired, 0 cells added, removed, moved or resized, 186 nets rerouted; M2 to M7 and V1 to V6 changed (run M1) |
-| Delivered views | `views/cps` | `views/cps_eco` | `views/cps_fast`, base record `views/cps_fast/base_layers.txt`; release 1.1's in `views/cps_fast_1.1`, rebuilt equal by `make fast11-check` | `views/cps_meco` |
+| Delivered views | `views/cps` | `views/cps_eco` | `views/cps_fast`, base record `views/cps_fast/base_layers.txt`; release 1.1's in `views/cps_fast_1.1`, rebuilt equal by `make fast11-check` (R3F) | `views/cps_meco` |
 
 Spare capacity of each unit instance, from the floorplan and scan check on
 the layout of run S13: combinational spares within 30 um of the unit's flops
@@ -85,9 +85,12 @@ faster grade rebuilt from the RTL equal to the base record (4,226 s,
 [runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)). Release run R3L of
 `cps` ended SIGNOFF PASS with 31 checks (5 of 5 planted faults caught, 6 of
 6 delivered views rebuilt, 16 of 16 recorded figures within 2%) and every
-own check passing, with release 1.0's figures again (8,301 s). The runs of
-`cps_eco` and `cps_fast`, with the rebuild of release 1.1's faster grade,
-are still to be made. The development runs above passed, every own check passes on both new
+own check passing, with release 1.0's figures again (8,301 s). Release run
+R3F of `cps_fast` ended SIGNOFF PASS with 32 checks (10 of 10 planted faults
+caught, 6 of 6 views rebuilt, 16 of 16 recorded figures within 2%), every
+own check passing and run S13's figures again, and release 1.1's faster
+grade rebuilt without spares gave its six delivered views (`make
+fast11-check`, 9,102 s in all). The run of `cps_eco` is still to be made. The development runs above passed, every own check passes on both new
 layouts, and faults-only runs caught every planted fault of `cps_fast` and
 `cps_meco` (runs FT1 and FT2, ten each). `signoff/pending` is empty.
 
@@ -114,8 +117,10 @@ Closed in release 1.2:
 
 Open in release 1.2, besides the items of release 1.1 below:
 
-- The release runs of `cps_eco` and `cps_fast` (with `fast11`) on commit
-  0e41c39.
+- The release run of `cps_eco` on commit 0e41c39. Its last release run, R2E
+  on 6fafba7, passed, and release run R3L rebuilt L6, the ECO's start, with
+  its delivered views on 0e41c39; the ECO database itself has not been
+  signed off on this commit.
 - The bench can't push a reply poisoned, so the rule that such a reply still
   clears the counter (review row R31) is stated and not tested. The clear's
   term `run_q == RUN_IDLE` is redundant in the bench's reach, and a variant
