@@ -91,8 +91,10 @@ what is still missing.
      - medium
      - The mode vectors sit beside the accumulator, so a return's window can
        be checked on arrival.
-     - the late change's own tests
-     - not built yet
+     - bench run ``drops`` on the patched RTL (both return ports to one
+       disabled window in one cycle, returns to one disabled window to
+       saturation)
+     - passes on the patched RTL
    * - R8
      - Push 0 blocked with 128 lines accepted on port 0: their descriptors need
        128 x 64 bits a staging, which the plan had not budgeted.
@@ -397,13 +399,11 @@ what is still missing.
        and the counter is already cleared, so the 40 drops are never
        reported.
      - medium
-     - The interface specification states that a poisoned reply still
-       clears the counter and loses its counts (After the late change,
-       Cleared on read).
+     - None in the design: a reply's words are formed afresh and take no
+       error mask, so a reply is never pushed poisoned. The interface
+       specification states it (After the late change, Cleared on read).
      - run ``read_masked`` of the metal-only change's bench
      - the run sets a double-bit error mask on the read packet's line: the
        reply replaces that line's words and goes out clean, and the counter
-       is cleared. In this design a write error mask does not poison the
-       reply, so the loss that the row describes is not reached by the
-       bench; the rule is stated for a reply poisoned in any other way
+       is cleared
 

@@ -30,9 +30,11 @@ Ports
 
 Every wide interface is on the south edge, in the order of the table below
 from west to east, and every bus runs in ascending bit order from west to
-east. Clock, reset and scan are on the north edge. Each input is captured by
-a flip-flop beside its pin and each output is driven by a flip-flop beside its
-pin. Budgets are the external delay at the pin, counted from the clock edge.
+east. Clock, reset and scan are on the north edge. Each input other than
+``clk``, ``rst_n`` and ``scan_en`` is captured by a flip-flop beside its pin,
+and each output is driven by a flip-flop beside its pin. ``rst_n`` reaches the
+ready and valid flops and the reset retiming flop directly (see Reset).
+Budgets are the external delay at the pin, counted from the clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +198,10 @@ computed from the received data.
      - uncorrectable; the line is poisoned
 
 Every word is checked and corrected when it enters the block and checked
-again when it is read from the staging memory for a push. Pushed words carry
+again when it is read from the staging memory for a push. It is stored with
+check bits that match its stored data, also when it was uncorrectable, unless
+a write error mask changes them, so status counters 8 to 11 count only errors
+that arise in the staging memory or that the mask plants. Pushed words carry
 check bits computed afresh from the corrected data.
 
 Ingress ports
@@ -224,7 +229,8 @@ which is one line every two cycles.
    * - second beat while a second beat is expected
      - completes the line
    * - second beat while a first beat is expected
-     - dropped and counted as a framing error
+     - dropped and counted as a framing error; its words are not checked or
+       counted
    * - first beat while a second beat is expected
      - ends the open line as broken (counted as a framing error) and starts a
        new line; a broken line that is accepted is pushed poisoned
@@ -270,8 +276,10 @@ A PASTE whose first beat transfers in cycle 0 is answered in cycle 5 when
 nothing contends with it. It contends when a request for another window of
 the same credit bank is chosen ahead of it (see Requests that meet), or when
 an earlier header of its own port has not been answered by cycle 4. A
-contended paste is answered later, still in order. A CONFIG is answered in
-the sixth cycle after its second beat, under the same conditions.
+contended paste is answered later, still in order. A header of any other
+opcode and a CONFIG on port 1 are answered as a PASTE is, in cycle 5. A CONFIG
+is answered in the sixth cycle after its second beat, and a broken one in the
+sixth cycle after the beat that broke it, under the same conditions.
 
 Windows and credits
 -------------------
@@ -322,9 +330,12 @@ staging would send them to the new base.
 Admission and merge
 ~~~~~~~~~~~~~~~~~~~
 
-Each paste, configuration operation or drain of a window reads the window's
-credit state, folds in the credits returned to it since the last such
-operation, and writes it back. With count C, returned amount A, FIFO size F
+Each paste, write context, write credit or read credit of a window, and each
+drain of it, reads the window's credit state in its credit bank, folds in the
+credits returned to it since the last such operation, and writes it back. How
+often a drain runs is free (it runs only in a cycle in which the bank has no
+paste or configuration request), so the number of clamps that returns to a
+full window make is free too. With count C, returned amount A, FIFO size F
 and P the number of pastes of the window that are decided together (0, 1 or
 2):
 
@@ -471,7 +482,8 @@ Packet words
      - 15:8
      - check-bit error mask for staging 1
 
-All other bits are ignored. Words 5 to 7 are ignored apart from their check.
+All other bits are ignored, and so is the window field of the header. Words 5
+to 7 are ignored apart from their check.
 
 Operations
 ~~~~~~~~~~
@@ -505,7 +517,8 @@ Operations
    * - 6
      - write error mask
      - the masks of word 4 are XORed into the stored check bits of word 0 of
-       the next line written into each staging, once, then cleared
+       the next line written into each staging, once, then cleared. A later
+       mask packet replaces a mask not yet used; mask 0 cancels it.
 
 Every other code is invalid. The write operations change nothing else.
 
@@ -517,7 +530,9 @@ address and reply target of the packet, on the push port that bit 0 of the
 reply address selects. Word 0 holds the value read and words 1 to 7 are 0.
 One reply is outstanding at a time: a second read packet waits until the
 first reply has started on its push port, and port 0's later headers wait
-with it.
+with it. ``ing0_ready`` is 0 from the second cycle after a packet's second
+beat until the packet is done, for a read until its reply has started on its
+push port, and port 0's pastes wait with it.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -541,7 +556,8 @@ the exception (After the late change, Cleared on read).
    * - 6
      - merges in which returned credits were clamped at the FIFO size
    * - 7
-     - rejected configuration packets
+     - rejected configuration packets on ingress 0; a CONFIG on port 1 is not
+       counted
    * - 8, 9
      - words corrected on the read from staging 0, 1
    * - 10, 11
@@ -587,7 +603,8 @@ Requests that meet
    * - pastes of both ports to one window in one cycle
      - decided together, port 0 first (index tail to port 0, tail + 1 to port
        1 if both are accepted)
-   * - pastes of both ports to two windows of one credit bank
+   * - a paste, write context, write credit or read credit of port 0 and a
+       paste of port 1, to two windows of one credit bank
      - one is chosen, the other waits a cycle. The ports take turns: a bank
        gives the next such meeting to the port that lost the last one. After
        reset port 0 goes first.
@@ -697,8 +714,8 @@ between two reads are lost. Reads of counters 0 to 11 and rejected packets
 clear nothing, and neither do the other operations, whatever their counter
 field holds. After reset every counter reads 0.
 
-The clear doesn't depend on the reply line. A reply that is pushed poisoned
-still clears the counter, and the counts that it carried are lost.
+The clear doesn't depend on the reply line. A reply is never pushed poisoned:
+its words are formed afresh and take no error mask.
 
 Timing
 ~~~~~~

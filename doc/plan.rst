@@ -118,7 +118,7 @@ A bank word holds count (17 bits), tail (16) and size (4). The window modes
 are two 256-bit flop vectors beside the banks (enable and open). Credit
 returns go into a return accumulator of 256 saturating 17-bit entries, which
 every read-modify-write of a window takes and clears. A bank without a paste
-or configuration request drains one pending entry.
+or configuration request can drain one pending entry.
 
 With the header at the pins in cycle 0 and edge n at the end of cycle n - 1:
 

@@ -121,10 +121,9 @@ Open in release 1.2, besides the items of release 1.1 below:
   on 6fafba7, passed, and release run R3L rebuilt L6, the ECO's start, with
   its delivered views on 0e41c39; the ECO database itself has not been
   signed off on this commit.
-- The bench can't push a reply poisoned, so the rule that such a reply still
-  clears the counter (review row R31) is stated and not tested. The clear's
-  term `run_q == RUN_IDLE` is redundant in the bench's reach, and a variant
-  without it was not caught.
+- A reply is never pushed poisoned, so no counts that a read clears are lost
+  to a poisoned reply (review row R31). The clear's term `run_q == RUN_IDLE`
+  is redundant in the bench's reach, and a variant without it was not caught.
 - The metal-only script has no hold fix: the change's paths kept +46.8 ps
   of hold at FF in the flow, so none was needed, and a spare buffer on a
   new path would be the means.
@@ -191,7 +190,7 @@ by 888/800 for the faster grade).
 | Port flops against the mean clock arrival | 5% of the period | 10.8 ps of 44 ps in sign-off; own check passes | 12.5 ps of 44 ps; own check passes | 16.1 ps of 40 ps; own check passes |
 | SLVT share | at most 32% | 1.2% of cells | 1.9% of cells | 7.9% of cells |
 | Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | the same outline; sign-off's frozen check and the own check find every macro and pin in place | the same outline, pins and pin order in sign-off's frozen check; the own check finds every signal pin and the M8 and M9 supply straps as in L6 |
-| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,505 pins; pin order file identical | the same |
+| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,503 signal pins; pin order file identical | the same |
 | Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% | VDD 1.76%, VSS 1.49% | VDD 1.95%, VSS 1.66% |
 | DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | the same | the same |
 | Routing | no violation | 0 violations, opens or shorts | 0 violations, opens or shorts | 0 violations, opens or shorts |
