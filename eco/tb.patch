@@ -950,11 +950,11 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
  
      task test_random();
 @@ -1248,6 +1902,14 @@
-           cycle_limit = 8000;
+           cycle_limit = cycle + 8000;
            test_random();
          end
 +        "drops": begin
-+          cycle_limit = 90000;
++          cycle_limit = cycle + 90000;
 +          test_drop_reset();
 +          test_drops();
 +          test_drop_windows();

@@ -1209,43 +1209,43 @@ package cps_runs_pkg;
           tick(2);
         end
         "workload": begin
-          cycle_limit = 5000;
+          cycle_limit = cycle + 5000;
           test_workload();
         end
         "shared": begin
-          cycle_limit = 5000;
+          cycle_limit = cycle + 5000;
           test_shared();
         end
         "credits": begin
-          cycle_limit = 5000;
+          cycle_limit = cycle + 5000;
           test_credits();
         end
         "config": begin
-          cycle_limit = 8000;
+          cycle_limit = cycle + 8000;
           test_config();
         end
         "framing": begin
-          cycle_limit = 8000;
+          cycle_limit = cycle + 8000;
           test_framing();
         end
         "ecc": begin
-          cycle_limit = 5000;
+          cycle_limit = cycle + 5000;
           test_ecc();
         end
         "blocked": begin
-          cycle_limit = 8000;
+          cycle_limit = cycle + 8000;
           test_blocked();
         end
         "reset": begin
-          cycle_limit = 8000;
+          cycle_limit = cycle + 8000;
           test_reset();
         end
         "windows": begin
-          cycle_limit = 8000;
+          cycle_limit = cycle + 8000;
           test_windows();
         end
         "random": begin
-          cycle_limit = 8000;
+          cycle_limit = cycle + 8000;
           test_random();
         end
         default: fail($sformatf("no run named %s", name));
@@ -1262,12 +1262,37 @@ package cps_runs_pkg;
       super.new(pins, test_name, seed);
     endfunction
 
+    // Split a list of run names at its commas
+    function void split_names(string list, ref string names [$]);
+      int from;
+      names.delete();
+      from = 0;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i == list.len() || list[i] == ",") begin
+          if (i > from) names.push_back(list.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    endfunction
+
+    // +test names one run or a comma-separated list of them, which run in
+    // turn, each from reset as a run of its own does. The design file's run
+    // list holds twelve entries at most, so later runs share an entry.
     task run();
       int failures;
+      string names [$];
       failures = self_test();
       if (failures != 0) fail($sformatf("reference model self-test: %0d failures", failures));
       else $display("reference model self-test passed");
-      run_test(test_name);
+      split_names(test_name, names);
+      if (names.size() == 0) fail("no run named");
+      foreach (names[i]) begin
+        if (i > 0) begin
+          $display("[%0d] run %s", cycle, names[i]);
+          reset_now(2);
+        end
+        run_test(names[i]);
+      end
       check_headers();
       summary();
       finished = 1;
