@@ -61,7 +61,8 @@
       "+test=reset",
       "+test=windows",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=line_wait,full_break,config_break"
     ],
     "timescale": "1ns/1ps"
   },

@@ -411,6 +411,16 @@ either. Make each draw in a statement of its own. The two simulators evaluate
 a call's arguments in opposite orders, so two draws in one call would reach
 different fields in each.
 
+``+test`` also takes a comma-separated list, whose runs follow each other in
+one simulation, each from a reset of its own. The sign-off command takes at
+most twelve runs from ``design.json``, so the runs after the first eleven
+share its twelfth entry (``+test=line_wait,full_break,config_break``), and
+the patched copies of the late change and the metal-only change append
+their runs to that entry. The runs ``line_wait``, ``full_break`` and
+``config_break`` check the push ports' waits, the answers while a full
+staging takes broken lines, and a CONFIG packet behind a broken one. The RTL
+doesn't pass them yet, and ``tb/pending`` lists them until it does.
+
 Late change
 -----------
 

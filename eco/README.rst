@@ -18,8 +18,8 @@ are never edited for it. The change lives here as patches against them.
    * - ``tb.patch``
      - the testbench change, a unified diff against ``tb/``
    * - ``design.patch``
-     - adds the run ``drops`` to the bench runs of ``design.json``, which the
-       sign-off command runs
+     - appends the run ``drops`` to the last entry of the bench runs of
+       ``design.json``, which the sign-off command runs
    * - ``eco.mk``
      - the make targets below, included by the top Makefile
 
@@ -55,12 +55,12 @@ file lines::
 
     diff -ruN a/rtl b/rtl | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/' > rtl.patch
 
-With the patches, ``make eco-bench`` runs the twelve runs of the patched
-bench list in Verilator, the frozen eleven and ``drops``, which checks the
-drop rule and the four counters, and ``make eco-bench-sim`` runs them in the
-four-state simulator. Without ``tb.patch`` the runs ``config`` and ``reset``
-fail where they return credits to a disabled window, which the frozen
-specification applies and the late change drops.
+With the patches, ``make eco-bench`` runs the fifteen runs of the patched
+bench list in Verilator, the fourteen of ``tb/runs.txt`` and ``drops``,
+which checks the drop rule and the four counters, and ``make eco-bench-sim``
+runs them in the four-state simulator. Without ``tb.patch`` the runs
+``config`` and ``reset`` fail where they return credits to a disabled window,
+which the frozen specification applies and the late change drops.
 
 The layout
 ----------
@@ -241,7 +241,7 @@ routed faster grade.
      - Content
    * - ``meco_rtl.patch``, ``meco_tb.patch``, ``meco_design.patch``
      - the RTL change, the reference model and the directed runs, and the
-       runs added to the copy's ``design.json``
+       runs appended to the last entry of the copy's ``design.json``
    * - ``meco.mk``
      - ``make meco-src``, ``meco-bench`` and ``meco-synth``
    * - ``meco_changed_registers.txt``

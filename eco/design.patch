@@ -1,12 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -61,7 +61,8 @@
-       "+test=reset",
+@@ -62,7 +62,7 @@
        "+test=windows",
        "+test=random +seed=1",
--      "+test=random +seed=2"
-+      "+test=random +seed=2",
-+      "+test=drops"
+       "+test=random +seed=2",
+-      "+test=line_wait,full_break,config_break"
++      "+test=line_wait,full_break,config_break,drops"
      ],
      "timescale": "1ns/1ps"
    },

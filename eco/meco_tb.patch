@@ -1,7 +1,7 @@
 diff -ruN a/tb/cps_bench_pkg.sv b/tb/cps_bench_pkg.sv
 --- a/tb/cps_bench_pkg.sv
 +++ b/tb/cps_bench_pkg.sv
-@@ -632,10 +632,12 @@
+@@ -638,10 +638,12 @@
          if (line.packet.counter == STATUS_CLAMP) begin
            model.clamp_bounds(low, high);
          end else if (line.packet.counter >= STATUS_DROPS) begin
@@ -825,7 +825,7 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
      endtask
  
      // ------------------------------------------------------------------
-@@ -1910,6 +2523,34 @@
+@@ -2531,6 +3144,34 @@
            test_drop_meets();
            test_drop_saturate();
          end
@@ -863,9 +863,9 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -10,3 +10,10 @@
- +test=random +seed=1
- +test=random +seed=2
+@@ -13,3 +13,10 @@
+ +test=full_break
+ +test=config_break
  +test=drops
 ++test=read_clear
 ++test=read_pairs

@@ -50,8 +50,8 @@ diff -ruN a/tb/cps_bench_pkg.sv b/tb/cps_bench_pkg.sv
 +      if (c >= 3) model.judge(c - 3);
        observe_pushes(c);
        for (int p = 0; p < 2; p++) if (drive_push_credit[p] === 1'b1) push_credits[p]++;
-     endfunction
-@@ -357,7 +367,7 @@
+       watch(c);
+@@ -363,7 +373,7 @@
          end
          if (!valid) continue;
          if (init_done) begin
@@ -60,7 +60,7 @@ diff -ruN a/tb/cps_bench_pkg.sv b/tb/cps_bench_pkg.sv
            returns_applied++;
          end else begin
            returns_ignored++;
-@@ -425,6 +435,7 @@
+@@ -431,6 +441,7 @@
            take_beat(open_line[p], 1, drive_ing_data[p], c);
            lines[open_line[p]].has_second = 1;
            lines[open_line[p]].second_cycle = c;
@@ -68,7 +68,7 @@ diff -ruN a/tb/cps_bench_pkg.sv b/tb/cps_bench_pkg.sv
            if (lines[open_line[p]].kind == KIND_CONFIG) lines[open_line[p]].packet = config_fields(lines[open_line[p]].data);
            finish_line(open_line[p]);
            open_line[p] = -1;
-@@ -500,6 +511,7 @@
+@@ -506,6 +517,7 @@
            answered[p] = 0;
          end
          if (answered[p]) begin
@@ -76,7 +76,7 @@ diff -ruN a/tb/cps_bench_pkg.sv b/tb/cps_bench_pkg.sv
            if (pins.rsp_tag[p] !== x[p].tag[15:0]) fail($sformatf("port %0d response tag %h, header tag %h was next", p, pins.rsp_tag[p], x[p].tag[15:0]));
            if (x[p].kind == KIND_CONFIG && !x[p].has_second && !x[p].broken) fail($sformatf("CONFIG tag %h answered before its second beat", x[p].tag[15:0]));
            else if (timed(x[p]) && c < earliest(x[p])) fail($sformatf("port %0d tag %h answered in cycle %0d after its first beat, before cycle %0d", p, x[p].tag[15:0], c - x[p].first_cycle, earliest(x[p]) - x[p].first_cycle));
-@@ -619,6 +631,11 @@
+@@ -625,6 +637,11 @@
          logic [63:0] values [$];
          if (line.packet.counter == STATUS_CLAMP) begin
            model.clamp_bounds(low, high);
@@ -88,7 +88,7 @@ diff -ruN a/tb/cps_bench_pkg.sv b/tb/cps_bench_pkg.sv
          end else begin
            low = model.status_until(line.packet.counter, line.second_cycle > 10 ? line.second_cycle - 10 : 0);
            high = model.status_until(line.packet.counter, c + 10);
-@@ -1120,8 +1137,8 @@
+@@ -1126,8 +1143,8 @@
      endfunction
  
      function void summary();
@@ -949,9 +949,9 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
      // Random traffic from a seed
  
      task test_random();
-@@ -1248,6 +1902,14 @@
-           cycle_limit = cycle + 8000;
-           test_random();
+@@ -1869,6 +2523,14 @@
+           cycle_limit = cycle + 30000;
+           test_config_break();
          end
 +        "drops": begin
 +          cycle_limit = cycle + 90000;
@@ -967,8 +967,8 @@ diff -ruN a/tb/cps_runs_pkg.sv b/tb/cps_runs_pkg.sv
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -9,3 +9,4 @@
- +test=windows
- +test=random +seed=1
- +test=random +seed=2
+@@ -12,3 +12,4 @@
+ +test=line_wait
+ +test=full_break
+ +test=config_break
 ++test=drops

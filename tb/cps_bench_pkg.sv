@@ -316,6 +316,12 @@ package cps_bench_pkg;
       observe_responses(c);
       observe_pushes(c);
       for (int p = 0; p < 2; p++) if (drive_push_credit[p] === 1'b1) push_credits[p]++;
+      watch(c);
+    endfunction
+
+    // Checks of a run that follow the pins in every cycle out of reset,
+    // called once the monitor has taken the cycle
+    virtual function void watch(int unsigned c);
     endfunction
 
     // Ready and valid stay low from the first reset edge to the end of the sweep

@@ -1203,6 +1203,615 @@ package cps_runs_pkg;
 
     endtask
 
+    // ------------------------------------------------------------------
+    // Push waits: each staged line leaves in the time its push port needs
+    // for the lines held ahead of it
+
+    // Turns between the stagings let the other staging send k + 1 lines
+    // while the k lines ahead in a line's own staging go. A line may see the
+    // larger of that and the lines held ahead of it go first, and 3 more for
+    // a line paired before it was eligible, the turn and a margin.
+    localparam int LINE_EXTRA = 3;
+
+    // With those lines out, a line starts within 18 cycles with credit, and
+    // 2 more for each line of the other staging's turns. The decision,
+    // pairing, turn, reads, recheck and push flops take 12, a later
+    // eligibility 2, and 4 are margin.
+    localparam int LINE_ALLOWANCE = 18;
+
+    // A returned credit counts 14 cycles after its pin. After a stall the
+    // pairing waits for the credit, then the line is read into the push
+    // flops, about 10 cycles in all, and 4 are margin.
+    localparam int CREDIT_ALLOWANCE = 14;
+
+    // A port with credit and a late line may miss one pairing slot of 2
+    // cycles at a time, with 4 of margin
+    localparam int IDLE_STRETCH = 6;
+
+    // A streaming port misses no slot while lines wait, so a case allows
+    // only a few such stretches
+    localparam int IDLE_TOTAL = 16;
+
+    typedef struct {
+      int push;
+      int staging;
+      int window;
+      logic [47:0] address;
+      bit paste;
+      int unsigned answer;
+      int ahead;
+      int own;
+      int sent_before;
+      bit out_ahead;
+      int clock;
+      bit started;
+      int unsigned start;
+      bit reported;
+    } wait_t;
+
+    bit wait_watch = 0;
+    wait_t waits [int];
+    int wait_accepted;
+    int push_count [2];
+    int unsigned recent_credits [2][$];
+    int idle_stretch [2];
+    int idle_total [2];
+    int idle_longest [2];
+    int unsigned idle_from [2];
+    int slow_fabric = 0;
+    int wait_lines;
+    int wait_longest;
+    int wait_late;
+    int wait_over;
+    string wait_worst;
+
+    virtual function void watch(int unsigned c);
+      // Return push 0's credits late
+      if (slow_fabric > 0 && pins.push_valid[0] === 1'b1 && pins.push_first[0] === 1'b1) fabric_extra[0].push_back(c + slow_fabric);
+
+      if (wait_watch) watch_waits(c);
+      if (answer_watch) watch_answers(c);
+    endfunction
+
+    function int line_index(logic [47:0] address, int window);
+      logic [47:0] base;
+      base = {page_of(window), 6'b0};
+      return int'(address - base);
+    endfunction
+
+    function string wait_text(wait_t w);
+      return $sformatf("line of window %0d, FIFO index %0d (staging %0d, answered in cycle %0d, %0d lines held ahead of it for push %0d, %0d in its staging)",
+                       w.window, line_index(w.address, w.window), w.staging, w.answer, w.ahead, w.push, w.own);
+    endfunction
+
+    // Lines of the port that may go before the line, and the cycles with
+    // credit that it may wait once those held ahead of it are out
+    function int lines_before(wait_t w);
+      return max_int(w.ahead, 2 * w.own + 1);
+    endfunction
+
+    function int cycles_after(wait_t w);
+      return LINE_ALLOWANCE + 2 * (lines_before(w) - w.ahead);
+    endfunction
+
+    task begin_waits();
+      waits.delete();
+      wait_accepted = -1;
+      for (int p = 0; p < 2; p++) begin
+        push_count[p] = 0;
+        idle_stretch[p] = 0;
+        idle_total[p] = 0;
+        idle_longest[p] = 0;
+      end
+      wait_lines = 0;
+      wait_longest = 0;
+      wait_late = 0;
+      wait_over = 0;
+      wait_worst = "";
+      wait_watch = 1;
+    endtask
+
+    task end_waits(string what);
+      wait_watch = 0;
+      $display("[%0d] %s: %0d lines, longest wait %0d cycles, %0d lines late; cycles idle with credit while a line waited: push 0 %0d (longest %0d), push 1 %0d (longest %0d)",
+               cycle, what, wait_lines, wait_longest, wait_late, idle_total[0], idle_longest[0], idle_total[1], idle_longest[1]);
+      if (wait_over > 0) $display("[%0d] %s: most lines ahead of their turn: %0d before the %s", cycle, what, wait_over, wait_worst);
+      else $display("[%0d] %s: no line saw more lines go first than were held ahead of it", cycle, what);
+      if (waits.size() != 0) fail($sformatf("%s: %0d accepted lines never pushed", what, waits.size()));
+    endtask
+
+    function void watch_waits(int unsigned c);
+      int gone [$];
+      int oldest [2];
+      int usable [2];
+
+      // Count the first beats and mark the lines they start
+      for (int p = 0; p < 2; p++) begin
+        if (pins.push_valid[p] === 1'b1 && pins.push_first[p] === 1'b1) begin
+          logic [47:0] address;
+          address = pins.push_cmd[p][59:12];
+          push_count[p]++;
+          foreach (waits[id]) begin
+            if (!waits[id].started && waits[id].address == address) begin
+              waits[id].started = 1;
+              waits[id].start = c;
+              break;
+            end
+          end
+        end
+        if (drive_push_credit[p] === 1'b1) recent_credits[p].push_back(c);
+        while (recent_credits[p].size() > 0 && recent_credits[p][0] + CREDIT_ALLOWANCE <= c) void'(recent_credits[p].pop_front());
+        usable[p] = 8 - int'(push_started[p]) + int'(push_credits[p]) - recent_credits[p].size();
+      end
+
+      // Take in the lines answered in this cycle, with those held ahead
+      if (accepted != wait_accepted) begin
+        int fresh [$];
+        wait_accepted = accepted;
+        foreach (expected[a]) begin
+          for (int i = 0; i < expected[a].size(); i++) begin
+            int id;
+            id = expected[a][i];
+            if (!waits.exists(id)) begin
+              wait_t w;
+              w.push = int'(a[0]);
+              w.staging = (lines[id].kind == KIND_PASTE) ? lines[id].port : -1;
+              w.window = lines[id].window;
+              w.address = a;
+              w.paste = lines[id].kind == KIND_PASTE;
+              w.answer = c;
+              w.ahead = 0;
+              w.own = 0;
+              w.sent_before = push_count[w.push];
+              w.out_ahead = 0;
+              w.clock = 0;
+              w.started = 0;
+              w.start = 0;
+              w.reported = 0;
+              waits[id] = w;
+              fresh.push_back(id);
+            end
+          end
+        end
+        foreach (fresh[k]) begin
+          foreach (waits[id]) begin
+            if (id == fresh[k] || waits[id].push != waits[fresh[k]].push || waits[id].started) continue;
+            waits[fresh[k]].ahead++;
+            if (waits[id].staging == waits[fresh[k]].staging) waits[fresh[k]].own++;
+          end
+        end
+      end
+
+      // Judge each waiting line by the lines its port has sent since its
+      // answer, then by the cycles with credit once those are out
+      oldest = '{-1, -1};
+      foreach (waits[id]) begin
+        wait_t w;
+        int sent;
+        w = waits[id];
+        if (!lines.exists(id)) begin
+          gone.push_back(id);
+          continue;
+        end
+        if (w.started && w.start != c) continue;
+        sent = push_count[w.push] - w.sent_before - (w.started ? 1 : 0);
+        if (sent >= w.ahead) w.out_ahead = 1;
+        if (w.out_ahead && !w.started && usable[w.push] > 0) w.clock++;
+        if (w.paste && w.started) begin
+          wait_lines++;
+          if (int'(c - w.answer) > wait_longest) wait_longest = int'(c - w.answer);
+        end
+        if (w.paste && !w.reported && sent > lines_before(w) + LINE_EXTRA) begin
+          w.reported = 1;
+          wait_late++;
+          fail($sformatf("push %0d: %s %s in cycle %0d after %0d lines of the port, at most %0d may go first",
+                         w.push, wait_text(w), w.started ? "left" : "still held", c, sent, lines_before(w) + LINE_EXTRA));
+        end else if (w.paste && !w.reported && w.clock > cycles_after(w)) begin
+          w.reported = 1;
+          wait_late++;
+          fail($sformatf("push %0d: %s still held in cycle %0d, %0d cycles with fabric credit after the lines ahead of it were out, at most %0d",
+                         w.push, wait_text(w), c, w.clock, cycles_after(w)));
+        end
+        if (w.paste && w.started && sent - lines_before(w) > wait_over) begin
+          wait_over = sent - lines_before(w);
+          wait_worst = $sformatf("%s, which left in cycle %0d after %0d lines of the port", wait_text(w), c, sent);
+        end
+        if (w.paste && !w.started && c > w.answer + LINE_ALLOWANCE && (oldest[w.push] < 0 || w.answer < waits[oldest[w.push]].answer)) oldest[w.push] = id;
+        waits[id] = w;
+      end
+      foreach (gone[k]) waits.delete(gone[k]);
+
+      // Count idle cycles with credit while a line waits past its allowance
+      for (int p = 0; p < 2; p++) begin
+        if (pins.push_valid[p] !== 1'b1 && usable[p] > 0 && oldest[p] >= 0) begin
+          if (idle_stretch[p] == 0) idle_from[p] = c;
+          idle_stretch[p]++;
+          idle_total[p]++;
+          if (idle_stretch[p] > idle_longest[p]) idle_longest[p] = idle_stretch[p];
+          if (idle_stretch[p] == IDLE_STRETCH + 1)
+            fail($sformatf("push %0d idle with fabric credit from cycle %0d to %0d while the %s waits", p, idle_from[p], c, wait_text(waits[oldest[p]])));
+          if (idle_total[p] == IDLE_TOTAL + 1)
+            fail($sformatf("push %0d idle with fabric credit for %0d cycles in all while lines wait, the last in cycle %0d for the %s", p, idle_total[p], c, wait_text(waits[oldest[p]])));
+        end else begin
+          idle_stretch[p] = 0;
+        end
+      end
+    endfunction
+
+    task test_line_wait();
+      int unsigned start;
+      int per_port;
+      start_run();
+
+      phase("irregular pastes of both ports to one window, fabric credits back after 1 to 6 cycles");
+      configure(110, page_of(110), 10, 110, MODE_OPEN, 65536);
+      wait_responses();
+      fabric_delay_min = 1;
+      fabric_delay_max = 6;
+      begin_waits();
+      start = cycle + 2;
+      for (int i = 0; i < 300; i++) begin
+        int gap;
+        gap = random.below(2);
+        paste(i % 2, 110, gap, 0, (i < 2) ? start + i : 0);
+      end
+      wait_idle(3000);
+      end_waits("irregular traffic");
+      fabric_delay_min = 2;
+
+      phase("both ports at full rate to two windows, push 0's fabric credits back after 20 cycles");
+      configure(120, page_of(120), 10, 120, MODE_OPEN, 65536);
+      configure(121, page_of(121), 10, 121, MODE_OPEN, 65536);
+      wait_responses();
+      while (fabric_due[0].size() > 0) tick();
+      fabric_hold[0] = 1;
+      slow_fabric = 20;
+      begin_waits();
+      per_port = 700;
+      start = cycle + 2;
+      for (int i = 0; i < per_port; i++) begin
+        paste(0, 120, 0, 0, (i == 0) ? start : 0);
+        paste(1, 121, 0, 0, (i == 0) ? start + 1 : 0);
+      end
+      wait_idle(6000);
+      while (fabric_extra[0].size() > 0) tick();
+      end_waits("backlog on push 0");
+
+      // Drop the fabric's own credits of push 0, which the run returned
+      slow_fabric = 0;
+      fabric_due[0].delete();
+      fabric_hold[0] = 0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // Answers in cycle 5 while a full staging frees its slots one by one
+
+    typedef struct {
+      int tag;
+      int window;
+      int opcode;
+      int unsigned first;
+      bit late;
+    } header_t;
+
+    bit answer_watch = 0;
+    header_t asked [2][$];
+    bit asked_before [2];
+    int unsigned port_answer [2];
+    int answer_window [2][int];
+    bit line_open [2];
+    int breaks [2];
+    int answers_timed;
+    int answers_contended;
+    int unsigned break_cycles [$];
+
+    task begin_answers();
+      for (int p = 0; p < 2; p++) begin
+        asked[p].delete();
+        asked_before[p] = 0;
+        port_answer[p] = 0;
+        answer_window[p].delete();
+        line_open[p] = 0;
+        breaks[p] = 0;
+      end
+      answers_timed = 0;
+      answers_contended = 0;
+      break_cycles.delete();
+      answer_watch = 1;
+    endtask
+
+    // Latest allowed answer: cycle 5, or one cycle after the port's
+    // previous answer when that came after cycle 4, and a cycle more when
+    // another window of the bank was chosen ahead of it
+    function int unsigned answer_bound(int p, header_t h, output bit contended);
+      bit own;
+      bit bank;
+      int unsigned bound;
+      own = asked_before[p] && port_answer[p] > h.first + 4;
+      bank = answer_window[1 - p].exists(h.first + 5) && answer_window[1 - p][h.first + 5] != h.window
+             && bank_of(answer_window[1 - p][h.first + 5]) == bank_of(h.window);
+      contended = own || bank;
+      bound = h.first + 5;
+      if (own && port_answer[p] + 1 > bound) bound = port_answer[p] + 1;
+      if (bank) bound++;
+      return bound;
+    endfunction
+
+    function void watch_answers(int unsigned c);
+      bit answered [2];
+      for (int p = 0; p < 2; p++) begin
+        answered[p] = pins.rsp_valid[p] === 1'b1 && asked[p].size() > 0;
+        if (answered[p]) answer_window[p][c] = asked[p][0].window;
+      end
+
+      // Judge the head header of each port, answered or still waiting
+      for (int p = 0; p < 2; p++) begin
+        header_t h;
+        bit contended;
+        int unsigned bound;
+        if (asked[p].size() == 0) continue;
+        h = asked[p][0];
+        if (!answered[p] && c < h.first + 5) continue;
+        bound = answer_bound(p, h, contended);
+        if (h.opcode == OPCODE_PASTE) begin
+          if (answered[p]) begin
+            answers_timed++;
+            if (contended) answers_contended++;
+            if (!contended && c != bound)
+              fail($sformatf("port %0d paste tag %h (window %0d) with first beat in cycle %0d answered in cycle %0d, not in cycle %0d: nothing contends with it (previous answer of the port in cycle %0d)",
+                             p, h.tag[15:0], h.window, h.first, c, bound, port_answer[p]));
+            else if (contended && c > bound && !h.late)
+              fail($sformatf("port %0d contended paste tag %h (window %0d) with first beat in cycle %0d answered in cycle %0d, after cycle %0d",
+                             p, h.tag[15:0], h.window, h.first, c, bound));
+          end else if (c >= bound && !h.late) begin
+            string why;
+            if (contended) why = ", the latest its contention allows";
+            else why = ": nothing contends with it";
+            asked[p][0].late = 1;
+            fail($sformatf("port %0d paste tag %h (window %0d) with first beat in cycle %0d not answered in cycle %0d%s (previous answer of the port in cycle %0d)",
+                           p, h.tag[15:0], h.window, h.first, c, why, port_answer[p]));
+          end
+        end
+        if (answered[p]) begin
+          port_answer[p] = c;
+          asked_before[p] = 1;
+          void'(asked[p].pop_front());
+        end
+      end
+
+      // Take the headers and framing breaks of this cycle
+      for (int p = 0; p < 2; p++) begin
+        if (drive_ing_valid[p] !== 1'b1 || pins.ing_ready[p] !== 1'b1) continue;
+        if (drive_ing_first[p] === 1'b1) begin
+          header_t h;
+          if (line_open[p]) begin
+            breaks[p]++;
+            if (p == 1) break_cycles.push_back(c);
+          end
+          h.tag = int'(drive_ing_hdr[p][27:12]);
+          h.window = int'(drive_ing_hdr[p][11:4]);
+          h.opcode = int'(drive_ing_hdr[p][3:0]);
+          h.first = c;
+          h.late = 0;
+          asked[p].push_back(h);
+          line_open[p] = 1;
+        end else begin
+          if (!line_open[p]) breaks[p]++;
+          line_open[p] = 0;
+        end
+      end
+    endfunction
+
+    task test_full_break();
+      int low_cycles;
+      int waited;
+      int withdrawn;
+      int accepted_before [2];
+      int pushed_before [2];
+      int open_before;
+      string cycles_text;
+      line_words_t words;
+      start_run();
+
+      phase("one window, push 1 without fabric credits, pastes on ingress 1 until it stops");
+      configure(130, page_of(130), 10, 130, MODE_OPEN, 65536);
+      wait_responses();
+      accepted_before = accepted_port;
+      pushed_before = pushed_port;
+      begin_answers();
+      fabric_hold[1] = 1;
+      for (int i = 0; i < 400; i++) paste(1, 130);
+      low_cycles = 0;
+      waited = 0;
+      while (low_cycles < 40 && waited < 2000) begin
+        tick();
+        waited++;
+        if (pins.ing_ready[1] === 1'b0 && beats[1].size() > 0) low_cycles++;
+        else low_cycles = 0;
+      end
+      $display("[%0d] ingress 1 stopped with %0d lines held (%0d for push 1)", cycle, held[1], waiting(1, 1));
+      if (low_cycles < 40) fail("ingress 1 never stopped while push 1 was blocked");
+      if (held[1] < 128 || held[1] > 129) fail($sformatf("ingress 1 stopped with %0d lines held, the staging has 128 slots", held[1]));
+
+      // Take back the beats that ingress 1 still offers, in a cycle in which
+      // none of them transfers
+      phase("push 1's credits back, six first beats without second beats, then more pastes");
+      while (pins.ing_ready[1] === 1'b1) tick();
+      withdrawn = 0;
+      foreach (beats[1][i]) withdrawn += int'(beats[1][i].first);
+      beats[1].delete();
+      first_beats_sent -= withdrawn;
+      open_before = int'(line_open[1]);
+      $display("[%0d] %0d pastes taken back, a line %s open", cycle, withdrawn, open_before ? "is" : "is not");
+      for (int k = 0; k < 6; k++) begin
+        words = encode_line(random_data());
+        send_beat(1, 1, make_header(OPCODE_PASTE, 130, take_tag(1)), words[3:0]);
+      end
+      for (int i = 0; i < 64; i++) paste(1, 130);
+      fabric_hold[1] = 0;
+      wait_idle(4000);
+      answer_watch = 0;
+      cycles_text = "";
+      foreach (break_cycles[i]) cycles_text = {cycles_text, $sformatf(" %0d", break_cycles[i])};
+      $display("[%0d] %0d pastes timed, %0d contended; breaks on ingress 1 in cycles%s", cycle, answers_timed, answers_contended, cycles_text);
+
+      phase("every line out once, and the breaks counted");
+      check_equal("breaks on ingress 1", breaks[1], 6 + open_before);
+      check_equal("lines pushed against lines accepted", pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1],
+                  accepted_port[0] + accepted_port[1] - accepted_before[0] - accepted_before[1]);
+      expect_status(STATUS_FRAMING + 1, breaks[1]);
+    endtask
+
+    // ------------------------------------------------------------------
+    // A broken CONFIG and the packet behind it
+
+    int config_rejects;
+
+    function config_t broken_packet(int operation, int window);
+      config_t packet;
+      case (operation)
+        OP_READ_STATUS: packet = read_packet(OP_READ_STATUS, 0, 3);
+        OP_READ_CONTEXT, OP_READ_CREDIT: packet = read_packet(operation, window);
+        OP_WRITE_CONTEXT: packet = context_packet(window, page_of(window, 7), 0, 9, MODE_DISABLED);
+        OP_WRITE_CREDIT: packet = credit_packet(window, 0, 7);
+        default: begin
+          packet = '{default: 0};
+          packet.operation = operation;
+          packet.window = window;
+          packet.mask0 = 8'h03;
+          packet.mask1 = 8'h03;
+        end
+      endcase
+      return packet;
+    endfunction
+
+    function string operation_name(int operation);
+      string name;
+      if (operation == OP_READ_STATUS) name = "read status";
+      else name = "write credit";
+      return name;
+    endfunction
+
+    task open_break_window(int window);
+      configure(window, page_of(window), 10, window, MODE_OPEN, 65536);
+      wait_idle();
+    endtask
+
+    // Offer a CONFIG first beat in cycle start, the first beat of the packet
+    // behind it gap cycles later, its second beat, then two pastes
+    task break_sequence(int port, int operation, int behind, int gap, int window, output bit stuck);
+      config_t broken;
+      config_t next;
+      line_words_t words;
+      int unsigned start;
+      int waited;
+      int low;
+      int accepted_before [2];
+      int rejected_before [2];
+      int unsigned first_seen [$];
+      wait_idle();
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      broken = broken_packet(operation, window);
+      if (behind == OP_READ_STATUS) begin
+        next = read_packet(OP_READ_STATUS, 0, STATUS_UNCORRECTABLE_ENTRY);
+        if (port == 0) reply_explicit[next.reply_address] = 64'd0;
+      end else begin
+        next = credit_packet(window, 1000 + gap, 300 + 16 * operation + gap);
+      end
+      start = cycle + 4;
+      words = encode_line(config_words(broken));
+      send_beat(port, 1, make_header(OPCODE_CONFIG, window, take_tag(port)), words[3:0], 0, start);
+      words = encode_line(config_words(next));
+      send_beat(port, 1, make_header(OPCODE_CONFIG, window, take_tag(port)), words[3:0], 0, start + 1 + gap);
+      send_beat(port, 0, '0, words[7:4]);
+      paste(port, window);
+      paste(port, window);
+      breaks[port]++;
+      if (port == 0) config_rejects++;
+
+      // Wait for every beat to go in and every header to be answered
+      waited = 0;
+      low = 0;
+      while ((beats[port].size() > 0 || pending[port].size() > 0) && waited < 200) begin
+        if (drive_ing_valid[port] === 1'b1 && pins.ing_ready[port] === 1'b1 && drive_ing_first[port] === 1'b1) first_seen.push_back(cycle - start);
+        tick();
+        waited++;
+        if (pins.ing_ready[port] === 1'b0) low++;
+        else low = 0;
+      end
+      stuck = waited >= 200;
+      $display("[%0d] first beats in at cycle %0d +%s", cycle, start, cycles_of(first_seen));
+      if (stuck) begin
+        fail($sformatf("port %0d: broken CONFIG (operation %0d) and a %s packet %0d idle cycles later: ing%0d_ready low for the last %0d cycles, %0d beats not taken, %0d headers unanswered",
+                       port, operation, operation_name(behind), gap, port, low, beats[port].size(), pending[port].size()));
+        return;
+      end
+      wait_idle();
+      if (port == 0 && behind == OP_WRITE_CREDIT) expect_credit(window, next.count - 2, next.tail + 2, 10);
+      if (port == 0) expect_pastes("pastes behind the packets", accepted_before, rejected_before, 2, 0, 0, 0);
+      else expect_pastes("pastes behind the packets", accepted_before, rejected_before, 0, 0, 2, 0);
+    endtask
+
+    function string cycles_of(int unsigned offsets [$]);
+      string text;
+      text = "";
+      foreach (offsets[i]) text = {text, $sformatf(" %0d", offsets[i])};
+      return text;
+    endfunction
+
+    task test_config_break();
+      int operations [7];
+      int gaps [3];
+      int sequences;
+      int failed;
+      bit stuck;
+      operations = '{OP_READ_STATUS, OP_WRITE_CONTEXT, OP_READ_CONTEXT, OP_WRITE_CREDIT, OP_READ_CREDIT, OP_WRITE_MASK, 7};
+      gaps = '{0, 1, 3};
+      start_run();
+      open_break_window(140);
+      breaks = '{0, 0};
+      config_rejects = 0;
+      sequences = 0;
+      failed = 0;
+
+      foreach (operations[o]) begin
+        for (int b = 0; b < 2; b++) begin
+          foreach (gaps[g]) begin
+            int behind;
+            behind = (b == 0) ? OP_READ_STATUS : OP_WRITE_CREDIT;
+            phase($sformatf("port 0: broken CONFIG operation %0d, %s packet behind it after %0d idle cycles", operations[o], operation_name(b == 0 ? OP_READ_STATUS : OP_WRITE_CREDIT), gaps[g]));
+            break_sequence(0, operations[o], behind, gaps[g], 140, stuck);
+            sequences++;
+            if (stuck) begin
+              failed++;
+
+              // Reset to free the port for the next sequence
+              reset_now(2);
+              release_reset();
+              wait_ready();
+              open_break_window(140);
+              breaks = '{0, 0};
+              config_rejects = 0;
+            end
+          end
+        end
+      end
+
+      foreach (gaps[g]) begin
+        phase($sformatf("port 1: broken CONFIG, another CONFIG behind it after %0d idle cycles", gaps[g]));
+        break_sequence(1, OP_READ_STATUS, OP_READ_STATUS, gaps[g], 140, stuck);
+        sequences++;
+        if (stuck) failed++;
+      end
+      $display("[%0d] %0d of %0d sequences left their port stuck", cycle, failed, sequences);
+
+      phase("framing errors and rejected packets since the last reset");
+      expect_status(STATUS_FRAMING, breaks[0]);
+      expect_status(STATUS_FRAMING + 1, breaks[1]);
+      expect_status(STATUS_CONFIG_REJECT, config_rejects);
+    endtask
+
     task run_test(string name);
       case (name)
         "selftest": begin
@@ -1247,6 +1856,18 @@ package cps_runs_pkg;
         "random": begin
           cycle_limit = cycle + 8000;
           test_random();
+        end
+        "line_wait": begin
+          cycle_limit = cycle + 12000;
+          test_line_wait();
+        end
+        "full_break": begin
+          cycle_limit = cycle + 8000;
+          test_full_break();
+        end
+        "config_break": begin
+          cycle_limit = cycle + 30000;
+          test_config_break();
         end
         default: fail($sformatf("no run named %s", name));
       endcase

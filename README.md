@@ -92,7 +92,9 @@ own check passing and run S13's figures again, and release 1.1's faster
 grade rebuilt without spares gave its six delivered views (`make
 fast11-check`, 9,102 s in all). The run of `cps_eco` is still to be made. The development runs above passed, every own check passes on both new
 layouts, and faults-only runs caught every planted fault of `cps_fast` and
-`cps_meco` (runs FT1 and FT2, ten each). `signoff/pending` is empty.
+`cps_meco` (runs FT1 and FT2, ten each). The open items are in
+`tb/pending`: the bench runs `line_wait`, `full_break` and `config_break`,
+which the RTL doesn't pass yet.
 
 Closed in release 1.2:
 
