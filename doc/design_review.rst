@@ -28,9 +28,10 @@ what is still missing.
        full rate, with the ports one cycle apart, the block ran at 2/3 line per
        cycle.
      - high
-     - The staging reads one beat per cycle from the data row that the ingress
-       is not writing, and reads the check word in the cycle before the
-       line's first beat. Each push port holds a one-line buffer.
+     - The staging reads one beat per cycle, the check word in the cycle
+       before the line's first beat, and the ingress's writes wait in a
+       two-entry write queue for a macro that no read uses. Each push port
+       holds a one-line buffer.
      - bench run ``workload`` (``line_rate_pct`` = 100)
      - passes: 100.0% in the workload run of commit c4065bf
    * - R2

@@ -235,9 +235,13 @@ which is one line every two cycles.
      - ends the open line as broken (counted as a framing error) and starts a
        new line; a broken line that is accepted is pushed poisoned
 
-The block lowers ``ingN_ready`` when it cannot take a line, in particular
-when all 128 staging slots of the port are in use. No transferred beat is ever
-lost, apart from the drops listed above.
+The block lowers ``ingN_ready`` when it cannot take a line, in particular when
+all 128 staging slots of the port are in use. While a line waits for its
+second beat with every slot in use, ``ingN_ready`` still rises in every other
+cycle, so that the second beat can come in. A first beat that comes instead is
+answered as any other, and its line is taken when a slot frees. ``ingN_ready``
+is also 0 in the second cycle after a first beat that breaks a line. No
+transferred beat is ever lost, apart from the drops listed above.
 
 Header
 ~~~~~~

@@ -96,15 +96,24 @@ corrects each 72-bit word, takes a free slot of its port's staging, and sends
 the header to the credit engine as soon as the first beat is in. Beat b of
 every slot is written to data row b of the staging (two macros a row, split by
 slot number), and the line's 64 check bits are written to the check-bit macro
-in the cycle of its second beat. The engine answers in cycle 5 and tells the
-staging whether the line was accepted and at which FIFO index. A rejected
-line frees its slot once its second beat is in. An accepted line becomes
-eligible for push once both beats and its check bits are written.
+after its second beat. The engine answers in cycle 5 and tells the staging
+whether the line was accepted and at which FIFO index. A rejected line frees
+its slot once its check bits are written. An accepted line becomes eligible
+for push once both beats and its check bits are written. A first beat that
+finds no free slot (it can only come in place of an awaited second beat, see
+the interface specification, Handshake and framing) sends its header on at
+once and waits in the pin flops until a slot frees. The staging keeps the
+engine's decision for it until then.
 
-The staging reads one beat per cycle, always from the data row that the
-ingress is not writing in that cycle, so a read never waits for a write. It
-reads a line's check word in the cycle before the line's first beat, when the
-check-bit macro is idle. Each beat is checked again and corrected on the way
+The staging reads a paired line in the second cycle of its pairing frame and
+the two after it: the check word, then beat 0 from row 0, then beat 1 from row
+1. Reads never wait, and the ingress's writes give way. The write register
+and a write queue of two entries behind it write, in every cycle, the oldest
+beat whose macro no read uses, and the check bits of the oldest unfinished
+line once its beat is in and no read uses the check-bit macro. The ingress
+leaves the second cycle after a beat that breaks a line empty, and with that
+two entries always suffice (``make model``, staging write runs, which also
+show that one entry, or two without the empty cycle, overflow). Each beat is checked again and corrected on the way
 out. The base page and target come from the port's context copy. Each push port
 takes lines whose line address bit 0 matches its number, holds one line in a
 buffer and sends its two beats on consecutive cycles, as long as it holds a
@@ -418,8 +427,7 @@ share its twelfth entry (``+test=line_wait,full_break,config_break``), and
 the patched copies of the late change and the metal-only change append
 their runs to that entry. The runs ``line_wait``, ``full_break`` and
 ``config_break`` check the push ports' waits, the answers while a full
-staging takes broken lines, and a CONFIG packet behind a broken one. The RTL
-doesn't pass them yet, and ``tb/pending`` lists them until it does.
+staging takes broken lines, and a CONFIG packet behind a broken one.
 
 Late change
 -----------

@@ -3,6 +3,7 @@
 MODEL_CHECK := sh model/run_checker.sh
 PROTOCOL := model/credit_protocol.m
 ENGINE := model/engine_pipeline.m
+WRITES := model/staging_writes.m
 
 MODEL_RUNS := \
   model-protocol \
@@ -13,7 +14,10 @@ MODEL_RUNS := \
   model-engine-config \
   model-engine-surplus \
   model-engine-side \
-  model-engine-clamp-after-subtract
+  model-engine-clamp-after-subtract \
+  model-writes \
+  model-writes-one-entry \
+  model-writes-no-gap
 
 .PHONY: model model-tool $(MODEL_RUNS)
 
@@ -68,3 +72,19 @@ model-engine-clamp-after-subtract: model-tool
 	$(MODEL_CHECK) engine_clamp_after_subtract $(ENGINE) \
 	  'FIFO index given to a second line while the first is outstanding' \
 	  MAX_REQUESTS=2 RECONFIGURE=false SURPLUS_RETURNS=true SIDE_RETURNS=false CLAMP_AFTER_SUBTRACT=true
+
+# Staging write queue runs
+
+model-writes: model-tool
+	$(MODEL_CHECK) writes $(WRITES) pass \
+	  ENTRIES=2 BREAK_GAP=true
+
+# One entry is too few once lines are broken
+model-writes-one-entry: model-tool
+	$(MODEL_CHECK) writes_one_entry $(WRITES) 'write queue overflow' \
+	  ENTRIES=1 BREAK_GAP=true
+
+# Without the empty cycle after a breaking beat, two entries are too few
+model-writes-no-gap: model-tool
+	$(MODEL_CHECK) writes_no_gap $(WRITES) 'write queue overflow' \
+	  ENTRIES=2 BREAK_GAP=false

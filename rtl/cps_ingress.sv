@@ -30,8 +30,11 @@ module cps_ingress #(
   input  logic [7:0]   free_slots,
   output logic         slot_take,
 
+  // a first beat that waits for a slot after its header has gone
+  output logic         slot_take_parked,
+  output logic         dec_parked,
+
   // beats to the staging, one stage ahead of its write register
-  output logic         second_ahead,
   output logic         beat_valid,
   output logic         beat_second,
   output logic [6:0]   beat_slot,
@@ -63,6 +66,7 @@ module cps_ingress #(
 
   // Pin flops. They hold a first beat that finds no free slot, which only
   // a beat let in on the chance of a second beat can do (see ready below).
+  // Its header goes on at once, and its beat follows when a slot frees.
   logic         valid_q;
   logic         first_q;
   logic [47:0]  hdr_q;
@@ -111,6 +115,8 @@ module cps_ingress #(
   logic [6:0] open_slot_q;
   logic       open_config_q;
   logic       transfer;
+  logic       parked_q;
+  logic       header_take;
   logic       take_first;
   logic       take_second;
   logic       drop_second;
@@ -119,11 +125,12 @@ module cps_ingress #(
   logic       is_config;
 
   assign transfer = valid_q & ready_d;
+  assign header_take = transfer & first_q & !parked_q;
   assign park = transfer & first_q & !free_slot_valid;
   assign take_first = transfer & first_q & free_slot_valid;
   assign take_second = transfer & !first_q & open_q;
   assign drop_second = transfer & !first_q & !open_q;
-  assign breaks_line = take_first & open_q;
+  assign breaks_line = header_take & open_q;
   assign is_paste = hdr_q[3:0] == 4'd1;
   assign is_config = CONFIG_PORT && hdr_q[3:0] == 4'd2;
 
@@ -131,7 +138,7 @@ module cps_ingress #(
     if (rst) begin
       open_q <= 1'b0;
       open_config_q <= 1'b0;
-    end else if (take_first) begin
+    end else if (header_take) begin
       open_q <= 1'b1;
       open_config_q <= is_config;
     end else if (take_second) begin
@@ -146,8 +153,15 @@ module cps_ingress #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_q <= 1'b0;
+    end else begin
+      parked_q <= park;
+    end
+  end
+
   assign slot_take = take_first;
-  assign second_ahead = take_second;
 
   // Check and correct the four words
   logic [255:0] fixed_data;
@@ -265,10 +279,20 @@ module cps_ingress #(
   logic [15:0] queue_tag_q [QUEUE_DEPTH];
   logic [6:0]  queue_slot_q [QUEUE_DEPTH];
   logic        queue_pending_q [QUEUE_DEPTH];
+  logic        queue_missing_q [QUEUE_DEPTH];
   logic [1:0]  head_q;
   logic [1:0]  tail_q;
   logic [2:0]  count_q;
   logic [1:0]  pending_q;
+  logic [1:0]  broken_entry_q;
+  logic [1:0]  decided_entry;
+  logic [1:0]  parked_entry_q;
+  logic        parked_queued_q;
+  logic        popped_missing;
+  logic        unpark;
+  logic        head_fixed;
+  logic [6:0]  head_slot;
+  logic [3:0]  missing_stage_q;
   logic [1:0]  new_kind;
   logic        bypass;
   logic        push;
@@ -280,7 +304,7 @@ module cps_ingress #(
 
   // Offer a new header at once when the queue is empty. A configuration
   // header waits in the queue until its packet is decided.
-  assign bypass = count_q == 3'd0 & take_first & !is_config;
+  assign bypass = count_q == 3'd0 & header_take & !is_config;
 
   always_comb begin
     if (count_q == 3'd0) begin
@@ -294,18 +318,18 @@ module cps_ingress #(
       hdr_kind = packet_kind;
       hdr_window = packet_window;
       hdr_tag = queue_tag_q[head_q];
-      hdr_slot = queue_slot_q[head_q];
+      hdr_slot = head_slot;
     end else begin
       hdr_valid = 1'b1;
       hdr_kind = queue_kind_q[head_q];
       hdr_window = queue_window_q[head_q];
       hdr_tag = queue_tag_q[head_q];
-      hdr_slot = queue_slot_q[head_q];
+      hdr_slot = head_slot;
     end
   end
 
   assign pop = hdr_valid & hdr_pop & count_q != 3'd0;
-  assign push = take_first & !(bypass & hdr_pop);
+  assign push = header_take & !(bypass & hdr_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -326,9 +350,12 @@ module cps_ingress #(
       queue_tag_q[tail_q] <= hdr_q[27:12];
       queue_slot_q[tail_q] <= free_slot;
     end
+    if (unpark & parked_queued_q) begin
+      queue_slot_q[parked_entry_q] <= free_slot;
+    end
     if (packet_last) begin
-      queue_kind_q[pending_q] <= packet_kind;
-      queue_window_q[pending_q] <= packet_window;
+      queue_kind_q[decided_entry] <= packet_kind;
+      queue_window_q[decided_entry] <= packet_window;
     end
   end
 
@@ -336,13 +363,18 @@ module cps_ingress #(
     if (rst) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_pending_q[i] <= 1'b0;
+        queue_missing_q[i] <= 1'b0;
       end
     end else begin
       if (packet_last) begin
-        queue_pending_q[pending_q] <= 1'b0;
+        queue_pending_q[decided_entry] <= 1'b0;
+      end
+      if (unpark & parked_queued_q) begin
+        queue_missing_q[parked_entry_q] <= 1'b0;
       end
       if (push) begin
         queue_pending_q[tail_q] <= is_config;
+        queue_missing_q[tail_q] <= park;
       end
     end
   end
@@ -354,6 +386,52 @@ module cps_ingress #(
       pending_q <= tail_q;
     end
   end
+
+  // A configuration header that breaks a packet is queued at the edge that
+  // marks the break, so the break is decided on the entry pending before it
+  always_ff @(posedge clk) begin
+    broken_entry_q <= pending_q;
+  end
+
+  assign decided_entry = d_break_config_q ? broken_entry_q : pending_q;
+
+  // Remember where the header of a parked beat went, to give it its slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_queued_q <= 1'b0;
+    end else if (header_take & park) begin
+      parked_queued_q <= push;
+    end else if (unpark | (pop & head_q == parked_entry_q)) begin
+      parked_queued_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_take & park) begin
+      parked_entry_q <= tail_q;
+    end
+  end
+
+  // A parked beat that takes its slot while its header still waits gives
+  // the header that slot, also when the header leaves in the same cycle
+  assign unpark = take_first & parked_q;
+  assign head_fixed = unpark & parked_queued_q & head_q == parked_entry_q;
+  assign head_slot = head_fixed ? free_slot : queue_slot_q[head_q];
+  assign slot_take_parked = unpark & !parked_queued_q;
+
+  // Mark the decision of a header that left without its slot. The credit
+  // engine decides a header four cycles after it takes it.
+  assign popped_missing = (bypass & hdr_pop & park) | (pop & queue_missing_q[head_q] & !head_fixed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      missing_stage_q <= '0;
+    end else begin
+      missing_stage_q <= {missing_stage_q[2:0], popped_missing};
+    end
+  end
+
+  assign dec_parked = missing_stage_q[3];
 
   // Ready for the next cycle. A first beat now in the pin flops and one at
   // the pins in this cycle may still take a slot and a queue entry, and the
@@ -368,7 +446,7 @@ module cps_ingress #(
   logic       queue_sure;
 
   assign slots_needed = 8'd1 + 8'(take_first | park) + 8'(ready_q);
-  assign entries_needed = 3'd1 + 3'(take_first) + 3'(ready_q);
+  assign entries_needed = 3'd1 + 3'(header_take) + 3'(ready_q);
   assign slot_sure = free_slots >= slots_needed;
   assign queue_sure = count_q + entries_needed <= 3'(QUEUE_DEPTH);
   assign packet_stop = CONFIG_PORT && ((take_second & open_config_q) | packet_last | packet_busy);
@@ -377,7 +455,10 @@ module cps_ingress #(
   // gets ready for one cycle, followed by one without. Should a first beat
   // come instead and find no slot, it waits in the pin flops, which the
   // cycle without ready keeps free of a new beat.
-  assign hope_next = !slot_sure & (open_q | take_first) & !take_second & !hope_q & !park;
-  assign ready_next = live_next & queue_sure & !packet_stop & !park & (slot_sure | hope_next);
+  assign hope_next = !slot_sure & (open_q | header_take) & !take_second & !hope_q & !park;
+
+  // A beat that breaks a line is followed by a cycle without ready, which
+  // bounds the staging's write queue
+  assign ready_next = live_next & queue_sure & !packet_stop & !park & !breaks_line & (slot_sure | hope_next);
 
 endmodule

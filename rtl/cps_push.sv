@@ -17,10 +17,8 @@ module cps_push #(
   input  logic [1:0]   line_port,
   input  logic [59:0]  line_cmd [2],
 
-  // fabric credits, taken at pairing and given back when a staging skips
+  // fabric credits, taken at pairing
   input  logic         take_credit,
-  input  logic [1:0]   skip,
-  input  logic [1:0]   skip_port,
   output logic         credit_ok,
 
   // pins
@@ -108,19 +106,16 @@ module cps_push #(
   // The retimed reset falls at the edge that samples that cycle's credit.
   logic       credit_q;
   logic [3:0] credits_q;
-  logic       give_back;
 
   always_ff @(posedge clk) begin
     credit_q <= push_credit;
   end
 
-  assign give_back = (skip[0] & (skip_port[0] == PORT)) | (skip[1] & (skip_port[1] == PORT));
-
   always_ff @(posedge clk) begin
     if (rst) begin
       credits_q <= 4'd8;
     end else begin
-      credits_q <= credits_q + 4'(credit_q) + 4'(give_back) - 4'(take_credit);
+      credits_q <= credits_q + 4'(credit_q) - 4'(take_credit);
     end
   end
 

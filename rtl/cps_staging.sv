@@ -8,7 +8,6 @@ module cps_staging #(
   input  logic         scan_en,
 
   // beats from the ingress
-  input  logic         second_ahead,
   input  logic         beat_valid,
   input  logic         beat_second,
   input  logic [6:0]   beat_slot,
@@ -24,6 +23,8 @@ module cps_staging #(
   output logic         free_slot_valid,
   output logic [7:0]   free_slots,
   input  logic         slot_take,
+  input  logic         slot_take_parked,
+  input  logic         dec_parked,
 
   // check bit error mask
   input  logic         mask_load,
@@ -52,8 +53,6 @@ module cps_staging #(
   input  logic         pair_now,
   input  logic         pair_port_now,
   output logic [1:0]   line_ready,
-  output logic         pair_port,
-  output logic         skip,
 
   // context copy
   output logic         context_read,
@@ -154,47 +153,30 @@ module cps_staging #(
     end
   end
 
-  // Line start. A staging reads one line in each pairing frame: its check
-  // word in cycle c, beat 0 in c + 1 and beat 1 in c + 2, where c is the
-  // first or the second cycle of the frame. The start is allowed only when
-  // the ingress writes neither the check macro in c, nor row 0 in c + 1, nor
-  // row 1 in c + 2, which the write register, the ingress beat register and
-  // the ingress pin flops show in the cycle before c.
+  // Line start. A paired line always starts in the second cycle of its
+  // frame: its check word is read in cycle c, beat 0 in c + 1 and beat 1 in
+  // c + 2. Reads take the macros first, and the writes of the ingress wait
+  // for a free macro in the write queue below.
   logic       pair_valid_q;
   logic       pair_port_q;
   logic [6:0] pair_slot_q;
-  logic       early_q;
-  logic       late_q;
-  logic       clear_ahead;
-  logic       go_early;
-  logic       go_late;
   logic       start;
   logic       pick;
   logic [6:0] pick_slot;
-  logic [6:0] candidate_q [2];
-  logic [1:0] candidate_valid_q;
+  logic [6:0] head_q [2];
+  logic [6:0] tail_q [2];
+  logic [1:0] listed_q;
 
-  assign clear_ahead = !write_close_q & !(beat_valid & !beat_second) & !second_ahead;
-  assign go_early = phase & pair_valid_q & !late_q & clear_ahead;
-  assign go_late = !phase & pair_valid_q & !early_q & clear_ahead;
-  assign skip = !phase & pair_valid_q & !early_q & !clear_ahead;
-  assign start = go_early | go_late;
+  assign start = !phase & pair_valid_q;
   assign pick = !phase & pair_now;
-  assign pick_slot = candidate_q[pair_port_now];
-  assign pair_port = pair_port_q;
-  assign line_ready = candidate_valid_q;
+  assign pick_slot = head_q[pair_port_now];
+  assign line_ready = listed_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid_q <= 1'b0;
-      early_q <= 1'b0;
-      late_q <= 1'b0;
-    end else begin
-      if (!phase) begin
-        pair_valid_q <= pair_now;
-      end
-      early_q <= go_early;
-      late_q <= go_late;
+    end else if (!phase) begin
+      pair_valid_q <= pair_now;
     end
   end
 
@@ -205,30 +187,9 @@ module cps_staging #(
     end
   end
 
-  // Check macro: the closing write of a line, or the check word of a start
-  logic        check_enable;
-  logic [6:0]  check_address;
-  logic [63:0] check_write_data;
-  logic [63:0] check_read_data;
-
-  assign check_enable = write_close_q | start;
-  assign check_address = write_close_q ? write_close_slot_q : pair_slot_q;
-  assign check_write_data = {write_close_broken_q ? 32'h0 : write_check_q, first_check_q};
-
-  cps_sram_128x64 u_check (
-    .clk        (clk),
-    .enable     (check_enable),
-    .write      (write_close_q),
-    .address    (check_address),
-    .write_data (check_write_data),
-    .read_data  (check_read_data)
-  );
-
-  // Data macros, row b holding beat b, split by slot number
   logic         read_first_q;
   logic         read_second_q;
   logic [6:0]   read_slot_q;
-  logic [255:0] row_data [2][2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -246,20 +207,232 @@ module cps_staging #(
     end
   end
 
+  // Write queue. Sources 0 and 1 are the queue entries, oldest first, and
+  // source 2 is the write register. Each cycle the oldest beat whose macro
+  // is not read is written, and the close of the oldest unfinished source
+  // writes the check macro once its own beat is in and no read needs it.
+  // Two entries suffice, because the ingress leaves a cycle free after a
+  // broken line.
+  logic         source_beat [3];
+  logic         source_second [3];
+  logic [6:0]   source_slot [3];
+  logic [255:0] source_data [3];
+  logic         source_close [3];
+  logic [6:0]   source_close_slot [3];
+  logic [63:0]  source_close_word [3];
+  logic         source_close_poison [3];
+  logic         source_close_broken [3];
+  logic         older_beat_q;
+  logic         older_second_q;
+  logic [6:0]   older_slot_q;
+  logic [255:0] older_data_q;
+  logic         older_close_q;
+  logic [6:0]   older_close_slot_q;
+  logic [63:0]  older_close_word_q;
+  logic         older_close_poison_q;
+  logic         older_close_broken_q;
+  logic         newer_beat_q;
+  logic         newer_second_q;
+  logic [6:0]   newer_slot_q;
+  logic [255:0] newer_data_q;
+  logic         newer_close_q;
+  logic [6:0]   newer_close_slot_q;
+  logic [63:0]  newer_close_word_q;
+  logic         newer_close_poison_q;
+  logic         newer_close_broken_q;
+
+  assign source_beat[0] = older_beat_q;
+  assign source_second[0] = older_second_q;
+  assign source_slot[0] = older_slot_q;
+  assign source_data[0] = older_data_q;
+  assign source_close[0] = older_close_q;
+  assign source_close_slot[0] = older_close_slot_q;
+  assign source_close_word[0] = older_close_word_q;
+  assign source_close_poison[0] = older_close_poison_q;
+  assign source_close_broken[0] = older_close_broken_q;
+
+  assign source_beat[1] = newer_beat_q;
+  assign source_second[1] = newer_second_q;
+  assign source_slot[1] = newer_slot_q;
+  assign source_data[1] = newer_data_q;
+  assign source_close[1] = newer_close_q;
+  assign source_close_slot[1] = newer_close_slot_q;
+  assign source_close_word[1] = newer_close_word_q;
+  assign source_close_poison[1] = newer_close_poison_q;
+  assign source_close_broken[1] = newer_close_broken_q;
+
+  assign source_beat[2] = write_valid_q;
+  assign source_second[2] = write_second_q;
+  assign source_slot[2] = write_slot_q;
+  assign source_data[2] = write_data_q;
+  assign source_close[2] = write_close_q;
+  assign source_close_slot[2] = write_close_slot_q;
+  assign source_close_word[2] = {write_close_broken_q ? 32'h0 : write_check_q, first_check_q};
+  assign source_close_poison[2] = write_close_poison_q;
+  assign source_close_broken[2] = write_close_broken_q;
+
+  // Pick the beat to write
+  logic [2:0] beat_free;
+  logic [2:0] beat_left;
+  logic [1:0] beat_pick;
+  logic       beat_write;
+
+  for (genvar k = 0; k < 3; k++) begin : g_beat_free
+    logic row_read;
+
+    assign row_read = source_second[k] ? read_second_q : read_first_q;
+    assign beat_free[k] = source_beat[k] & !(row_read & read_slot_q[6] == source_slot[k][6]);
+  end
+
+  assign beat_write = |beat_free;
+  assign beat_pick = beat_free[0] ? 2'd0 : (beat_free[1] ? 2'd1 : 2'd2);
+
+  for (genvar k = 0; k < 3; k++) begin : g_beat_left
+    assign beat_left[k] = source_beat[k] & !(beat_write & beat_pick == 2'(k));
+  end
+
+  // Pick the close to write
+  logic [1:0] unfinished;
+  logic [2:0] close_left;
+  logic [2:0] left;
+  logic [1:0] close_pick;
+  logic       close_write;
+
+  for (genvar k = 0; k < 2; k++) begin : g_unfinished
+    assign unfinished[k] = beat_left[k] | source_close[k];
+  end
+
+  assign close_pick = unfinished[0] ? 2'd0 : (unfinished[1] ? 2'd1 : 2'd2);
+  assign close_write = source_close[close_pick] & !beat_left[close_pick] & !start;
+
+  for (genvar k = 0; k < 3; k++) begin : g_left
+    assign close_left[k] = source_close[k] & !(close_write & close_pick == 2'(k));
+    assign left[k] = beat_left[k] | close_left[k];
+  end
+
+  // Keep what is left, oldest first. Entry 1 only ever loads the write
+  // register, and entry 0 loads entry 1 or the write register.
+  logic load_older;
+  logic load_newer;
+  logic older_from_newer;
+  logic older_clk;
+  logic newer_clk;
+
+  assign older_from_newer = left[1];
+  assign load_older = !left[0] & (left[1] | left[2]);
+  assign load_newer = left[2] & (left[0] ^ left[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_beat_q <= 1'b0;
+      older_close_q <= 1'b0;
+      newer_beat_q <= 1'b0;
+      newer_close_q <= 1'b0;
+    end else begin
+      if (left[0]) begin
+        older_beat_q <= beat_left[0];
+        older_close_q <= close_left[0];
+      end else if (left[1]) begin
+        older_beat_q <= beat_left[1];
+        older_close_q <= close_left[1];
+      end else begin
+        older_beat_q <= beat_left[2];
+        older_close_q <= close_left[2];
+      end
+      if (left[0] & left[1]) begin
+        newer_beat_q <= beat_left[1];
+        newer_close_q <= close_left[1];
+      end else begin
+        newer_beat_q <= load_newer & beat_left[2];
+        newer_close_q <= load_newer & close_left[2];
+      end
+    end
+  end
+
+  cps_clock_gate u_older_gate (
+    .clk         (clk),
+    .enable      (load_older),
+    .test_enable (scan_en),
+    .gated_clk   (older_clk)
+  );
+
+  cps_clock_gate u_newer_gate (
+    .clk         (clk),
+    .enable      (load_newer),
+    .test_enable (scan_en),
+    .gated_clk   (newer_clk)
+  );
+
+  always_ff @(posedge older_clk) begin
+    older_second_q <= older_from_newer ? newer_second_q : write_second_q;
+    older_slot_q <= older_from_newer ? newer_slot_q : write_slot_q;
+    older_data_q <= older_from_newer ? newer_data_q : write_data_q;
+    older_close_slot_q <= older_from_newer ? newer_close_slot_q : write_close_slot_q;
+    older_close_word_q <= older_from_newer ? newer_close_word_q : source_close_word[2];
+    older_close_poison_q <= older_from_newer ? newer_close_poison_q : write_close_poison_q;
+    older_close_broken_q <= older_from_newer ? newer_close_broken_q : write_close_broken_q;
+  end
+
+  always_ff @(posedge newer_clk) begin
+    newer_second_q <= write_second_q;
+    newer_slot_q <= write_slot_q;
+    newer_data_q <= write_data_q;
+    newer_close_slot_q <= write_close_slot_q;
+    newer_close_word_q <= source_close_word[2];
+    newer_close_poison_q <= write_close_poison_q;
+    newer_close_broken_q <= write_close_broken_q;
+  end
+
+  // Close of a line, once its check word is written
+  logic       line_close;
+  logic [6:0] line_close_slot;
+  logic       line_close_poison;
+  logic       line_close_broken;
+
+  assign line_close = close_write;
+  assign line_close_slot = source_close_slot[close_pick];
+  assign line_close_poison = source_close_poison[close_pick];
+  assign line_close_broken = source_close_broken[close_pick];
+
+  // Check macro: the close of a line, or the check word of a start
+  logic        check_enable;
+  logic [6:0]  check_address;
+  logic [63:0] check_read_data;
+
+  assign check_enable = close_write | start;
+  assign check_address = close_write ? line_close_slot : pair_slot_q;
+
+  cps_sram_128x64 u_check (
+    .clk        (clk),
+    .enable     (check_enable),
+    .write      (close_write),
+    .address    (check_address),
+    .write_data (source_close_word[close_pick]),
+    .read_data  (check_read_data)
+  );
+
+  // Data macros, row b holding beat b, split by slot number
+  logic [255:0] row_data [2][2];
+  logic [6:0]   beat_slot_now;
+  logic         beat_second_now;
+
+  assign beat_slot_now = source_slot[beat_pick];
+  assign beat_second_now = source_second[beat_pick];
+
   for (genvar row = 0; row < 2; row++) begin : g_row
     for (genvar half = 0; half < 2; half++) begin : g_half
       logic writes;
       logic reads;
 
-      assign writes = write_valid_q & (write_second_q == (row == 1)) & (write_slot_q[6] == (half == 1));
+      assign writes = beat_write & (beat_second_now == (row == 1)) & (beat_slot_now[6] == (half == 1));
       assign reads = (row == 0 ? read_first_q : read_second_q) & (read_slot_q[6] == (half == 1));
 
       cps_sram_64x256 u_data (
         .clk        (clk),
         .enable     (writes | reads),
         .write      (writes),
-        .address    (writes ? write_slot_q[5:0] : read_slot_q[5:0]),
-        .write_data (write_data_q),
+        .address    (writes ? beat_slot_now[5:0] : read_slot_q[5:0]),
+        .write_data (source_data[beat_pick]),
         .read_data  (row_data[row][half])
       );
     end
@@ -430,6 +603,74 @@ module cps_staging #(
     end
   end
 
+  // Decisions. A line whose header left before it had a slot gets its
+  // decision when both are known: at once if its slot came first, with its
+  // slot take if the decision came first, or in the next cycle when a reply
+  // release holds the bus.
+  logic        decision_valid;
+  logic        decision_accept;
+  logic [1:0]  decision_kind;
+  logic [6:0]  decision_slot;
+  logic [7:0]  decision_window;
+  logic [15:0] decision_index;
+  logic        decision_hold;
+  logic        parked_decision_q;
+  logic        parked_accept_q;
+  logic [1:0]  parked_kind_q;
+  logic [7:0]  parked_window_q;
+  logic [15:0] parked_index_q;
+  logic        parked_slot_valid_q;
+  logic [6:0]  parked_slot_q;
+  logic        parked_slot_known;
+  logic [6:0]  parked_slot;
+  logic        apply_direct;
+  logic        apply_stored;
+  logic        store_parked;
+
+  assign parked_slot_known = parked_slot_valid_q | slot_take_parked;
+  assign parked_slot = parked_slot_valid_q ? parked_slot_q : free_slot;
+  assign apply_direct = dec_valid & dec_parked & parked_slot_known;
+  assign store_parked = dec_valid & dec_parked & !parked_slot_known;
+  assign apply_stored = parked_decision_q & parked_slot_known & !dec_valid & !(REPLY_PORT && reply_release);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_decision_q <= 1'b0;
+      parked_slot_valid_q <= 1'b0;
+    end else begin
+      if (store_parked) begin
+        parked_decision_q <= 1'b1;
+      end else if (apply_stored) begin
+        parked_decision_q <= 1'b0;
+      end
+      if (apply_direct | apply_stored) begin
+        parked_slot_valid_q <= 1'b0;
+      end else if (slot_take_parked) begin
+        parked_slot_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_parked) begin
+      parked_accept_q <= dec_accept;
+      parked_kind_q <= dec_kind;
+      parked_window_q <= dec_window;
+      parked_index_q <= dec_index;
+    end
+    if (slot_take_parked) begin
+      parked_slot_q <= free_slot;
+    end
+  end
+
+  assign decision_valid = (dec_valid & !dec_parked) | apply_direct | apply_stored;
+  assign decision_accept = apply_stored ? parked_accept_q : dec_accept;
+  assign decision_kind = apply_stored ? parked_kind_q : dec_kind;
+  assign decision_slot = (apply_direct | apply_stored) ? parked_slot : dec_slot;
+  assign decision_window = apply_stored ? parked_window_q : dec_window;
+  assign decision_index = apply_stored ? parked_index_q : dec_index;
+  assign decision_hold = !apply_stored & dec_hold;
+
   // Slot state and metadata
   slot_state_t  state_q [128];
   logic [7:0]   window_q [128];
@@ -437,7 +678,11 @@ module cps_staging #(
   logic         poison_q [128];
   logic         broken_q [128];
   logic [127:0] free_vector;
-  logic [127:0] ready_vector [2];
+  logic [127:0] ready_by_close;
+  logic [127:0] ready_by_other;
+  logic [127:0] ready_port;
+  logic [127:0] link_hits [2];
+  logic [6:0]   next_q [128];
   logic [127:0] take_hits;
   logic [127:0] close_hits;
   logic [127:0] dec_hits;
@@ -449,13 +694,17 @@ module cps_staging #(
   logic [15:0]  record_index;
   logic         reply_armed_q;
   logic [6:0]   reply_slot_q;
+  logic [127:0] kept_hits;
+  logic [127:0] keep_open;
+  logic         kept_q;
+  logic [6:0]   kept_slot_q;
 
-  assign dec_take = dec_kind == KIND_PASTE & dec_accept;
-  assign dec_keep = REPLY_PORT && dec_kind == KIND_CONFIG && dec_hold;
+  assign dec_take = decision_kind == KIND_PASTE & decision_accept;
+  assign dec_keep = REPLY_PORT && decision_kind == KIND_CONFIG && decision_hold;
 
   // A reply is pushed on the port that bit 0 of its address selects. It is
   // never released in a cycle with a decision, so the two share one bus.
-  assign record_index = reply_release ? {15'h0, reply_address[0]} : dec_index;
+  assign record_index = reply_release ? {15'h0, reply_address[0]} : decision_index;
 
   cps_decoder u_take_hits (
     .enable (slot_take),
@@ -464,14 +713,14 @@ module cps_staging #(
   );
 
   cps_decoder u_close_hits (
-    .enable (write_close_q),
-    .index  (write_close_slot_q),
+    .enable (line_close),
+    .index  (line_close_slot),
     .hits   (close_hits)
   );
 
   cps_decoder u_dec_hits (
-    .enable (dec_valid),
-    .index  (dec_slot),
+    .enable (decision_valid),
+    .index  (decision_slot),
     .hits   (dec_hits)
   );
 
@@ -479,6 +728,30 @@ module cps_staging #(
     .enable (REPLY_PORT && reply_release),
     .index  (reply_slot),
     .hits   (release_hits)
+  );
+
+  // A read packet decided while its line waits in the write queue keeps
+  // its slot when the line closes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kept_q <= 1'b0;
+    end else if (REPLY_PORT && |keep_open) begin
+      kept_q <= 1'b1;
+    end else if (line_close & line_close_slot == kept_slot_q) begin
+      kept_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (REPLY_PORT && |keep_open) begin
+      kept_slot_q <= decision_slot;
+    end
+  end
+
+  cps_decoder u_kept_hits (
+    .enable (REPLY_PORT && kept_q),
+    .index  (kept_slot_q),
+    .hits   (kept_hits)
   );
 
   cps_decoder u_pick_hits (
@@ -507,16 +780,18 @@ module cps_staging #(
       end else begin
         case (state_q[i])
           SLOT_FREE: begin
-            if (take_hits[i]) begin
+            if (take_hits[i] & dec_hit) begin
+              state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : SLOT_OPEN_DROPPED;
+            end else if (take_hits[i]) begin
               state_q[i] <= SLOT_OPEN;
             end
           end
           SLOT_OPEN: begin
             if (close_hit & dec_hit) begin
-              state_q[i] <= dec_take ? SLOT_READY : SLOT_FREE;
+              state_q[i] <= dec_take ? SLOT_READY : (dec_keep ? SLOT_HOLD : SLOT_FREE);
             end else if (close_hit) begin
-              state_q[i] <= SLOT_DONE;
-            end else if (dec_hit) begin
+              state_q[i] <= kept_hits[i] ? SLOT_HOLD : SLOT_DONE;
+            end else if (dec_hit & !dec_keep) begin
               state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : SLOT_OPEN_DROPPED;
             end
           end
@@ -543,8 +818,6 @@ module cps_staging #(
           SLOT_PAIRED: begin
             if (start & pair_hits[i]) begin
               state_q[i] <= SLOT_FREE;
-            end else if (skip & pair_hits[i]) begin
-              state_q[i] <= SLOT_READY;
             end
           end
           SLOT_HOLD: begin
@@ -571,7 +844,7 @@ module cps_staging #(
     logic [15:0] index_row_q;
 
     always_ff @(posedge record_clk) begin
-      window_row_q <= dec_window;
+      window_row_q <= decision_window;
       index_row_q <= record_index;
     end
 
@@ -582,14 +855,36 @@ module cps_staging #(
     // reply keeps the flags of its close
     always_ff @(posedge clk) begin
       if (close_hit) begin
-        poison_q[i] <= write_close_poison_q;
-        broken_q[i] <= write_close_broken_q;
+        poison_q[i] <= line_close_poison;
+        broken_q[i] <= line_close_broken;
       end
     end
 
+    assign keep_open[i] = dec_hit & dec_keep & !close_hit & state_q[i] == SLOT_OPEN;
     assign free_vector[i] = state_q[i] == SLOT_FREE;
-    assign ready_vector[0][i] = state_q[i] == SLOT_READY & !index_q[i][0];
-    assign ready_vector[1][i] = state_q[i] == SLOT_READY & index_q[i][0];
+
+    // Find the lines that become ready in this cycle, and their push port
+    assign ready_by_close[i] = close_hit & (state_q[i] == SLOT_OPEN_TAKEN | (state_q[i] == SLOT_OPEN & dec_hit & dec_take));
+    assign ready_by_other[i] = (state_q[i] == SLOT_DONE & dec_hit & dec_take) | (state_q[i] == SLOT_HOLD & release_hits[i]);
+    assign ready_port[i] = dec_hit ? decision_index[0] : index_q[i][0];
+
+    // Link to the next line of the same push port
+    logic link_clk;
+
+    cps_clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_hits[0][i] | link_hits[1][i]),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    logic [6:0] next_row_q;
+
+    always_ff @(posedge link_clk) begin
+      next_row_q <= link_hits[0][i] ? link_slot[0] : link_slot[1];
+    end
+
+    assign next_q[i] = next_row_q;
   end
 
   // Next free slot, never the one taken in this cycle. Slots are taken in
@@ -654,31 +949,91 @@ module cps_staging #(
   // in them. Slots freed in them are missed for two cycles only.
   assign free_slots = free_count_q - 8'(taken_q) - 8'(taken_d_q);
 
-  // Round robin over the lines ready for each push port
-  logic [6:0] pointer_q [2];
+  // Lines ready for each push port, oldest first, as a list linked through
+  // the slots. At most two lines become ready in a cycle: one at its close
+  // and one at its decision or reply release, which never meet.
+  logic       first_ready;
+  logic [6:0] first_slot;
+  logic       first_port;
+  logic       second_ready;
+  logic [6:0] second_slot;
+  logic       second_port;
+  logic [1:0] link_write;
+  logic [6:0] link_address [2];
+  logic [6:0] link_slot [2];
+  logic [1:0] list_pop;
+  logic [1:0] list_single;
+  logic [1:0] empty_after_pop;
+  logic [6:0] head_after_pop [2];
 
-  for (genvar p = 0; p < 2; p++) begin : g_port
-    logic       found;
-    logic [6:0] index;
+  assign first_ready = |ready_by_close;
+  assign first_slot = line_close_slot;
+  assign first_port = |(ready_by_close & ready_port);
+  assign second_ready = |ready_by_other;
+  assign second_slot = (REPLY_PORT && reply_release) ? reply_slot : decision_slot;
+  assign second_port = (REPLY_PORT && reply_release) ? reply_address[0] : decision_index[0];
 
-    cps_round_robin u_pick (
-      .bits    (ready_vector[p]),
-      .pointer (pointer_q[p]),
-      .found   (found),
-      .index   (index)
-    );
+  for (genvar p = 0; p < 2; p++) begin : g_list
+    assign list_pop[p] = pick & (pair_port_now == (p == 1));
+    assign list_single[p] = listed_q[p] & head_q[p] == tail_q[p];
+    assign empty_after_pop[p] = !listed_q[p] | (list_pop[p] & list_single[p]);
+    assign head_after_pop[p] = list_pop[p] ? next_q[head_q[p]] : head_q[p];
+  end
+
+  // Link the first line behind its list's tail, and the second behind its
+  // own list's tail or behind the first line
+  always_comb begin
+    link_write[0] = first_ready & !empty_after_pop[first_port];
+    link_address[0] = tail_q[first_port];
+    link_slot[0] = first_slot;
+    if (second_ready & first_ready & second_port == first_port) begin
+      link_write[1] = 1'b1;
+      link_address[1] = first_slot;
+    end else begin
+      link_write[1] = second_ready & !empty_after_pop[second_port];
+      link_address[1] = tail_q[second_port];
+    end
+    link_slot[1] = second_slot;
+  end
+
+  cps_decoder u_link_first_hits (
+    .enable (link_write[0]),
+    .index  (link_address[0]),
+    .hits   (link_hits[0])
+  );
+
+  cps_decoder u_link_second_hits (
+    .enable (link_write[1]),
+    .index  (link_address[1]),
+    .hits   (link_hits[1])
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_list_ends
+    logic first_here;
+    logic second_here;
+
+    assign first_here = first_ready & first_port == (p == 1);
+    assign second_here = second_ready & second_port == (p == 1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        candidate_valid_q[p] <= 1'b0;
-        pointer_q[p] <= '0;
+        listed_q[p] <= 1'b0;
       end else begin
-        candidate_valid_q[p] <= found;
-        if (pick & (pair_port_now == (p == 1))) begin
-          pointer_q[p] <= pick_slot + 7'd1;
-        end
+        listed_q[p] <= !empty_after_pop[p] | first_here | second_here;
       end
-      candidate_q[p] <= index;
+    end
+
+    always_ff @(posedge clk) begin
+      if (empty_after_pop[p]) begin
+        head_q[p] <= first_here ? first_slot : second_slot;
+      end else begin
+        head_q[p] <= head_after_pop[p];
+      end
+      if (second_here) begin
+        tail_q[p] <= second_slot;
+      end else if (first_here) begin
+        tail_q[p] <= first_slot;
+      end
     end
   end
 
@@ -760,7 +1115,7 @@ module cps_staging #(
     if (rst) begin
       frame_valid_q <= '0;
     end else begin
-      frame_valid_q <= {frame_valid_q[2:0], !phase & (early_q | go_late)};
+      frame_valid_q <= {frame_valid_q[2:0], start};
     end
     frame_port_q <= {frame_port_q[2:0], pair_port_q};
   end

@@ -87,7 +87,8 @@ module cps_top #(
   logic         free_slot_valid [2];
   logic [7:0]   free_slots [2];
   logic         slot_take [2];
-  logic         second_ahead [2];
+  logic         slot_take_parked [2];
+  logic         dec_parked [2];
   logic         beat_valid [2];
   logic         beat_second [2];
   logic [6:0]   beat_slot [2];
@@ -144,8 +145,6 @@ module cps_top #(
   logic [1:0]   take_credit;
   logic [1:0]   credit_ok;
   logic [1:0]   line_ready [2];
-  logic [1:0]   pair_port;
-  logic [1:0]   skip;
   logic [1:0]   out_valid;
   logic [1:0]   out_second;
   logic [1:0]   out_port;
@@ -185,7 +184,8 @@ module cps_top #(
     .free_slot_valid     (free_slot_valid[0]),
     .free_slots          (free_slots[0]),
     .slot_take           (slot_take[0]),
-    .second_ahead        (second_ahead[0]),
+    .slot_take_parked    (slot_take_parked[0]),
+    .dec_parked          (dec_parked[0]),
     .beat_valid          (beat_valid[0]),
     .beat_second         (beat_second[0]),
     .beat_slot           (beat_slot[0]),
@@ -227,7 +227,8 @@ module cps_top #(
     .free_slot_valid     (free_slot_valid[1]),
     .free_slots          (free_slots[1]),
     .slot_take           (slot_take[1]),
-    .second_ahead        (second_ahead[1]),
+    .slot_take_parked    (slot_take_parked[1]),
+    .dec_parked          (dec_parked[1]),
     .beat_valid          (beat_valid[1]),
     .beat_second         (beat_second[1]),
     .beat_slot           (beat_slot[1]),
@@ -308,7 +309,6 @@ module cps_top #(
       .clk                 (clk),
       .rst                 (rst),
       .scan_en             (scan_en),
-      .second_ahead        (second_ahead[s]),
       .beat_valid          (beat_valid[s]),
       .beat_second         (beat_second[s]),
       .beat_slot           (beat_slot[s]),
@@ -322,6 +322,8 @@ module cps_top #(
       .free_slot_valid     (free_slot_valid[s]),
       .free_slots          (free_slots[s]),
       .slot_take           (slot_take[s]),
+      .slot_take_parked    (slot_take_parked[s]),
+      .dec_parked          (dec_parked[s]),
       .mask_load           (mask_load),
       .mask                (mask[s]),
       .dec_valid           (dec_valid[s]),
@@ -342,8 +344,6 @@ module cps_top #(
       .pair_now            (pair_now[s]),
       .pair_port_now       (pair_port_now[s]),
       .line_ready          (line_ready[s]),
-      .pair_port           (pair_port[s]),
-      .skip                (skip[s]),
       .context_read        (context_read[s]),
       .context_window      (context_window[s]),
       .context_base        (context_data[s][41:0]),
@@ -407,8 +407,6 @@ module cps_top #(
     .line_port   (line_port),
     .line_cmd    (line_cmd),
     .take_credit (take_credit[0]),
-    .skip        (skip),
-    .skip_port   (pair_port),
     .credit_ok   (credit_ok[0]),
     .push_valid  (push0_valid),
     .push_first  (push0_first),
@@ -430,8 +428,6 @@ module cps_top #(
     .line_port   (line_port),
     .line_cmd    (line_cmd),
     .take_credit (take_credit[1]),
-    .skip        (skip),
-    .skip_port   (pair_port),
     .credit_ok   (credit_ok[1]),
     .push_valid  (push1_valid),
     .push_first  (push1_first),
