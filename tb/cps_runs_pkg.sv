@@ -1210,7 +1210,10 @@ package cps_runs_pkg;
     // Turns between the stagings let the other staging send k + 1 lines
     // while the k lines ahead in a line's own staging go. A line may see the
     // larger of that and the lines held ahead of it go first, and 3 more for
-    // a line paired before it was eligible, the turn and a margin.
+    // a line paired before it was eligible, the turn and a margin. A pairing
+    // that serves both push ports comes before the turn, so each frame in
+    // which the other staging served the line's port while the line's own
+    // staging served the other port allows one line more.
     localparam int LINE_EXTRA = 3;
 
     // With those lines out, a line starts within 18 cycles with credit, and
@@ -1242,6 +1245,7 @@ package cps_runs_pkg;
       int ahead;
       int own;
       int sent_before;
+      int crossed;
       bit out_ahead;
       int clock;
       bit started;
@@ -1287,7 +1291,7 @@ package cps_runs_pkg;
     // Lines of the port that may go before the line, and the cycles with
     // credit that it may wait once those held ahead of it are out
     function int lines_before(wait_t w);
-      return max_int(w.ahead, 2 * w.own + 1);
+      return max_int(w.ahead, 2 * w.own + 1) + w.crossed;
     endfunction
 
     function int cycles_after(wait_t w);
@@ -1324,8 +1328,10 @@ package cps_runs_pkg;
       int gone [$];
       int oldest [2];
       int usable [2];
+      int started_from [2];
 
       // Count the first beats and mark the lines they start
+      started_from = '{-1, -1};
       for (int p = 0; p < 2; p++) begin
         if (pins.push_valid[p] === 1'b1 && pins.push_first[p] === 1'b1) begin
           logic [47:0] address;
@@ -1335,6 +1341,7 @@ package cps_runs_pkg;
             if (!waits[id].started && waits[id].address == address) begin
               waits[id].started = 1;
               waits[id].start = c;
+              started_from[p] = waits[id].staging;
               break;
             end
           end
@@ -1363,6 +1370,7 @@ package cps_runs_pkg;
               w.ahead = 0;
               w.own = 0;
               w.sent_before = push_count[w.push];
+              w.crossed = 0;
               w.out_ahead = 0;
               w.clock = 0;
               w.started = 0;
@@ -1394,6 +1402,7 @@ package cps_runs_pkg;
           continue;
         end
         if (w.started && w.start != c) continue;
+        if (!w.started && started_from[w.push] >= 0 && started_from[w.push] != w.staging && started_from[1 - w.push] == w.staging) w.crossed++;
         sent = push_count[w.push] - w.sent_before - (w.started ? 1 : 0);
         if (sent >= w.ahead) w.out_ahead = 1;
         if (w.out_ahead && !w.started && usable[w.push] > 0) w.clock++;
@@ -1660,6 +1669,67 @@ package cps_runs_pkg;
       check_equal("lines pushed against lines accepted", pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1],
                   accepted_port[0] + accepted_port[1] - accepted_before[0] - accepted_before[1]);
       expect_status(STATUS_FRAMING + 1, breaks[1]);
+
+      // With every slot in use and a line open, the staging lets a beat in
+      // for the second beat; a first beat that comes instead has no slot
+      // until one frees. Free it earlier and later than its answer.
+      phase("a first beat in place of a second beat with every slot in use, a slot freed 0 to 15 cycles later");
+      begin_answers();
+      accepted_before = accepted_port;
+      pushed_before = pushed_port;
+      fabric_hold[1] = 1;
+      for (int i = 0; i < 400; i++) paste(1, 130);
+      low_cycles = 0;
+      waited = 0;
+      while (low_cycles < 40 && waited < 2000) begin
+        tick();
+        waited++;
+        if (pins.ing_ready[1] === 1'b0 && beats[1].size() > 0) low_cycles++;
+        else low_cycles = 0;
+      end
+      if (low_cycles < 40) fail("ingress 1 never stopped while push 1 was blocked");
+      while (pins.ing_ready[1] === 1'b1) tick();
+      withdrawn = 0;
+      foreach (beats[1][i]) withdrawn += int'(beats[1][i].first);
+      beats[1].delete();
+      first_beats_sent -= withdrawn;
+      for (int delay = 0; delay < 16; delay++) begin
+        int unsigned queued_at;
+        logic [47:0] header;
+
+        // Free one slot, open a line in it and break it at once, then free
+        // the next slot some cycles later and complete the new line
+        fabric_extra[1].push_back(cycle + 1);
+        words = encode_line(random_data());
+        send_beat(1, 1, make_header(OPCODE_PASTE, 130, take_tag(1)), words[3:0]);
+        words = encode_line(random_data());
+        header = make_header(OPCODE_PASTE, 130, take_tag(1));
+        send_beat(1, 1, header, words[3:0]);
+        queued_at = cycle;
+        fabric_extra[1].push_back(queued_at + 12 + delay);
+        waited = 0;
+        while (beats[1].size() > 0 && waited < 200) begin
+          tick();
+          waited++;
+        end
+        if (beats[1].size() > 0) fail($sformatf("ingress 1 took no beat after a slot freed (delay %0d)", delay));
+        send_beat(1, 0, header, words[7:4]);
+        waited = 0;
+        while (beats[1].size() > 0 && waited < 200) begin
+          tick();
+          waited++;
+        end
+        if (beats[1].size() > 0) fail($sformatf("ingress 1 took no second beat of the new line (delay %0d)", delay));
+        tick(20);
+      end
+      fabric_hold[1] = 0;
+      wait_idle(4000);
+      answer_watch = 0;
+      $display("[%0d] %0d pastes timed, %0d contended", cycle, answers_timed, answers_contended);
+      check_equal("breaks on ingress 1 with a slot freed late", breaks[1], 16);
+      check_equal("lines pushed against lines accepted with a slot freed late",
+                  pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1],
+                  accepted_port[0] + accepted_port[1] - accepted_before[0] - accepted_before[1]);
     endtask
 
     // ------------------------------------------------------------------
