@@ -178,13 +178,14 @@ signoff-meco: own-checks-meco handoff-meco
 	  --title "Sign-off of the metal-only change, commit $(SIGNOFF_COMMIT)" > $(BUILD)/signoff/summary_meco.rst; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff/summary_meco.rst; exit $$status
 
-# Release 1.1's faster grade, rebuilt without spares, against its delivered views
+# Release 1.1's faster grade, rebuilt without spares, against its delivered
+# views. It holds only at commit 0e41c39, whose RTL that grade was built from,
+# so no level of this tree runs it.
 signoff-fast11: fast11-check
 
-# Every level, or those that SIGNOFF_LEVELS names (eco, frozen, fast, meco, and
-# fast11, the rebuild of release 1.1's faster grade); each is
-# run even if another fails, and the target fails if any does
-SIGNOFF_LEVELS ?= eco frozen fast meco fast11
+# Every level, or those that SIGNOFF_LEVELS names (eco, frozen, fast, meco);
+# each is run even if another fails, and the target fails if any does
+SIGNOFF_LEVELS ?= eco frozen fast meco
 signoff:
 	@status=0; \
 	  for level in $(SIGNOFF_LEVELS); do \
