@@ -769,7 +769,9 @@ stand in for it: an AO22 for an AND2 and an AOI21 for a NAND2.
 
 A cluster has 26 combinational spares. A spare counts as within reach of
 its logic up to 30 um in a straight line, a wire of about 10 ps at SS on the
-800 ps paths. Each unit instance needs twice the fix, 200 combinational
+800 ps paths. For a spare that a change uses, the distance counts from the
+box around the pins that it connects, since a cell whose pins lie far apart
+is far from their centre wherever it sits. Each unit instance needs twice the fix, 200 combinational
 spares, within reach of its median flop, and one whole fix, 100, within
 reach of its tenth-percentile flop, so that a fix finds its spares near any
 part of the unit and not only in its centre. The clusters of a unit are

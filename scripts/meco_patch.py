@@ -389,7 +389,7 @@ def main():
     parser.add_argument("--registers", required=True, help="list of the registers that the change alters")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True)
-    parser.add_argument("--reach", type=float, required=True, help="most distance from a spare to its logic, um")
+    parser.add_argument("--reach", type=float, required=True, help="most distance from a spare to the box around the pins it connects, um")
     parser.add_argument("--scan-outputs", default="scan_out", help="outputs that scan stitching drives")
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
     parser.add_argument("--report", required=True, help="report to write")
@@ -569,6 +569,7 @@ def main():
         used = {}
         mappings = {}
         distances = {}
+        reaches = {}
         taken = set()
         for name in order:
             master = patch[name][0]
@@ -583,6 +584,7 @@ def main():
             if not spots:
                 raise CheckError(f"patch cell {name} has no place to aim at")
             aim[name] = (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
+            box = (min(x for x, _ in spots), min(y for _, y in spots), max(x for x, _ in spots), max(y for _, y in spots))
             best = None
             for spare_master, mapping in forms[master]:
                 # A spare of another master, its other inputs left tied low, counts 2 um further
@@ -596,11 +598,17 @@ def main():
             if best is None:
                 raise CheckError(f"no free spare can take patch cell {name} ({master})")
             _, distance, spare, mapping = best
+            # The reach counts from the box around the pins that the spare
+            # connects, since a cell whose pins lie far apart is far from its
+            # aim wherever it sits
+            x, y = places[spare]
+            outside = max(0.0, box[0] - x, x - box[2]) + max(0.0, box[1] - y, y - box[3])
             used[name] = spare
             mappings[name] = mapping
             distances[name] = distance
+            reaches[name] = outside
             taken.add(spare)
-        far = [name for name in patch if distances[name] > args.reach]
+        far = [name for name in patch if reaches[name] > args.reach]
 
         # Write the edits: each used spare's pins onto its nets, and each
         # changed register's D onto the patch
@@ -645,12 +653,14 @@ def main():
                 handle.write(f"unit {unit} {count}\n")
             handle.write(f"distance_max_um {max(distances.values()):.1f}\n")
             handle.write(f"distance_mean_um {sum(distances.values()) / len(distances):.1f}\n")
+            handle.write(f"outside_max_um {max(reaches.values()):.1f}\n")
             for name in order:
                 handle.write(f"spare {used[name]} {start.cells[used[name]][0]} for {patch[name][0]} {distances[name]:.1f} "
-                             f"{aim[name][0]:.1f} {aim[name][1]:.1f}\n")
+                             f"{aim[name][0]:.1f} {aim[name][1]:.1f} {reaches[name]:.1f}\n")
         say(f"{len(patch)} spares used: " + ", ".join(f"{count} {master.split('_')[0]}" for master, count in sorted(by_master.items())))
         say(f"by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items())))
         say(f"distance from the aim: at most {max(distances.values()):.1f} um, mean {sum(distances.values()) / len(distances):.1f} um")
+        say(f"distance outside the box of a spare's connections: at most {max(reaches.values()):.1f} um")
         if far:
             raise CheckError(f"{len(far)} spares lie beyond the reach of {args.reach} um, such as {used[far[0]]}")
         say(f"edits written to {args.edits} in {time.time() - began:.0f} s")
