@@ -604,9 +604,9 @@ module cps_staging #(
   end
 
   // Decisions. A line whose header left before it had a slot gets its
-  // decision when both are known: at once if its slot came first, with its
-  // slot take if the decision came first, or in the next cycle when a reply
-  // release holds the bus.
+  // decision once both are known: at once if its slot came first, else in
+  // the first cycle after its slot take without another decision or a reply
+  // release.
   logic        decision_valid;
   logic        decision_accept;
   logic [1:0]  decision_kind;
@@ -621,17 +621,13 @@ module cps_staging #(
   logic [15:0] parked_index_q;
   logic        parked_slot_valid_q;
   logic [6:0]  parked_slot_q;
-  logic        parked_slot_known;
-  logic [6:0]  parked_slot;
   logic        apply_direct;
   logic        apply_stored;
   logic        store_parked;
 
-  assign parked_slot_known = parked_slot_valid_q | slot_take_parked;
-  assign parked_slot = parked_slot_valid_q ? parked_slot_q : free_slot;
-  assign apply_direct = dec_valid & dec_parked & parked_slot_known;
-  assign store_parked = dec_valid & dec_parked & !parked_slot_known;
-  assign apply_stored = parked_decision_q & parked_slot_known & !dec_valid & !(REPLY_PORT && reply_release);
+  assign apply_direct = dec_valid & dec_parked & parked_slot_valid_q;
+  assign store_parked = dec_valid & dec_parked & !parked_slot_valid_q;
+  assign apply_stored = parked_decision_q & parked_slot_valid_q & !dec_valid & !(REPLY_PORT && reply_release);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -666,7 +662,7 @@ module cps_staging #(
   assign decision_valid = (dec_valid & !dec_parked) | apply_direct | apply_stored;
   assign decision_accept = apply_stored ? parked_accept_q : dec_accept;
   assign decision_kind = apply_stored ? parked_kind_q : dec_kind;
-  assign decision_slot = (apply_direct | apply_stored) ? parked_slot : dec_slot;
+  assign decision_slot = (apply_direct | apply_stored) ? parked_slot_q : dec_slot;
   assign decision_window = apply_stored ? parked_window_q : dec_window;
   assign decision_index = apply_stored ? parked_index_q : dec_index;
   assign decision_hold = !apply_stored & dec_hold;
@@ -780,9 +776,7 @@ module cps_staging #(
       end else begin
         case (state_q[i])
           SLOT_FREE: begin
-            if (take_hits[i] & dec_hit) begin
-              state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : SLOT_OPEN_DROPPED;
-            end else if (take_hits[i]) begin
+            if (take_hits[i]) begin
               state_q[i] <= SLOT_OPEN;
             end
           end
@@ -951,13 +945,20 @@ module cps_staging #(
 
   // Lines ready for each push port, oldest first, as a list linked through
   // the slots. At most two lines become ready in a cycle: one at its close
-  // and one at its decision or reply release, which never meet.
+  // and one at its decision or reply release, which never meet. They join
+  // their lists a cycle later.
   logic       first_ready;
   logic [6:0] first_slot;
   logic       first_port;
   logic       second_ready;
   logic [6:0] second_slot;
   logic       second_port;
+  logic       first_ready_q;
+  logic [6:0] first_slot_q;
+  logic       first_port_q;
+  logic       second_ready_q;
+  logic [6:0] second_slot_q;
+  logic       second_port_q;
   logic [1:0] link_write;
   logic [6:0] link_address [2];
   logic [6:0] link_slot [2];
@@ -973,6 +974,23 @@ module cps_staging #(
   assign second_slot = (REPLY_PORT && reply_release) ? reply_slot : decision_slot;
   assign second_port = (REPLY_PORT && reply_release) ? reply_address[0] : decision_index[0];
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first_ready_q <= 1'b0;
+      second_ready_q <= 1'b0;
+    end else begin
+      first_ready_q <= first_ready;
+      second_ready_q <= second_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_slot_q <= first_slot;
+    first_port_q <= first_port;
+    second_slot_q <= second_slot;
+    second_port_q <= second_port;
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_list
     assign list_pop[p] = pick & (pair_port_now == (p == 1));
     assign list_single[p] = listed_q[p] & head_q[p] == tail_q[p];
@@ -983,17 +1001,17 @@ module cps_staging #(
   // Link the first line behind its list's tail, and the second behind its
   // own list's tail or behind the first line
   always_comb begin
-    link_write[0] = first_ready & !empty_after_pop[first_port];
-    link_address[0] = tail_q[first_port];
-    link_slot[0] = first_slot;
-    if (second_ready & first_ready & second_port == first_port) begin
+    link_write[0] = first_ready_q & !empty_after_pop[first_port_q];
+    link_address[0] = tail_q[first_port_q];
+    link_slot[0] = first_slot_q;
+    if (second_ready_q & first_ready_q & second_port_q == first_port_q) begin
       link_write[1] = 1'b1;
-      link_address[1] = first_slot;
+      link_address[1] = first_slot_q;
     end else begin
-      link_write[1] = second_ready & !empty_after_pop[second_port];
-      link_address[1] = tail_q[second_port];
+      link_write[1] = second_ready_q & !empty_after_pop[second_port_q];
+      link_address[1] = tail_q[second_port_q];
     end
-    link_slot[1] = second_slot;
+    link_slot[1] = second_slot_q;
   end
 
   cps_decoder u_link_first_hits (
@@ -1012,8 +1030,8 @@ module cps_staging #(
     logic first_here;
     logic second_here;
 
-    assign first_here = first_ready & first_port == (p == 1);
-    assign second_here = second_ready & second_port == (p == 1);
+    assign first_here = first_ready_q & first_port_q == (p == 1);
+    assign second_here = second_ready_q & second_port_q == (p == 1);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1025,14 +1043,14 @@ module cps_staging #(
 
     always_ff @(posedge clk) begin
       if (empty_after_pop[p]) begin
-        head_q[p] <= first_here ? first_slot : second_slot;
+        head_q[p] <= first_here ? first_slot_q : second_slot_q;
       end else begin
         head_q[p] <= head_after_pop[p];
       end
       if (second_here) begin
-        tail_q[p] <= second_slot;
+        tail_q[p] <= second_slot_q;
       end else if (first_here) begin
-        tail_q[p] <= first_slot;
+        tail_q[p] <= first_slot_q;
       end
     end
   end
