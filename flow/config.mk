@@ -35,8 +35,10 @@ export ADDITIONAL_LIBS = $(call CPS_GATE_LIB,SS) $(CPS_MACRO_LIBS)
 # macros (12,411.7 and 15,511.9 um2 in the floorplan's count) need a core of
 # 52,686 um2 at 53%. A die of twice its height with the core 1.08 um inside
 # it (four rows) gives a core of 6,030 sites by 599 rows, 325.62 x 161.73 um,
-# and a die of 327.78 x 163.89 um. flow/outline.tcl reports the derivation.
+# and a die of 327.78 x 163.89 um. flow/outline.tcl reports the fill of the
+# current netlist, which must stay below the placement density.
 export CPS_UTILIZATION     = 53
+export CPS_FROZEN_AREA     = 27923.6
 export CPS_ASPECT          = 2
 export DIE_AREA            = 0 0 327.78 163.89
 export CORE_AREA           = 1.08 1.08 326.70 162.81

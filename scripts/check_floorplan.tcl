@@ -53,12 +53,21 @@ if {![regexp {cell area\s+([\d.]+)} $text -> cell_area] || ![regexp {macro area\
   set cell_area 0.0
   set macro_area 0.0
 }
-set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+# The outline holds the frozen netlist at the planned utilization; a later
+# netlist in the same outline must leave the placer room
+set frozen [expr {100.0 * [dict get $settings CPS_FROZEN_AREA] / $core_area}]
 set target [dict get $settings CPS_UTILIZATION]
-if {abs($start - $target) > 0.5} {
-  failed "synthesized cells and macros fill [format %.1f $start]% of the core, not $target%"
+if {abs($frozen - $target) > 0.5} {
+  failed "the frozen netlist's cells and macros fill [format %.1f $frozen]% of the core, not $target%"
 } else {
-  passed "synthesized cells and macros fill [format %.1f $start]% of the core"
+  passed "the frozen netlist's cells and macros fill [format %.1f $frozen]% of the core"
+}
+set start [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set density [expr {100.0 * [dict get $settings PLACE_DENSITY]}]
+if {$start >= $density} {
+  failed "synthesized cells and macros fill [format %.1f $start]% of the core, the placement density is [format %.0f $density]%"
+} else {
+  passed "synthesized cells and macros fill [format %.1f $start]% of the core, below the placement density of [format %.0f $density]%"
 }
 
 # Utilization now, cells, taps and macros over the core; fill cells are room
