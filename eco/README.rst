@@ -225,6 +225,22 @@ cell added in front of ``u_config.value_q[3]``, and fails on a copy with
 one cell of ingress 1's check path given another threshold voltage. These
 runs use the list without its ``new`` registers, which L6 lacks.
 
+The ECO on L7
+~~~~~~~~~~~~~
+
+The ECO database of the mended RTL (E2, ``make eco`` on layout L7) is made
+by the same procedure as the 1.0 ECO, and the check fails on it in 13 s:
+
+::
+
+    eco_cone_check: FAIL 2170 of 5964 differences lie outside the cones of 496 changed registers [13 s]
+
+Most of the differences outside lie in staging 0 (435 cells added, 119
+removed, 252 pins) and the two ingress ports (305 cells added, 499 pins),
+where the fresh synthesis of the patched RTL built logic anew that the late
+change does not touch. E2 is not signed off until its netlist update keeps
+to the cones.
+
 Metal-only change
 -----------------
 

@@ -12,28 +12,50 @@ a faster grade at 1.25 GHz (800 ps) in the same outline and pins.
 
 ![Routed layout of the ECO database, its 16 macros by function over the standard-cell density](doc/layout_eco.png)
 
-*The ECO database, the one to integrate, drawn without its routing from its
-routed DEF by `scripts/pictures.py` (`make pictures
-PICTURES_DEF=build/flow/eco_export/6_final.def`); layout L6 of the frozen
-RTL, from which it was made, is in [doc/layout.png](doc/layout.png), and
-the faster grade in [doc/layout_fast.png](doc/layout_fast.png).*
+*The ECO database E2, drawn without its routing from its routed DEF by
+`scripts/pictures.py` (`make pictures
+PICTURES_DEF=build/flow/eco_export/6_final.def`); layout L7 of the frozen
+RTL, from which it is made, is in [doc/layout.png](doc/layout.png), and the
+faster grade with spares in
+[doc/layout_fast_spares.png](doc/layout_fast_spares.png).*
+
+## Port faults mended
+
+The RTL of every level is mended at commit 34c9141 for three rules of the
+interface specification that failed at the ports: a staged line could be
+skipped by the staging's read schedule and wait without bound, a first beat
+let in with no free slot was answered late, and a CONFIG broken by another
+CONFIG's first beat stopped port 0. Bench runs `line_wait`, `full_break` and
+`config_break` check them and pass at every level, and the four databases
+are built again from that RTL by their own scripts
+([runs/10_port_faults.rst](runs/10_port_faults.rst)):
+
+| Database | Level | Built by | Flow figures |
+|---|---|---|---|
+| L7, the frozen RTL, 888 ps | `cps` | `make gds` | setup +32.0 ps, hold +8.1 ps, 109,243 cells |
+| E2, L7 with the late change, 888 ps | `cps_eco` | `make eco` on L7 | setup +0.6 ps, hold +8.1 ps after routed repair; 17 start cells moved, 2,595 added |
+| F4, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +24.4 ps, hold +10.4 ps, 120,079 cells, 3,920 of them spares |
+| M4, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F4 | 97 spares rewired, 197 nets routed again, base layers unchanged |
+
+The databases are not yet signed off; see Status below.
 
 ## Release 1.2
 
-Release 1.2 puts 134 clusters of spare cells (3,752 cells) into the faster
+Release 1.2 is built from commit 0e41c39, with the RTL before the mends
+above. It puts 134 clusters of spare cells (3,752 cells) into the faster
 grade's base layers and proves them with a first metal-only change. Level
-`cps_fast` is now the faster grade with spares; release 1.1's faster grade
+`cps_fast` became the faster grade with spares; release 1.1's faster grade
 without them stays buildable (`make fast-gds FAST_SPARES=0`, in
-`build/fast11`), and `make signoff` rebuilds it and compares its views with
-those delivered in `views/cps_fast_1.1`. The delivered base of `cps_fast` is
-recorded in `views/cps_fast/base_layers.txt`. The new level `cps_meco`
+`build/fast11`), and at commit 0e41c39 `make signoff` rebuilt it and
+compared its views with those delivered in `views/cps_fast_1.1`
+(`make signoff-fast11`, which holds at that commit only). The delivered
+base of `cps_fast` is recorded in `views/cps_fast/base_layers.txt`, now
+that of F4. The new level `cps_meco`
 clears the drop counters on read (interface specification, Cleared on
 read) by a metal-only ECO on the routed `cps_fast`: 95 spares rewired, 186
 nets routed again, no cell added, removed, moved or resized, and only M2 to
 M7 and V1 to V6 changed ([runs/09_metal_only_change.rst](runs/09_metal_only_change.rst)).
-The faster grade with spares is drawn in
-[doc/layout_fast_spares.png](doc/layout_fast_spares.png), and the change,
-with the spares that it uses marked, in [doc/layout_meco.png](doc/layout_meco.png).
+The pictures in `doc/` now show the layouts of the mended RTL.
 
 Release 1.2's development sign-off runs, each a whole `signoff run` with 8
 jobs, on the layouts that `make fast-gds` and `make meco` build from commit
@@ -55,8 +77,9 @@ release 1.1's faster grade are as released:
 | Change | | 2,527 cells added, 249 removed, 5,525 nets rerouted | 134 spare clusters added to release 1.1's flow | 95 spares rewired, 0 cells added, removed, moved or resized, 186 nets rerouted; M2 to M7 and V1 to V6 changed (run M1) |
 | Delivered views | `views/cps` | `views/cps_eco` | `views/cps_fast`, base record `views/cps_fast/base_layers.txt`; release 1.1's in `views/cps_fast_1.1`, rebuilt equal by `make fast11-check` (R3F) | `views/cps_meco` |
 
-Spare capacity of each unit instance, from the floorplan and scan check on
-the layout of run S13: combinational spares within 30 um of the unit's flops
+Spare capacity of each unit instance in release 1.2, from the floorplan and
+scan check on the layout of run S13 (F4 has 28 clusters in staging 1, nine
+in ingress 1 and seven in push 1): combinational spares within 30 um of the unit's flops
 at the tenth percentile and the median, against the plan's 100 and 200 (plan,
 Spare cells):
 
@@ -92,9 +115,8 @@ own check passing and run S13's figures again, and release 1.1's faster
 grade rebuilt without spares gave its six delivered views (`make
 fast11-check`, 9,102 s in all). The run of `cps_eco` is still to be made. The development runs above passed, every own check passes on both new
 layouts, and faults-only runs caught every planted fault of `cps_fast` and
-`cps_meco` (runs FT1 and FT2, ten each). The open items are in
-`tb/pending`: the bench runs `line_wait`, `full_break` and `config_break`,
-which the RTL doesn't pass yet.
+`cps_meco` (runs FT1 and FT2, ten each). At that commit `signoff/pending`
+was empty.
 
 Closed in release 1.2:
 
@@ -135,8 +157,8 @@ Open in release 1.2, besides the items of release 1.1 below:
 
 ## Release 1.1
 
-Release 1.1 adds the faster grade, `cps_fast`: the current function (the
-frozen RTL with the late change) at 1.25 GHz as a drop-in replacement for
+Release 1.1 adds the faster grade, `cps_fast`: the function of the time
+(the frozen RTL with the late change) at 1.25 GHz as a drop-in replacement for
 layout L6, with L6's die, outline, signal pins, pin order file and M8 and M9
 supply straps. It is a new layout from the late change's patched sources by
 the frozen flow with the faster clock; no RTL, floorplan or clock-tree change
@@ -164,120 +186,82 @@ again, so the table below names both runs. CI passed on commit 6fafba7 in
 
 ## Targets and results
 
-The RTL is frozen at commit 48920bf; from then on an RTL change needs a
+The RTL was frozen at commit 48920bf; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-outline was fixed from the frozen netlist in commit 3e97a1d. Layout L6 is
-built from the frozen RTL with the scan chains stitched in clock-tree leaf
-order (commit 7db76cf). The ECO database is L6 with the late change (returns
-to disabled windows dropped and counted), made by `make eco` on the routed
-L6. The faster grade is built by `make fast-gds` from the same patched RTL
-at 800 ps. Flow figures are from the flow's final reports of the same run.
-Slack on paths through the SRAMs and register files is an estimate, because
-the kit gives them typical timing views only; power and IR drop are
-estimates too, with the macros' power taken from the specification (scaled
-by 888/800 for the faster grade).
+mends of commits 8017df8 and 34c9141 name the failing bench runs
+`line_wait`, `full_break` and `config_break`. The outline was fixed from
+the frozen netlist in commit 3e97a1d and is kept. Layout L7 is built from
+the mended frozen RTL with the scan chains stitched in clock-tree leaf
+order. The ECO database E2 is L7 with the late change (returns to disabled
+windows dropped and counted), made by `make eco` on the routed L7. The
+faster grade F4 is built by `make fast-gds` from the same patched RTL at
+800 ps with spares, and M4 is the metal-only change on it. Flow figures are
+from the flow's final reports, and own checks from `make own-checks`,
+`own-checks-eco` and `own-checks-fast`. Slack on paths through the SRAMs
+and register files is an estimate, because the kit gives them typical
+timing views only; power and IR drop are estimates too, with the macros'
+power taken from the specification (scaled by 888/800 for the faster
+grade).
 
-| Target | Limit | L6, frozen RTL, 888 ps (runs R1F and R2L) | ECO database, 888 ps (runs R1E and R2E) | Faster grade, 800 ps (runs S11 and R2F) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in release run R2L (31 passed, 3 N/A, 5 planted faults caught); own checks all pass | SIGNOFF PASS in release run R2E (32 passed, 2 N/A, 7 planted faults caught); own checks all pass | SIGNOFF PASS in release run R2F (32 passed, 2 N/A, 7 planted faults caught); own checks all pass |
-| Throughput | 1 line per cycle (100%) | 100.0% | 100.0% | 100.0% |
-| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run | the same | the same RTL as the ECO database |
-| Credits never negative, return usable next cycle | | asserted in every bench run | the same | the same |
-| Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops`, 15 of 15 bench items | the same, 15 of 15 bench items |
-| Size | about 48,000 instances | 79,636 cells at synthesis; 96,705 standard cells placed, 7,307 of them hold buffers | 80,284 cells at synthesis; 99,046 placed (2,527 added, 249 removed), 7,900 hold buffers | 82,049 cells at synthesis; 100,961 placed, 7,668 hold buffers |
-| Setup, SS, func | 0 ps | +42.5 ps in the flow; +44.6 ps in sign-off | +8.4 ps in the flow; +19.0 ps in sign-off | +29.0 ps in the flow; +23.0 ps in sign-off |
-| Hold, FF | 0 ps | +6.3 ps in the flow; +5.4 ps in sign-off | +10.4 ps in the flow; +10.0 ps in sign-off | +5.1 ps in the flow; +3.0 ps in sign-off |
-| Sign-off slack, func and shift, SS/TT/FF | 0 ps | passed, 36 of 36 items | passed, 36 of 36 items | passed, 36 of 36 items |
-| Constraints and clocks | every endpoint timed, every exception with a reason | passed; 90,114 endpoints timed, 2 exceptions, none excepting an endpoint | passed; 90,402 endpoints timed, 2 exceptions, none excepting an endpoint | passed; 90,402 endpoints timed, 2 exceptions, none excepting an endpoint |
-| Port flops against the mean clock arrival | 5% of the period | 10.8 ps of 44 ps in sign-off; own check passes | 12.5 ps of 44 ps; own check passes | 16.1 ps of 40 ps; own check passes |
-| SLVT share | at most 32% | 1.2% of cells | 1.9% of cells | 7.9% of cells |
-| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um (53,719.9 um2), core filled to 53.0% by the frozen netlist | the same outline; sign-off's frozen check and the own check find every macro and pin in place | the same outline, pins and pin order in sign-off's frozen check; the own check finds every signal pin and the M8 and M9 supply straps as in L6 |
-| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,503 signal pins; pin order file identical | the same |
-| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% | VDD 1.76%, VSS 1.49% | VDD 1.95%, VSS 1.66% |
-| DRC, LVS | no error beyond a stock block's | DRC passed on the 113 of 561 windows that the command draws; LVS passed | the same | the same |
-| Routing | no violation | 0 violations, opens or shorts | 0 violations, opens or shorts | 0 violations, opens or shorts |
-| Power | | 143.3 mW on the workload, TT | 143.2 mW on the workload, TT | 157.9 mW on the workload, TT |
-| Coverage | 90% lines and branches | 100% lines, 99.0% branches | 100% lines (773 of 773), 99.0% branches (299 of 302) | 100% lines (773 of 773), 99.0% branches (299 of 302) in runs S11 and R2F, on the late change's RTL |
-| Mutants | 85% of all, 70% in control | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) | 90% (27 of 30) and 100% (20 of 20) in runs S11 and R2F |
-| Delivered views | equal to a fresh build | `views/cps`, `rebuilt` 6 of 6 items | `views/cps_eco`, `rebuilt` 6 of 6 items | `views/cps_fast`, `rebuilt` 6 of 6 items |
-| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 1 moved, 2,527 added, 249 removed, 5,525 nets rerouted; goals 6 of 6 | |
+| Target | Limit | L7, frozen RTL, 888 ps | E2, ECO database, 888 ps | F4, faster grade, 800 ps | M4, cleared on read, 800 ps |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS, own checks pass | TARGET_SIGNOFF_L7 | TARGET_SIGNOFF_E2 | TARGET_SIGNOFF_F4 | TARGET_SIGNOFF_M4 |
+| Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E2 | 100.0% |
+| Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
+| Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow | the same | the same | the same |
+| Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops` | the same | the same, cleared on read |
+| Size | about 48,000 instances | 90,694 cells at synthesis; 109,243 placed, 7,323 of them hold buffers | 90,984 at synthesis; 111,538 placed, 7,480 hold buffers | 94,004 at synthesis; 120,079 placed, 3,920 spares, 10,115 hold buffers | the same cells, in the same places |
+| Setup, SS, func | 0 ps | +32.0 ps in the flow | +0.6 ps in the flow | +24.4 ps in the flow | +24.4 ps in the flow |
+| Hold, FF | 0 ps | +8.1 ps in the flow | +8.1 ps in the flow | +10.4 ps in the flow | +10.4 ps in the flow |
+| Port flops against the mean clock arrival | 5% of the period | 12.4 ps of 44.4 ps (own check) | 12.2 ps of 44.4 ps | 9.9 ps of 40 ps | the same clock tree |
+| SLVT share | at most 32% | 2.4% of cells | 3.1% of cells | 3.0% of cells | the same |
+| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um; the frozen netlist fills the core to 53.0% and the mended one to 57.0% (floorplan check) | the same outline, macros and pins as L7 | the same outline, pins and supply straps as L7 | the same |
+| Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,503 signal pins; pin order file identical | the same | the same |
+| Routing | no violation | 0 violations in the flow's route | 0 | 0 | 0 |
+| Coverage | 90% lines and branches | 98.8% lines, 97.0% branches (sign-off's coverage check, commit 4c52952) | | | |
+| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20), commit 8017df8 | | | |
+| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | missed: 17 start cells moved, 2,595 added | | 0 cells added, removed, moved or resized; 197 nets rerouted (at most 250) |
 
-The hold buffer counts are from the final netlists of L6, the ECO and the
-faster grade (runs L6, E1 and F1, [runs/06_hold_buffers.rst](runs/06_hold_buffers.rst),
-[runs/07_eco_late_change.rst](runs/07_eco_late_change.rst) and
-[runs/08_faster_grade.rst](runs/08_faster_grade.rst)); the cell count
-of L6 is broken down in [runs/00_cell_count.rst](runs/00_cell_count.rst).
-The before-and-after table of L6 and the ECO, by mode and corner, is in
-[runs/signoff_compare.rst](runs/signoff_compare.rst), and that of L6 and
-the faster grade in the faster grade's run record.
+The figures of releases 1.0, 1.1 and 1.2, built from the RTL before the
+mends, are in their sections below and in the run records.
 
 ## Status
 
-Every database is **signed off** in the release runs of release 1.1 on
-commit 6fafba7, with an empty `signoff/pending`:
-
-- The faster grade is **signed off** in release run R2F on commit 6fafba7
-  (SIGNOFF PASS for `cps_fast`, 32 checks passed; not applicable: antenna,
-  levels), with its own checks passing: floorplan and scan, SLVT share,
-  port-flop skew, scan shift through the 16 chains, four-state reset, and
-  its signal pins and supply straps against L6. Its seven planted faults
-  were caught, and its figures are those of record run S11.
-- The ECO database is **signed off** again in release run R2E on commit
-  6fafba7 (SIGNOFF PASS for `cps_eco`, 32 checks passed; not applicable:
-  antenna, levels), with the figures of release 1.0, its delivered views
-  rebuilt and its seven planted faults caught; every own check passes.
-- Layout L6 is **signed off** again in release run R2L on commit 6fafba7
-  (SIGNOFF PASS for `cps`, 31 checks passed; not applicable: frozen,
-  antenna, levels), with the figures of release 1.0, its delivered views
-  rebuilt and its five planted faults caught; every own check passes.
-
-Closed in release 1.1: the hand-off views are delivered and rebuilt at
-every level, each own check has a planted fault, and the hold buffers of L6
-at functional D pins are traced ([runs/06_hold_buffers.rst](runs/06_hold_buffers.rst),
-Hold buffers at functional D pins): 1,408 sit on register paths whose
-capture clock arrives later, 1,651 on ingress and credit input paths, and
-none on a short path or behind a macro; the 647 more than in L5 are extra
-buffers from the repair after global route on the same paths.
+No database of the mended RTL is signed off yet. Each needs a whole
+sign-off run with `--record` for its new figures and then its release run,
+one clean checkout of one commit per level with `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`.
+`tb/pending` is empty, and the lock check passes.
 
 Open:
 
-- The ECO reached into frozen logic that the late change does not touch.
-  Its netlist update rebuilt, among others, ingress 1's check-bit decode,
-  putting three inverters and an XNOR (`eco22861`, `eco22862`, `eco23744`,
-  `eco23745`) on the path from `u_ingress1.data_q[62]` to
-  `u_ingress1.beat_check[0]`, and the ECO database's worst setup at SS fell
-  from +44.6 to +19.0 ps. `make eco-cone-check` compares the two netlists
-  and finds 3,311 of 6,287 differences outside the fan-in cones of the
-  registers that the change alters. The next ECO must limit the netlist
-  update to those cones and pass that check ([eco/README.rst](eco/README.rst),
-  Scope of the netlist update); the 1.0 ECO database stays as released.
-- Hold repair leaves more buffers than it needs on L6's register paths: 667
-  of the 925 paths with a later capture clock would meet the 5 ps margin
-  without theirs, and 30 of the buffers sit on setup paths that 800 ps would
-  fail in L6's layout. The faster grade, a new layout, met setup with them.
-- The faster grade's hold margin is small: +3.0 ps at FF in sign-off, into a
-  data macro's write data, whose inputs need 50 ps of hold.
-- DRC has been judged only on the 113 of 561 windows that the command draws,
-  in each database.
-- The cell count is well above the plan's 48,000 instances (79,636 cells at
-  synthesis, 80,284 with the late change and 82,049 for the faster grade);
-  no unit or macro was cut.
+- The ECO database E2 misses the ECO goal of at most 10 moved start cells
+  (17), and `make eco-cone-check` fails on it (2,170 of 5,964 differences
+  outside the cones of the changed registers), since the ECO still takes in
+  the whole patched synthesis. It needs a netlist update limited to those
+  cones ([eco/README.rst](eco/README.rst), Scope of the netlist update)
+  before it can be signed off.
+- The bench reaches neither a read packet decided while its line still
+  waits in the staging's write queue nor a parked first beat whose header is
+  still queued when its slot frees.
+- Four mutants survive the bench, 26 of 30 being caught, at the bar: a bit
+  of staging 0's free-slot round robin and one of its first-one tree, bank
+  0's read enable and bank 1's pending bit. None of them shows at the ports
+  within the bench's runs.
+- DRC has been judged only on the 113 of 561 windows that the command draws.
+- The cell count is well above the plan's 48,000 instances (90,694 cells at
+  synthesis for L7, 94,004 for the faster grade); no unit or macro was cut.
 - The bench's reference model has no drain of held returns before a context
-  write. When a drain runs before a packet that disables a window and raises
-  its FIFO size, with the count and the held returns above the old size,
-  the RTL clamps at the old size, as the specification allows, and the model
-  would not (in a worked example it predicts 75 where the RTL gives 69). The
-  run `drops` sends no such packet, and it checks the fold boundary between
-  cycles r - 6 and r - 5 of a disable only through totals
-  ([runs/07_eco_late_change.rst](runs/07_eco_late_change.rst), Weaknesses of
-  the bench for the late change).
-- Three mutants survive the bench in each level's run, 27 of 30 being
-  caught: a staging push port's round-robin pointer bit, bank 0's read
-  enable and bank 1's pending bit (run S11 lists them). None of them shows
-  at the ports within the bench's runs.
+  write ([runs/07_eco_late_change.rst](runs/07_eco_late_change.rst),
+  Weaknesses of the bench for the late change).
+- Hold repair's surplus buffers were traced on L6 only
+  ([runs/06_hold_buffers.rst](runs/06_hold_buffers.rst)).
+- The metal-only script has no hold fix; none was needed in M1 or M4.
 - Slack on paths through the macros, power and IR drop are estimates: the
   kit's SRAMs and register files have typical timing views and no power
   model ([doc/integration.rst](doc/integration.rst), Estimates).
+- Release 1.2 was never signed off as a release: its run of `cps_eco` on
+  commit 0e41c39 was not made.
 
 ## Release 1.0
 
@@ -331,11 +315,11 @@ the port flops' clock arrival, `make path-groups` for the setup endpoints
 by path group, and `make scan-check` and `make reset-check` on a layout
 netlist. `make fast-TARGET` runs any of these flow targets on the faster
 grade, in `build/fast`. `make eco` builds the ECO database from the final
-layout, and `make eco-cone-check` compares its netlist with L6's outside the
-changed registers' fan-in cones.
+layout, and `make eco-cone-check` compares its netlist with the frozen
+layout's outside the changed registers' fan-in cones.
 
-`make fast-gds FAST_SPARES=0` builds release 1.1's faster grade, without
-spares, in `build/fast11`. `make meco` makes the metal-only change on the
+`make fast-gds FAST_SPARES=0` builds the faster grade without spares, as
+release 1.1 had it, in `build/fast11`. `make meco` makes the metal-only change on the
 routed faster grade: it stops unless the start's base layers equal
 `views/cps_fast/base_layers.txt` (`make base-record` writes that record),
 synthesizes the patched RTL onto the spares' masters, maps the changed
@@ -354,11 +338,12 @@ the spare plan; for the metal-only change its base against the record and
 its netlist changes against the changed registers' cones), writes its
 hand-off views and runs the whole sign-off: `make signoff-eco`,
 `make signoff-frozen`, `make signoff-fast` and `make signoff-meco`, each
-with a summary in `build/signoff/`. It also rebuilds release 1.1's faster
-grade and compares its views with `views/cps_fast_1.1`
-(`make signoff-fast11`). `SIGNOFF_LEVELS` selects the levels (default
-`eco frozen fast meco fast11`), and `SIGNOFF_FLAGS=--release` or `--record` is passed
-to each run. A level takes about 50 to 80 minutes with `SIGNOFF_JOBS=8`.
+with a summary in `build/signoff/`. At commit 0e41c39, the last whose RTL
+builds it, `make signoff-fast11` rebuilds release 1.1's faster grade and
+compares its views with `views/cps_fast_1.1`. `SIGNOFF_LEVELS` selects the levels (default `eco frozen fast
+meco`), and `SIGNOFF_FLAGS=--release` or `--record` is passed to each run.
+A level takes one to two and a half hours with `SIGNOFF_JOBS=8`, as the
+machine's speed allows.
 `make handoff` writes the hand-off views of the four databases to
 `build/flow/handoff`, `build/flow/handoff_eco`, `build/fast/handoff` and
 `build/fast/handoff_meco`:
