@@ -8,19 +8,22 @@ in the Alliston-CPS interface specification.
 Which database
 --------------
 
-Three databases are built from this repository. Layout L6 is the frozen
-design (RTL of commit 48920bf). The ECO database is L6 with the late change,
-which drops credit returns to disabled windows and counts them in status
-counters 12 to 15 (interface specification, After the late change). Both
-have the same outline, pins, pin order, macro places and power grid, and
-both passed sign-off in release run R1 on commit 63a154e (R1E for the ECO
-database, R1F for L6). The faster grade runs the late change's function at
-1.25 GHz (800 ps). It is a layout of its own with the outline, pins, pin
-order file and M8 and M9 supply straps of L6, so it fits the same slot and
-the same chip grid; its macros may sit elsewhere, though in this layout they
-stand where L6 has them. Take the ECO database for a chip at 1.125 GHz and
-the faster grade for one at 1.25 GHz. The README's table gives the figures
-of each and the runs that made them.
+Four databases are built from this repository, all from the RTL of commit
+34c9141. Layout L7 is the frozen design. The ECO database E2 is L7 with the
+late change, which drops credit returns to disabled windows and counts them
+in status counters 12 to 15 (interface specification, After the late
+change). Both have the same outline, pins, pin order, macro places and power
+grid. The faster grade F4 runs the late change's function at 1.25 GHz
+(800 ps). It is a layout of its own with the outline, pins, pin order file
+and M8 and M9 supply straps of L7, so it fits the same slot and the same chip
+grid; its macros may sit elsewhere, though in this layout they stand where
+L7 has them. M4 is F4 with the drop counters cleared on read, made on F4's
+spare cells alone. Take the ECO database for a chip at 1.125 GHz and the
+faster grade for one at 1.25 GHz. None of the four is signed off yet, and E2
+misses an ECO goal (README, Status). The figures below from sign-off runs
+are those of the databases of releases 1.0 and 1.1 (L6, its ECO and the
+faster grade without spares), built from the RTL before the mends, which
+had the same outline, pins, clock structure and grid.
 
 Placement and pins
 ------------------
@@ -174,13 +177,13 @@ faster grade's to ``build/fast/handoff`` (``make handoff-fast``):
      - the pin order file, the same for every database
 
 The LEF abstract, both timing models, both constraint files and the pin order
-file are delivered in the repository, under ``views/cps`` for L6,
-``views/cps_eco`` for the ECO database and ``views/cps_fast`` for the faster
-grade (about 8.1 MB each). The three LEF abstracts differ only in their first
-line, which names the database. The GDS (189 MB
-for L6 and 193 MB for the ECO database), the SPEF (160 and 165 MB) and the
-netlist (38 MB each) are too large to commit, so you get them from
+file are delivered in the repository, under ``views/cps`` for L7,
+``views/cps_eco`` for E2, ``views/cps_fast`` for F4 and ``views/cps_meco``
+for M4 (about 8 MB each). The LEF abstracts differ only in their first
+line, which names the database. The GDS (198 MB for L7, 202 MB for E2 and
+210 MB for F4), the SPEF (173 and 179 MB for L7 and E2) and the netlist
+(37 MB for L7) are too large to commit, so you get them from
 ``make handoff``. Each ``make signoff`` rebuilds the views of the level it
 signs off and the sign-off command compares the delivered ones with them, so
-the delivered views are those of the signed-off layout.
+a sign-off passes only with views equal to those of its layout.
 

@@ -284,7 +284,7 @@ Clock and power
 ---------------
 
 The clock enters at the north centre. The tree is built with wire estimates
-on M5 for 21,024 register sinks. The SRAM clock pins are taken off the clock
+on M5 for 23,893 register sinks (layout L7). The SRAM clock pins are taken off the clock
 before the tree is built, and each SRAM is then fed by a buffer of its own
 beside its pins, one level above the nearest leaf, so that the macros don't
 load one branch of the register tree. The flops beside the south-edge pins
@@ -318,7 +318,7 @@ so shift paths get hold repair, and only the sign-off shift mode holds it at
 Scan chains
 ~~~~~~~~~~~
 
-The 20,605 flops form 16 chains of 1,287 or 1,288 flops. Each chain is
+The 23,893 flops of layout L7 form 16 chains of 1,493 or 1,494 flops. Each chain is
 stitched twice. After global placement the flops are cut into 16 strips of
 equal count from west to east, and each chain runs south down the western
 half of its strip and back north up the eastern half, so that it starts and
@@ -526,28 +526,29 @@ design's synthesis settings give these figures (``make synth`` and
      - Patched RTL
      - Change
    * - cells
-     - 79,652
-     - 80,300
-     - +648
+     - 90,694
+     - 90,984
+     - +290
    * - flops
-     - 20,605
-     - 20,677
+     - 23,893
+     - 23,965
      - +72
    * - clock gates
-     - 571
-     - 571
+     - 831
+     - 831
      - 0
    * - cell area (um2)
-     - 27,532.2
-     - 27,606.5
-     - +74.4
+     - 29,408.9
+     - 29,477.0
+     - +68.1
    * - estimated margin at 888 ps
-     - 20 ps
-     - 2 ps
+     - 21 ps
+     - 16 ps
      -
 
-The margin of the patched synthesis is that of a path in staging 0, which
-the change doesn't touch; synthesis optimized the unchanged logic afresh.
+The margin of the patched synthesis is that of a path in ingress 1's check
+of the words, which the change doesn't touch; synthesis optimized the
+unchanged logic afresh.
 
 The protocol model checks the rule at the protocol level (runs
 ``model-protocol-drop`` and ``model-protocol-disable-first-drop``, see
