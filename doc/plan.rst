@@ -565,11 +565,10 @@ valid, the check of the status number (which decides accept or reject,
 counter 7, the start of a reply and the wait of later headers) and the
 status multiplexer. Synthesis has also built parts of that logic twice, so
 no single frozen net carries, for example, the packet's accept. The ECO
-therefore takes in the whole synthesis of the patched RTL, and the router's
-netlist update pairs it with the frozen layout by function: every cell and
-wire that still computes the same value stays, and only what computes
-something new is added. ``make eco`` runs these steps on the final
-database of L6 (``eco/``):
+therefore takes the fan-in cones of the changed registers
+(``eco/changed_registers.txt``) from the synthesis of the patched RTL, and
+keeps the rest of the frozen netlist as it is. ``make eco`` runs these steps
+on the final database of the frozen layout (``eco/``):
 
 1. Each scan chain of the frozen layout is traced from its input pin, and
    the chain's flop nearest to the credit banks is noted.
@@ -578,17 +577,24 @@ database of L6 (``eco/``):
    16 chains four or five at a time after each chain's flop nearest to the
    banks, so that chain lengths stay within two flops of each other, at 1,291
    to 1,293.
-3. The netlist update runs with every start cell locked, so that new and
-   repair cells go into the room that the fillers leave and no start cell
-   is moved to make room. It removes the frozen cells that no longer serve.
-4. The new flops are spread over the leaves of the ungated register tree,
+3. The frozen layout's netlist takes the cones from that netlist
+   (``eco/eco_cones.py``). A cone cell whose master and logical inputs
+   equal those of a frozen cone cell is kept as the frozen cell, the others
+   come in under new names, the changed registers' data pins and clock gate
+   enables and the scan pins of the chains' changes are driven anew, and
+   frozen cone cells that then drive nothing are taken out. Nothing outside
+   the cones changes in it, which ``make eco-cone-check`` confirms on it.
+4. The router's netlist update takes that netlist in with every start cell
+   locked, so that new and repair cells go into the room that the fillers
+   leave and no start cell is moved to make room.
+5. The new flops are spread over the leaves of the ungated register tree,
    at most four to a leaf and the nearest first, so that none is clocked
    through a clock gate and no leaf's load grows by much.
-5. The changed nets are routed, timing is repaired on extracted wires as in
+6. The changed nets are routed, timing is repaired on extracted wires as in
    the frozen flow, and the rows are filled.
 
 The outline, pins, pin order, macros and power grid stay exactly those of
-L6, which the sign-off configuration ``signoff/cps_eco.toml`` holds with its
+the frozen layout, which the sign-off configuration ``signoff/cps_eco.toml`` holds with its
 [frozen] table and the own check ``make frozen-check`` confirms for every
 macro and pin. Start cells' placement can't be held as a whole, because the
 fillers are replaced and unused frozen cells are removed. The ECO netlist is

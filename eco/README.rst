@@ -81,12 +81,15 @@ beside the frozen flow's:
    * - ``eco_netlist.py``
      - gives the patched synthesis the frozen chains and joins the new flops
        to them
+   * - ``eco_cones.py``
+     - writes the frozen layout's netlist with the changed registers' cones
+       taken from that netlist
    * - ``eco.tcl``
      - takes the netlist into the locked layout, moves the new flops to
        ungated clock leaves, routes, repairs and fills
    * - ``eco_layout.mk``
-     - the targets ``eco-scan-map``, ``eco-netlist``, ``eco-layout``,
-       ``eco-final`` and ``eco-gds`` (``make eco``)
+     - the targets ``eco-scan-map``, ``eco-netlist``, ``eco-cones``,
+       ``eco-layout``, ``eco-final`` and ``eco-gds`` (``make eco``)
 
 ``make own-checks-eco`` runs the project's own checks on the result, and
 ``make frozen-check`` compares its macros and pins with the frozen layout.
@@ -228,18 +231,24 @@ runs use the list without its ``new`` registers, which L6 lacks.
 The ECO on L7
 ~~~~~~~~~~~~~
 
-The ECO database of the mended RTL (E2, ``make eco`` on layout L7) is made
-by the same procedure as the 1.0 ECO, and the check fails on it in 13 s:
+The ECO database of the mended RTL (E2, ``make eco`` on layout L7) keeps
+its netlist update to the cones: ``eco/eco_cones.py`` writes L7's netlist
+with the changed registers' cones taken from the patched synthesis, and the
+check passes on that netlist:
 
 ::
 
-    eco_cone_check: FAIL 2170 of 5964 differences lie outside the cones of 496 changed registers [13 s]
+    eco_cone_check: PASS all 2795 differences lie inside the cones of 504 changed registers [9 s]
 
-Most of the differences outside lie in staging 0 (435 cells added, 119
-removed, 252 pins) and the two ingress ports (305 cells added, 499 pins),
-where the fresh synthesis of the patched RTL built logic anew that the late
-change does not touch. E2 is not signed off until its netlist update keeps
-to the cones.
+The list names 504 registers, the 496 of the 1.0 ECO and eight that the
+mended ingress adds on the header pop (``missing_stage_q[0]``,
+``parked_queued_q``, and ingress 1's ``queue_missing_q``). On the final
+database the check still fails, with 597 of 3,739 differences outside,
+every one of them from the timing repair after routing: 285 pins moved
+behind new buffers, 197 hold and repair buffers on paths outside the cones,
+66 tie cells that the router gave the macros anew, 46 scan inputs and 3
+buffers of the scan enable tree. No logic cell outside the cones changed.
+Keeping the repair to the cones' nets is still to be done.
 
 Metal-only change
 -----------------

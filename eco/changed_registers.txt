@@ -39,6 +39,8 @@ u_config.value_q[0:15]                         data    takes status_read, whose 
 u_ingress0.queue_kind_q[*][*]                  data    written with packet_kind when the packet is decided
 u_ingress0.head_q[*]                           data    pop takes hdr0_pop, which the banks' arbitration (lose0) derives from hdr0_kind
 u_ingress0.count_q[*]                          data    pop takes hdr0_pop
+u_ingress0.missing_stage_q[0]                  data    takes hdr0_pop, the pop of a header that left without its slot
+u_ingress0.parked_queued_q                     data    cleared on the pop of the parked header, which takes hdr0_pop
 
 # Ingress 0's push takes hdr0_pop only with an empty queue, whose head kind
 # doesn't change, so its tail and queue fields keep their function.
@@ -52,6 +54,9 @@ u_ingress1.queue_kind_q[*][*]                  data    written on push
 u_ingress1.queue_window_q[*][*]                data    written on push
 u_ingress1.queue_tag_q[*][*]                   data    written on push
 u_ingress1.queue_slot_q[*][*]                  data    written on push
+u_ingress1.queue_missing_q[*]                  data    written on push
+u_ingress1.missing_stage_q[0]                  data    takes hdr1_pop, the pop of a header that left without its slot
+u_ingress1.parked_queued_q                     data    set on push and cleared on the pop of the parked header
 
 # Credit engine: head0_bank_config and port 0's fixed_accept take
 # hdr0_kind == KIND_CONFIG, so the bank requests, hdr0_pop and hdr1_pop change

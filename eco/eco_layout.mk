@@ -7,7 +7,7 @@ ECO_ORFS        = $(ORFS) FLOW_VARIANT=eco
 ECO_FINAL_STAMP = $(FLOW_STAMPS)/eco_final
 ECO_RUN         = flow/orfs_run.sh $(FLOW_LOGS)/$(1).log "$(2)" $(ORFS) run RUN_SCRIPT=eco/$(1).tcl RUN_LOG_NAME_STEM=$(1)
 
-.PHONY: eco eco-scan-map eco-netlist eco-layout eco-final eco-gds
+.PHONY: eco eco-scan-map eco-netlist eco-cones eco-layout eco-final eco-gds
 
 eco: eco-gds
 
@@ -22,11 +22,19 @@ eco-netlist: eco-synth eco-scan-map
 	python3 eco/eco_netlist.py --patched $(ECO_SYNTH_DIR)/cps_top.v --scan-map $(ECO_FLOW_DIR)/scan.map \
 	  --out $(ECO_FLOW_DIR)/cps_top_eco.v
 
+# The frozen layout's netlist with the changed registers' cones taken from
+# the patched synthesis, so that nothing outside the cones changes
+eco-cones: eco-netlist
+	@$(STAMP) $(FLOW_STAMPS)/eco_cones $(FLOW_STAMPS)/eco_netlist $(FLOW_STAMPS)/gds eco/eco_cones.py scripts/eco_cone_check.py \
+	  eco/changed_registers.txt -- \
+	python3 eco/eco_cones.py --start $(EXPORT_DIR)/6_final.v --patched $(ECO_FLOW_DIR)/cps_top_eco.v \
+	  --registers eco/changed_registers.txt $(addprefix --lef ,$(ECO_CONE_LEFS)) --out $(ECO_FLOW_DIR)/cps_top_cones.v
+
 # The change on the closed database: new cells placed with every start cell
 # locked, routed, repaired on extracted wires, and filled
-eco-layout: eco-netlist
-	@$(STAMP) $(FLOW_STAMPS)/eco_layout $(FLOW_STAMPS)/eco_netlist eco/eco.tcl tools/eco_update.tcl tools/route_repair.tcl -- \
-	$(call ECO_RUN,eco,eco: written) NUM_CORES=$(ROUTE_CORES) CPS_ECO_NETLIST=$(CURDIR)/$(ECO_FLOW_DIR)/cps_top_eco.v \
+eco-layout: eco-cones
+	@$(STAMP) $(FLOW_STAMPS)/eco_layout $(FLOW_STAMPS)/eco_cones eco/eco.tcl tools/eco_update.tcl tools/route_repair.tcl -- \
+	$(call ECO_RUN,eco,eco: written) NUM_CORES=$(ROUTE_CORES) CPS_ECO_NETLIST=$(CURDIR)/$(ECO_FLOW_DIR)/cps_top_cones.v \
 	  CPS_ECO_RESULTS=$(CURDIR)/$(ECO_RESULTS) CPS_ECO_UPDATE=tools/eco_update.tcl CPS_ROUTE_REPAIR=tools/route_repair.tcl
 
 # Final database, report, DEF, netlist and GDS of the ECO, as for the frozen one
