@@ -19,8 +19,8 @@ and M8 and M9 supply straps of L7, so it fits the same slot and the same chip
 grid; its macros may sit elsewhere, though in this layout they stand where
 L7 has them. M4 is F4 with the drop counters cleared on read, made on F4's
 spare cells alone. Take the ECO database for a chip at 1.125 GHz and the
-faster grade for one at 1.25 GHz. None of the four is signed off yet, and E2
-misses an ECO goal (README, Status). The figures below from sign-off runs
+faster grade for one at 1.25 GHz. None of the four is signed off yet
+(README, Status). The figures below from sign-off runs
 are those of the databases of releases 1.0 and 1.1 (L6, its ECO and the
 faster grade without spares), built from the RTL before the mends, which
 had the same outline, pins, clock structure and grid.

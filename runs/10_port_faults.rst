@@ -115,8 +115,15 @@ the spare reach failed for staging 1 (78 spares in reach at the
 tenth-percentile flop), ingress 1 and push 1 (195 and 199 at the median), and
 staging 1 got 28 clusters, ingress 1 nine and push 1 seven.
 
-The ECO on L7 (E2) moved 17 start cells and added 2,595, with setup +0.6 ps
-and hold +8.1 ps after repair on the routed wires. The metal-only change on
+The ECO on L7 (E2) first took in the whole patched synthesis, as the 1.0
+ECO did. It moved 17 start cells, against the goal of 10, and changed 2,170
+places outside the changed registers' cones. Its netlist update now keeps
+to the cones (``eco/eco_cones.py``), and after eight registers of the
+mended ingress that take the header pop joined the list (the equivalence
+check had found them), E2 moves no start cell and adds 1,766, with setup
++1.8 ps and hold +8.1 ps after repair on the routed wires. The sign-off
+command's equivalence, frozen and goals checks pass on it (``--only``
+runs). The metal-only change on
 F4 (M4) used 97 spares, at most 20.4 um from their aim, and routed 197 nets
 again, 97 of them new, with the base layers unchanged. Its first try on the
 rebuilt faster grade stopped at one OR2 34.8 um from its aim, whose inputs
@@ -126,12 +133,10 @@ counts from the box around a spare's connections.
 What failed or was not run
 --------------------------
 
-- E2 misses the ECO goal of at most 10 moved start cells: the router's
-  netlist update pairs 17 start cells with new cells of the same kind
-  elsewhere. ``make eco-cone-check`` fails on it, with 2,170 of 5,964
-  differences outside the cones of the 496 changed registers, because the
-  ECO still takes in the whole patched synthesis, as the 1.0 ECO did. The
-  ECO database therefore is not signed off.
+- ``make eco-cone-check`` passes on E2's netlist update but fails on its
+  final netlist, with 597 of 3,739 differences outside the cones, all from
+  the timing repair after routing (buffers, pins behind them, tie cells,
+  scan inputs); none is in logic.
 - The bench reaches neither a read packet decided while its line waits in
   the write queue, nor a parked beat whose header is still queued when its
   slot frees. Both paths stay untested.

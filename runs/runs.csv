@@ -58,6 +58,6 @@ signoff,R3M,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,release 1.2: make sig
 signoff,R3L,48920bf,44.6,0.0,5.4,,0,15666,96705,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps 31 checks (faults 5 of 5 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1F again; 8301 s
 signoff,R3F,48920bf+eco,19.7,0.0,11.8,,0,16522,106436,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="fast fast11" SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps_fast 32 checks (faults 10 of 10 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of S13 again; fast11-check PASS (6 of 6 delivered views of release 1.1 rebuilt equal); 9102 s
 route,L7,34c9141,32.0,0.0,8.1,,0,18145,109243,make gds on the mended RTL (commit 34c9141; outline check and spare plan of 38d16eb and 4f17d38): 90694 cells at synthesis (79636 before); flow figures from 6_finish and 6_report (design area 33657 um2 less 15512 um2 of macros; 64% of the core); 7323 hold buffers; own checks pass (fpcheck scan reset slvt 2.4% skew)
-eco,E2,34c9141+eco,0.6,0.0,8.1,,0,18364,111538,make eco on L7: 17 start cells moved 2595 added; setup +0.6 ps and hold +8.1 ps after repair on the routed wires; 7480 hold buffers; fpcheck slvt 3.1% skew pass; make eco-cone-check FAIL 2170 of 5964 differences outside the cones; the goal of at most 10 moved cells is missed
+eco,E2,34c9141+eco,1.8,0.0,8.1,,0,18321,110903,make eco on L7 with the netlist update kept to the cones (eco/eco_cones.py; 504 changed registers): 0 start cells moved 1766 added 139 removed 3233 nets rerouted (signoff --only frozen,goals); equivalence passes (signoff --only equiv); 7490 hold buffers; make eco-cone-check passes on the update (2795 differences inside) and finds 597 outside on the final netlist, all from routed repair; the first build (whole patched synthesis) moved 17 start cells
 route,F4,34c9141+eco,24.4,0.0,10.4,,0,19024,120079,make fast-gds with 140 spare clusters (3920 spares): 94004 cells at synthesis (82049 before); design area 34536 um2 less macros; 66% of the core; fpcheck passes with the raised counts (staging 1 tenth percentile 104 median 238)
 meco,M4,34c9141+eco+meco,24.4,0.0,10.4,,0,19024,120079,make meco on F4: 97 spares used (56 AND2 26 AO22 6 INV 4 AOI21 2 XNOR2 1 NOR2 1 OAI21 1 OR2) at most 20.4 um from their aim and 20.1 um outside the box of their connections; 197 nets rerouted (97 new); base layers unchanged

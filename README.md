@@ -33,7 +33,7 @@ are built again from that RTL by their own scripts
 | Database | Level | Built by | Flow figures |
 |---|---|---|---|
 | L7, the frozen RTL, 888 ps | `cps` | `make gds` | setup +32.0 ps, hold +8.1 ps, 109,243 cells |
-| E2, L7 with the late change, 888 ps | `cps_eco` | `make eco` on L7 | setup +0.6 ps, hold +8.1 ps after routed repair; 17 start cells moved, 2,595 added |
+| E2, L7 with the late change, 888 ps | `cps_eco` | `make eco` on L7 | setup +1.8 ps, hold +8.1 ps after routed repair; no start cell moved, 1,766 added, 139 removed |
 | F4, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +24.4 ps, hold +10.4 ps, 120,079 cells, 3,920 of them spares |
 | M4, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F4 | 97 spares rewired, 197 nets routed again, base layers unchanged |
 
@@ -210,8 +210,8 @@ grade).
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
 | Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow | the same | the same | the same |
 | Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops` | the same | the same, cleared on read |
-| Size | about 48,000 instances | 90,694 cells at synthesis; 109,243 placed, 7,323 of them hold buffers | 90,984 at synthesis; 111,538 placed, 7,480 hold buffers | 94,004 at synthesis; 120,079 placed, 3,920 spares, 10,115 hold buffers | the same cells, in the same places |
-| Setup, SS, func | 0 ps | +32.0 ps in the flow | +0.6 ps in the flow | +24.4 ps in the flow | +24.4 ps in the flow |
+| Size | about 48,000 instances | 90,694 cells at synthesis; 109,243 placed, 7,323 of them hold buffers | 90,984 at synthesis; 110,903 placed, 7,490 hold buffers | 94,004 at synthesis; 120,079 placed, 3,920 spares, 10,115 hold buffers | the same cells, in the same places |
+| Setup, SS, func | 0 ps | +32.0 ps in the flow | +1.8 ps in the flow | +24.4 ps in the flow | +24.4 ps in the flow |
 | Hold, FF | 0 ps | +8.1 ps in the flow | +8.1 ps in the flow | +10.4 ps in the flow | +10.4 ps in the flow |
 | Port flops against the mean clock arrival | 5% of the period | 12.4 ps of 44.4 ps (own check) | 12.2 ps of 44.4 ps | 9.9 ps of 40 ps | the same clock tree |
 | SLVT share | at most 32% | 2.4% of cells | 3.1% of cells | 3.0% of cells | the same |
@@ -220,7 +220,7 @@ grade).
 | Routing | no violation | 0 violations in the flow's route | 0 | 0 | 0 |
 | Coverage | 90% lines and branches | 98.8% lines, 97.0% branches (sign-off's coverage check, commit 4c52952) | | | |
 | Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20), commit 8017df8 | | | |
-| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | missed: 17 start cells moved, 2,595 added | | 0 cells added, removed, moved or resized; 197 nets rerouted (at most 250) |
+| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 0 moved, 1,766 added, 139 removed, 3,233 nets rerouted (sign-off's goals check) | | 0 cells added, removed, moved or resized; 197 nets rerouted (at most 250) |
 
 The figures of releases 1.0, 1.1 and 1.2, built from the RTL before the
 mends, are in their sections below and in the run records.
@@ -235,12 +235,11 @@ SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`.
 
 Open:
 
-- The ECO database E2 misses the ECO goal of at most 10 moved start cells
-  (17), and `make eco-cone-check` fails on it (2,170 of 5,964 differences
-  outside the cones of the changed registers), since the ECO still takes in
-  the whole patched synthesis. It needs a netlist update limited to those
-  cones ([eco/README.rst](eco/README.rst), Scope of the netlist update)
-  before it can be signed off.
+- `make eco-cone-check` passes on E2's netlist update, which keeps to the
+  changed registers' cones, but fails on its final netlist: the timing
+  repair after routing put 597 changes outside the cones (buffers, pins
+  behind them, tie cells, scan inputs), none of them in logic
+  ([eco/README.rst](eco/README.rst), The ECO on L7).
 - The bench reaches neither a read packet decided while its line still
   waits in the staging's write queue nor a parked first beat whose header is
   still queued when its slot frees.
