@@ -27,20 +27,20 @@ cps_eco,setup_slack_ns,0.018989
 cps_eco,synth_cells,80284
 cps_eco,timed_endpoints,90402
 cps_eco,wire_length_um,1.05841e+06
-cps_fast,bench_cycles,3301
+cps_fast,bench_cycles,3331
 cps_fast,bench_line_rate_pct,100
-cps_fast,cell_area_um2,16522.1
+cps_fast,cell_area_um2,18850.2
 cps_fast,core_area_um2,52662.5
 cps_fast,die_area_um2,53719.9
 cps_fast,excepted_endpoints,0
 cps_fast,exceptions,2
-cps_fast,hold_slack_ns,0.011771
+cps_fast,hold_slack_ns,0.007207
 cps_fast,period_ns,0.8
-cps_fast,power_mw,159.079
-cps_fast,setup_slack_ns,0.019715
-cps_fast,synth_cells,82049
-cps_fast,timed_endpoints,90402
-cps_fast,wire_length_um,1.11011e+06
+cps_fast,power_mw,162.643
+cps_fast,setup_slack_ns,0.0267
+cps_fast,synth_cells,93988
+cps_fast,timed_endpoints,104074
+cps_fast,wire_length_um,1.17602e+06
 cps_meco,bench_cycles,3301
 cps_meco,bench_line_rate_pct,100
 cps_meco,cell_area_um2,16522.1
