@@ -61,3 +61,4 @@ route,L7,34c9141,32.0,0.0,8.1,,0,18145,109243,make gds on the mended RTL (commit
 eco,E2,34c9141+eco,1.8,0.0,8.1,,0,18321,110903,make eco on L7 with the netlist update kept to the cones (eco/eco_cones.py; 504 changed registers): 0 start cells moved 1766 added 139 removed 3233 nets rerouted (signoff --only frozen,goals); equivalence passes (signoff --only equiv); 7490 hold buffers; make eco-cone-check passes on the update (2795 differences inside) and finds 597 outside on the final netlist, all from routed repair; the first build (whole patched synthesis) moved 17 start cells
 route,F4,34c9141+eco,24.4,0.0,10.4,,0,19024,120079,make fast-gds with 140 spare clusters (3920 spares): 94004 cells at synthesis (82049 before); design area 34536 um2 less macros; 66% of the core; fpcheck passes with the raised counts (staging 1 tenth percentile 104 median 238)
 meco,M4,34c9141+eco+meco,24.4,0.0,10.4,,0,19024,120079,make meco on F4: 97 spares used (56 AND2 26 AO22 6 INV 4 AOI21 2 XNOR2 1 NOR2 1 OAI21 1 OR2) at most 20.4 um from their aim and 20.1 um outside the box of their connections; 197 nets rerouted (97 new); base layers unchanged
+signoff,S14,34c9141+eco,26.7,0.0,7.2,,0,18850,120079,make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on F4 (commit a53853b); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass; 162.6 mW; IR 1.95% VDD 1.65% VSS; port skew 10.1 ps; coverage 98.5% lines 97.0% branches; mutants 26 of 30 and 19 of 20; 3923 s (a first start was killed for lack of memory beside a CI run)

@@ -1,6 +1,62 @@
 Sign-off excerpts
 =================
 
+Record run S14 of the faster grade with spares (F4, rebuilt from the mended
+RTL): ``make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit
+a53853b, 07:33 to 08:38 (3,923 s). The own checks passed::
+
+    fpcheck: PASS 
+    slvt: PASS 3.0% of 120079 cells, at most 32%
+    skew: PASS every port register within 40.0 ps of the mean
+    scan: PASS build/fast/export/6_final.v [256 s]
+    reset: PASS build/fast/export/6_final.v [7 s]
+    frozen: PASS die, 1503 signal pins, 2 supply pins and 90 supply wires on M8 and M9 as in the frozen layout
+
+The sign-off command wrote its 14 figures to ``runs/signoff.csv``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 45 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 99 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  bench        15 of 15 items passed, 129 s
+    PASS  design       14 of 14 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 290 s
+    PASS  frozen       3 of 3 items passed, 424 s
+    PASS  crossings    2 of 2 items passed, 597 s
+    PASS  coverage     3 of 3 items passed, 662 s
+    PASS  grid         7 of 7 items passed, 757 s
+    PASS  gatesim      24 of 24 items passed, 777 s
+    PASS  lvs          7 of 7 items passed, 808 s
+    PASS  parasitics   3 of 3 items passed, 844 s
+    PASS  electrical   13 of 13 items passed, 844 s
+    PASS  corners      11 of 11 items passed, 847 s
+    PASS  slack        36 of 36 items passed, 847 s
+    PASS  rtl          7 of 7 items passed, 1114 s
+    PASS  power        3 of 3 items passed, 1150 s
+    PASS  macros       19 of 19 items passed, 1327 s
+    PASS  drc          3 of 3 items passed, 1450 s
+    PASS  ir           2 of 2 items passed, 1501 s
+    PASS  mutants      2 of 2 items passed, 1564 s
+    PASS  exceptions   3 of 3 items passed, 3219 s
+    PASS  clocks       10 of 10 items passed, 3220 s
+    PASS  constrained  19 of 19 items passed, 3220 s
+    PASS  sdc          20 of 20 items passed, 3221 s
+    PASS  routing      6 of 6 items passed, 3527 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       10 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps_fast: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup +26.7 ps at SS and hold +7.2 ps at FF; 162.6 mW on the workload at TT;
+static IR drop 1.95% of VDD and 1.65% of VSS; port-flop skew 10.1 ps of 40
+ps; 120,079 cells placed, 18,850.2 um2 of standard cells; 98.5% of lines and
+97.0% of branches covered, 26 of 30 mutants caught and 19 of 20 in control
+logic. An earlier start of the same run was stopped by the kernel for lack
+of memory after its coverage check, while a CI run went on beside it.
+
 Release 1.2, release run R3F of the faster grade with spares: ``make
 signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="fast fast11" SIGNOFF_JOBS=8``
 on a clean clone of commit 0e41c39 with an empty build folder, 11:40 to
