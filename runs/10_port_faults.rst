@@ -103,7 +103,9 @@ hold WNS, flow              +6.3 ps     +8.1 ps     +12.5 ps     +10.4 ps
 spares                                                3,752        3,920
 ==========================  ==========  ==========  ===========  ===========
 
-The L6 and F3 figures are those of their rows in the table of runs. The
+The L6 and F3 figures are those of their rows in the table of runs. Record
+run S14 of ``cps_fast`` on F4 ended SIGNOFF PASS with 30 checks (setup
++26.7 ps at SS, hold +7.2 ps at FF, 162.6 mW, IR drop 1.95% and 1.65%). The
 first build of the lists missed setup at 800 ps by 51.5 ps in the flow, on
 paths from the ingress's parked flag through the decision multiplexer, the
 ready events and the link decoders to the link registers' clock gates. The

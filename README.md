@@ -321,7 +321,8 @@ the port flops' clock arrival, `make path-groups` for the setup endpoints
 by path group, and `make scan-check` and `make reset-check` on a layout
 netlist. `make fast-TARGET` runs any of these flow targets on the faster
 grade, in `build/fast`. `make eco` builds the ECO database from the final
-layout, and `make eco-cone-check` compares its netlist with the frozen
+layout, taking only the changed registers' cones from the patched
+synthesis, and `make eco-cone-check` compares its netlist with the frozen
 layout's outside the changed registers' fan-in cones.
 
 `make fast-gds FAST_SPARES=0` builds the faster grade without spares, as
