@@ -123,14 +123,15 @@ places outside the changed registers' cones. Its netlist update now keeps
 to the cones (``eco/eco_cones.py``), and after eight registers of the
 mended ingress that take the header pop joined the list (the equivalence
 check had found them), E2 moves no start cell and adds 1,766, with setup
-+1.8 ps and hold +8.1 ps after repair on the routed wires. The sign-off
-command's equivalence, frozen and goals checks pass on it (``--only``
-runs). The metal-only change on
-F4 (M4) used 97 spares, at most 20.4 um from their aim, and routed 197 nets
-again, 97 of them new, with the base layers unchanged. Its first try on the
-rebuilt faster grade stopped at one OR2 34.8 um from its aim, whose inputs
-and load lie on both sides of staging 0's data macros, and the reach now
-counts from the box around a spare's connections.
++1.8 ps and hold +8.1 ps after repair on the routed wires. Record run
+S15 of ``cps_eco`` on it ended SIGNOFF PASS with 30 checks and its goals
+met (setup +26.1 ps at SS, hold +8.1 ps at FF, 145.1 mW).
+
+The metal-only change on F4 (M4) used 97 spares, at most 20.4 um from their
+aim, and routed 197 nets again, 97 of them new, with the base layers
+unchanged. Its first try on the rebuilt faster grade stopped at one OR2 34.8
+um from its aim, whose inputs and load lie on both sides of staging 0's data
+macros, and the reach now counts from the box around a spare's connections.
 
 What failed or was not run
 --------------------------

@@ -1,6 +1,63 @@
 Sign-off excerpts
 =================
 
+Record run S15 of the ECO database (E2, the late change on L7 with its
+netlist update kept to the cones): ``make signoff-eco SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` on commit 04ed3ec, 08:40 to 09:37 (3,394 s). The own checks
+passed::
+
+    fpcheck: PASS 
+    slvt: PASS 2.9% of 110903 cells, at most 32%
+    skew: PASS every port register within 44.4 ps of the mean
+    scan: PASS build/flow/eco_export/6_final.v [253 s]
+    reset: PASS build/flow/eco_export/6_final.v [7 s]
+    frozen: PASS 16 macros and 1505 pins in their frozen places
+
+The sign-off command wrote its 14 figures to ``runs/signoff.csv``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  placement    4 of 4 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  bench        15 of 15 items passed, 140 s
+    PASS  design       14 of 14 items passed, 217 s
+    PASS  coverage     3 of 3 items passed, 288 s
+    PASS  equiv        6 of 6 items passed, 383 s
+    PASS  frozen       3 of 3 items passed, 400 s
+    PASS  parasitics   3 of 3 items passed, 645 s
+    PASS  electrical   13 of 13 items passed, 646 s
+    PASS  slack        36 of 36 items passed, 650 s
+    PASS  corners      11 of 11 items passed, 651 s
+    PASS  crossings    2 of 2 items passed, 711 s
+    PASS  grid         7 of 7 items passed, 736 s
+    PASS  lvs          7 of 7 items passed, 786 s
+    PASS  gatesim      24 of 24 items passed, 996 s
+    PASS  rtl          7 of 7 items passed, 1032 s
+    PASS  power        3 of 3 items passed, 1061 s
+    PASS  ir           2 of 2 items passed, 1345 s
+    PASS  macros       19 of 19 items passed, 1418 s
+    PASS  drc          3 of 3 items passed, 1424 s
+    PASS  mutants      2 of 2 items passed, 1607 s
+    PASS  exceptions   3 of 3 items passed, 2652 s
+    PASS  constrained  19 of 19 items passed, 2654 s
+    PASS  clocks       10 of 10 items passed, 2654 s
+    PASS  sdc          20 of 20 items passed, 2654 s
+    PASS  routing      6 of 6 items passed, 3010 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       7 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup +26.1 ps at SS and hold +8.1 ps at FF; 145.1 mW on the workload at TT;
+static IR drop 1.76% of VDD and 1.49% of VSS; port-flop skew 12.0 ps of
+44.4 ps; 110,903 cells placed, 18,147.5 um2 of standard cells; ECO goals
+met with 0 start cells moved, 1,766 added, 139 removed and 3,233 nets
+rerouted; 98.5% of lines and 97.0% of branches covered, 26 of 30 mutants
+caught and 19 of 20 in control logic.
+
 Record run S14 of the faster grade with spares (F4, rebuilt from the mended
 RTL): ``make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit
 a53853b, 07:33 to 08:38 (3,923 s). The own checks passed::
