@@ -28,15 +28,14 @@ over the slots still let newer lines overtake a line under a backlog
 now keeps its ready lines for each push port in a list linked through the
 slots, oldest first.
 
-A first beat let in for an awaited second beat with no slot free was held
-in the pin flops with its header, which reached the credit engine late. The
+A first beat let in for an awaited second beat with no slot free was held in
+the pin flops with its header, which reached the credit engine late. The
 header now leaves at once. The ingress marks its decision, which the credit
 engine gives four cycles after it takes the header, and the staging applies
 it to the slot that the line takes later. Lowering ready until a slot is
-sure instead, as the fault's description suggests, leaves the line that
-takes the last slot waiting for its second beat, and the existing run
-``blocked`` then fails (staging 0 still held a line for push 1 with
-credit), so that was not done.
+sure instead leaves the line that takes the last slot waiting for its second
+beat, and the existing run ``blocked`` then fails (staging 0 still held a
+line for push 1 with credit), so that was not done.
 
 A CONFIG first beat that broke a CONFIG pushed its own pending entry at the
 edge that marked the break, and the break was decided on the new packet's
