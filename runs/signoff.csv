@@ -1,18 +1,18 @@
 name,figure,value
-cps,bench_cycles,3237
+cps,bench_cycles,3259
 cps,bench_line_rate_pct,100
-cps,cell_area_um2,15666.5
+cps,cell_area_um2,17971.4
 cps,core_area_um2,52662.5
 cps,die_area_um2,53719.9
 cps,excepted_endpoints,0
 cps,exceptions,2
-cps,hold_slack_ns,0.005439
+cps,hold_slack_ns,0.008111
 cps,period_ns,0.888
-cps,power_mw,143.339
-cps,setup_slack_ns,0.044572
-cps,synth_cells,79636
-cps,timed_endpoints,90114
-cps,wire_length_um,1.01627e+06
+cps,power_mw,145.425
+cps,setup_slack_ns,0.036819
+cps,synth_cells,90678
+cps,timed_endpoints,103786
+cps,wire_length_um,1.07188e+06
 cps_eco,bench_cycles,3331
 cps_eco,bench_line_rate_pct,100
 cps_eco,cell_area_um2,18147.5

@@ -1,6 +1,48 @@
 Sign-off excerpts
 =================
 
+Record run S16 of layout L7: ``make signoff-frozen SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` on commit 58739c8 (3,477 s), own checks all passing::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 40 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 85 s
+    PASS  bench        15 of 15 items passed, 90 s
+    PASS  design       14 of 14 items passed, 108 s
+    PASS  crossings    2 of 2 items passed, 175 s
+    PASS  grid         7 of 7 items passed, 182 s
+    PASS  coverage     3 of 3 items passed, 196 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  lvs          7 of 7 items passed, 589 s
+    PASS  parasitics   3 of 3 items passed, 707 s
+    PASS  electrical   13 of 13 items passed, 707 s
+    PASS  slack        36 of 36 items passed, 710 s
+    PASS  corners      11 of 11 items passed, 710 s
+    PASS  gatesim      24 of 24 items passed, 740 s
+    PASS  rtl          7 of 7 items passed, 1001 s
+    PASS  power        3 of 3 items passed, 1144 s
+    PASS  drc          3 of 3 items passed, 1258 s
+    PASS  macros       19 of 19 items passed, 1329 s
+    PASS  ir           2 of 2 items passed, 1413 s
+    PASS  mutants      2 of 2 items passed, 1434 s
+    PASS  exceptions   3 of 3 items passed, 2830 s
+    PASS  clocks       10 of 10 items passed, 2831 s
+    PASS  constrained  19 of 19 items passed, 2831 s
+    PASS  sdc          20 of 20 items passed, 2832 s
+    PASS  routing      6 of 6 items passed, 3108 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       5 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup +36.8 ps at SS, hold +8.1 ps at FF, 145.4 mW, IR drop 1.76% of VDD
+and 1.49% of VSS, port-flop skew 12.4 ps of 44.4 ps.
+
 Record run S15 of the ECO database (E2, the late change on L7 with its
 netlist update kept to the cones): ``make signoff-eco SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=8`` on commit 04ed3ec, 08:40 to 09:37 (3,394 s). The own checks
