@@ -131,6 +131,14 @@ aim, and routed 197 nets again, 97 of them new, with the base layers
 unchanged. Its first try on the rebuilt faster grade stopped at one OR2 34.8
 um from its aim, whose inputs and load lie on both sides of staging 0's data
 macros, and the reach now counts from the box around a spare's connections.
+Record run S17 of ``cps_meco`` on M4 ended SIGNOFF PASS with 30 checks and
+its goals met (0 cells added, removed, moved or resized, 200 nets rerouted
+in the command's count; setup +24.0 ps at SS, hold +7.2 ps at FF, 162.6
+mW), with its base equal to the record and all 360 netlist differences
+inside the cones of the 64 changed registers.
+
+Record run S16 of ``cps`` on L7 ended SIGNOFF PASS with 29 checks (setup
++36.8 ps at SS, hold +8.1 ps at FF, 145.4 mW, IR drop 1.76% and 1.49%).
 
 What failed or was not run
 --------------------------

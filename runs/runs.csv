@@ -64,3 +64,4 @@ meco,M4,34c9141+eco+meco,24.4,0.0,10.4,,0,19024,120079,make meco on F4: 97 spare
 signoff,S14,34c9141+eco,26.7,0.0,7.2,,0,18850,120079,make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on F4 (commit a53853b); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass; 162.6 mW; IR 1.95% VDD 1.65% VSS; port skew 10.1 ps; coverage 98.5% lines 97.0% branches; mutants 26 of 30 and 19 of 20; 3923 s (a first start was killed for lack of memory beside a CI run)
 signoff,S15,34c9141+eco,26.1,0.0,8.1,,0,18147,110903,make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on E2 (commit 04ed3ec); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass; goals 6 of 6 (0 moved 1766 added 139 removed 3233 nets rerouted); 145.1 mW; IR 1.76% VDD 1.49% VSS; port skew 12.0 ps; 3394 s
 signoff,S16,34c9141,36.8,0.0,8.1,,0,17971,109243,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on L7 (commit 58739c8); SIGNOFF PASS 29 checks; 14 figures recorded; own checks all pass; 145.4 mW; IR 1.76% VDD 1.49% VSS; port skew 12.4 ps; 3477 s
+signoff,S17,34c9141+eco+meco,24.0,0.0,7.2,,0,18850,120079,make signoff-meco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on M4 (commit 8366d9c); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass (base equal to the record; 360 netlist differences all inside the cones of 64 changed registers); goals 7 of 7 (0 cells added removed moved resized; 200 nets rerouted); 162.6 mW; IR 1.95% VDD 1.65% VSS; port skew 10.1 ps; coverage 98.5% lines 97.0% branches; mutants 26 of 30 and 19 of 20; 4051 s

@@ -1,6 +1,63 @@
 Sign-off excerpts
 =================
 
+Record run S17 of the metal-only change (M4, the drop counters cleared on
+read by spares on F4): ``make signoff-meco SIGNOFF_FLAGS=--record
+SIGNOFF_JOBS=8`` on commit 8366d9c, 12:44 to 13:52 (4,051 s). The own checks
+passed::
+
+    fpcheck: PASS 
+    slvt: PASS 3.0% of 120079 cells, at most 32%
+    skew: PASS every port register within 40.0 ps of the mean
+    scan: PASS build/fast/meco_export/6_final.v [222 s]
+    reset: PASS build/fast/meco_export/6_final.v [7 s]
+    frozen: PASS die, 1503 signal pins, 2 supply pins and 90 supply wires on M8 and M9 as in the frozen layout
+    base: PASS the base layers equal the record views/cps_fast/base_layers.txt
+    cones: PASS eco_cone_check: PASS all 360 differences lie inside the cones of 64 changed registers [9 s]
+
+The sign-off command wrote its 14 figures to ``runs/signoff.csv``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 43 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 84 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  bench        15 of 15 items passed, 123 s
+    PASS  design       14 of 14 items passed, 228 s
+    PASS  coverage     3 of 3 items passed, 261 s
+    PASS  frozen       5 of 5 items passed, 286 s
+    PASS  equiv        6 of 6 items passed, 372 s
+    PASS  grid         7 of 7 items passed, 403 s
+    PASS  lvs          7 of 7 items passed, 616 s
+    PASS  crossings    2 of 2 items passed, 689 s
+    PASS  gatesim      24 of 24 items passed, 818 s
+    PASS  power        3 of 3 items passed, 875 s
+    PASS  macros       19 of 19 items passed, 1002 s
+    PASS  ir           2 of 2 items passed, 1070 s
+    PASS  electrical   13 of 13 items passed, 1080 s
+    PASS  parasitics   3 of 3 items passed, 1085 s
+    PASS  slack        36 of 36 items passed, 1088 s
+    PASS  corners      11 of 11 items passed, 1088 s
+    PASS  rtl          7 of 7 items passed, 1126 s
+    PASS  drc          3 of 3 items passed, 1287 s
+    PASS  mutants      2 of 2 items passed, 1433 s
+    PASS  exceptions   3 of 3 items passed, 3450 s
+    PASS  clocks       10 of 10 items passed, 3451 s
+    PASS  constrained  19 of 19 items passed, 3452 s
+    PASS  sdc          20 of 20 items passed, 3453 s
+    PASS  routing      6 of 6 items passed, 3695 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       10 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps_meco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup +24.0 ps at SS, hold +7.2 ps at FF, 162.6 mW, IR drop 1.95% of VDD
+and 1.65% of VSS, port-flop skew 10.1 ps of 40 ps. Goals: 0 cells added,
+removed, moved or resized, 200 nets rerouted (at most 250), and one line a
+cycle in the bench.
+
 Record run S16 of layout L7: ``make signoff-frozen SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=8`` on commit 58739c8 (3,477 s), own checks all passing::
 

@@ -35,9 +35,9 @@ are built again from that RTL by their own scripts
 | L7, the frozen RTL, 888 ps | `cps` | `make gds` | setup +32.0 ps, hold +8.1 ps, 109,243 cells; SIGNOFF PASS in record run S16 |
 | E2, L7 with the late change, 888 ps | `cps_eco` | `make eco` on L7 | setup +1.8 ps, hold +8.1 ps after routed repair; no start cell moved, 1,766 added, 139 removed; SIGNOFF PASS in record run S15 |
 | F4, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +24.4 ps, hold +10.4 ps, 120,079 cells, 3,920 of them spares; SIGNOFF PASS in record run S14 |
-| M4, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F4 | 97 spares rewired, 197 nets routed again, base layers unchanged |
+| M4, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F4 | 97 spares rewired, 197 nets routed again, base layers unchanged; SIGNOFF PASS in record run S17 |
 
-L7, E2 and F4 have passed their record runs; no database is signed off as a
+L7, E2, F4 and M4 have passed their record runs; no database is signed off as a
 release yet (see Status below).
 
 ## Release 1.2
@@ -198,7 +198,7 @@ windows dropped and counted), made by `make eco` on the routed L7. The
 faster grade F4 is built by `make fast-gds` from the same patched RTL at
 800 ps with spares, and M4 is the metal-only change on it. Flow figures are
 from the flow's final reports, and own checks from `make own-checks`,
-`own-checks-eco` and `own-checks-fast`. Slack on paths through the SRAMs
+`own-checks-eco`, `own-checks-fast` and `own-checks-meco`. Slack on paths through the SRAMs
 and register files is an estimate, because the kit gives them typical
 timing views only; power and IR drop are estimates too, with the macros'
 power taken from the specification (scaled by 888/800 for the faster
@@ -206,24 +206,24 @@ grade).
 
 | Target | Limit | L7, frozen RTL, 888 ps | E2, ECO database, 888 ps | F4, faster grade, 800 ps | M4, cleared on read, 800 ps |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in record run S16 (29 passed; not applicable: frozen, antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S15 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S14 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | not run yet |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in record run S16 (29 passed; not applicable: frozen, antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S15 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S14 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S17 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass, the base equal to the record and every netlist difference inside the changed registers' cones |
 | Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E2 | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
 | Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow | the same | the same | the same |
 | Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops` | the same | the same, cleared on read |
 | Size | about 48,000 instances | 90,694 cells at synthesis; 109,243 placed, 7,323 of them hold buffers | 90,984 at synthesis; 110,903 placed, 7,490 hold buffers | 94,004 at synthesis; 120,079 placed, 3,920 spares, 10,115 hold buffers | the same cells, in the same places |
-| Setup, SS, func | 0 ps | +32.0 ps in the flow; +36.8 ps in sign-off (S16) | +1.8 ps in the flow; +26.1 ps in sign-off (S15) | +24.4 ps in the flow; +26.7 ps in sign-off (S14) | +24.4 ps in the flow |
-| Hold, FF | 0 ps | +8.1 ps in the flow; +8.1 ps in sign-off (S16) | +8.1 ps in the flow; +8.1 ps in sign-off (S15) | +10.4 ps in the flow; +7.2 ps in sign-off (S14) | +10.4 ps in the flow |
-| Port flops against the mean clock arrival | 5% of the period | 12.4 ps of 44.4 ps (own check) | 12.0 ps of 44.4 ps in sign-off (S15) | 10.1 ps of 40 ps in sign-off (S14) | the same clock tree |
+| Setup, SS, func | 0 ps | +32.0 ps in the flow; +36.8 ps in sign-off (S16) | +1.8 ps in the flow; +26.1 ps in sign-off (S15) | +24.4 ps in the flow; +26.7 ps in sign-off (S14) | +24.4 ps in the flow; +24.0 ps in sign-off (S17) |
+| Hold, FF | 0 ps | +8.1 ps in the flow; +8.1 ps in sign-off (S16) | +8.1 ps in the flow; +8.1 ps in sign-off (S15) | +10.4 ps in the flow; +7.2 ps in sign-off (S14) | +10.4 ps in the flow; +7.2 ps in sign-off (S17) |
+| Port flops against the mean clock arrival | 5% of the period | 12.4 ps of 44.4 ps (own check) | 12.0 ps of 44.4 ps in sign-off (S15) | 10.1 ps of 40 ps in sign-off (S14) | 10.1 ps of 40 ps in sign-off (S17) |
 | SLVT share | at most 32% | 2.4% of cells | 2.9% of cells | 3.0% of cells | the same |
 | Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um; the frozen netlist fills the core to 53.0% and the mended one to 57.0% (floorplan check) | the same outline, macros and pins as L7 | the same outline, pins and supply straps as L7 | the same |
 | Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,503 signal pins; pin order file identical | the same | the same |
-| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% (S16) | VDD 1.76%, VSS 1.49% (S15) | VDD 1.95%, VSS 1.65% (S14) | |
-| Power | | 145.4 mW on the workload, TT (S16) | 145.1 mW on the workload, TT (S15) | 162.6 mW on the workload, TT (S14) | |
+| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% (S16) | VDD 1.76%, VSS 1.49% (S15) | VDD 1.95%, VSS 1.65% (S14) | VDD 1.95%, VSS 1.65% (S17) |
+| Power | | 145.4 mW on the workload, TT (S16) | 145.1 mW on the workload, TT (S15) | 162.6 mW on the workload, TT (S14) | 162.6 mW on the workload, TT (S17) |
 | Routing | no violation | 0 violations in the flow's route | 0 | 0; sign-off's routing check passes (S14) | 0 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.0% branches (sign-off's coverage check, commit 4c52952) | 98.5% lines, 97.0% branches on the late change's RTL (S15) | 98.5% lines, 97.0% branches on the late change's RTL (S14) | |
-| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20), commit 8017df8 | 86.7% (26 of 30) and 95% (19 of 20) (S15) | 86.7% (26 of 30) and 95% (19 of 20) (S14) | |
-| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 0 moved, 1,766 added, 139 removed, 3,233 nets rerouted (S15, goals 6 of 6) | | 0 cells added, removed, moved or resized; 197 nets rerouted (at most 250) |
+| Coverage | 90% lines and branches | 98.8% lines, 97.0% branches (sign-off's coverage check, commit 4c52952) | 98.5% lines, 97.0% branches on the late change's RTL (S15) | 98.5% lines, 97.0% branches on the late change's RTL (S14) | 98.5% lines, 97.0% branches on the change's RTL (S17) |
+| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20), commit 8017df8 | 86.7% (26 of 30) and 95% (19 of 20) (S15) | 86.7% (26 of 30) and 95% (19 of 20) (S14) | 86.7% (26 of 30) and 95% (19 of 20) (S17) |
+| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 0 moved, 1,766 added, 139 removed, 3,233 nets rerouted (S15, goals 6 of 6) | | 0 cells added, removed, moved or resized; 200 nets rerouted (at most 250) in sign-off (S17, goals 7 of 7) |
 
 The figures of releases 1.0, 1.1 and 1.2, built from the RTL before the
 mends, are in their sections below and in the run records.
@@ -234,11 +234,12 @@ No database of the mended RTL is signed off yet. Each needs a whole
 sign-off run with `--record` for its new figures and then its release run,
 one clean checkout of one commit per level with `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`. Record run
-S14 of `cps_fast` on F4 and record run S15 of `cps_eco` on E2 ended SIGNOFF
-PASS with 30 checks each, and record run S16 of `cps` on L7 with 29, all
-with their own checks passing (3,923, 3,394 and 3,477 s,
-[runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)). The record run of
-`cps_meco` and the release runs of all four are still to be made. `tb/pending` is empty, and the lock check
+S14 of `cps_fast` on F4, record run S15 of `cps_eco` on E2 and record run
+S17 of `cps_meco` on M4 ended SIGNOFF PASS with 30 checks each, and record
+run S16 of `cps` on L7 with 29, all with their own checks passing (3,923,
+3,394, 4,051 and 3,477 s,
+[runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)). The release runs of
+all four are still to be made. `tb/pending` is empty, and the lock check
 passes.
 
 Open:
