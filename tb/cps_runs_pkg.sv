@@ -1882,6 +1882,262 @@ package cps_runs_pkg;
       expect_status(STATUS_CONFIG_REJECT, config_rejects);
     endtask
 
+    // ------------------------------------------------------------------
+    // Parked first beats answered before a slot frees
+
+    // Hold both push ports and fill the staging of one ingress port until
+    // the port stops, then take back the beats it still offers
+    task fill_staging(int port, int window);
+      line_words_t words;
+      int low_cycles;
+      int waited;
+      int withdrawn;
+      fabric_hold = '{1, 1};
+      for (int i = 0; i < 400; i++) paste(port, window);
+      low_cycles = 0;
+      waited = 0;
+      while (low_cycles < 40 && waited < 2000) begin
+        tick();
+        waited++;
+        if (pins.ing_ready[port] === 1'b0 && beats[port].size() > 0) low_cycles++;
+        else low_cycles = 0;
+      end
+      if (low_cycles < 40) fail($sformatf("ingress %0d never stopped with both push ports held", port));
+      while (pins.ing_ready[port] === 1'b1) tick();
+      withdrawn = 0;
+      foreach (beats[port][i]) withdrawn += int'(beats[port][i].first);
+      beats[port].delete();
+      first_beats_sent -= withdrawn;
+
+      // Complete a line left open, so that a first beat breaks only the
+      // line opened for it
+      if (open_line[port] >= 0) begin
+        words = encode_line(random_data());
+        send_beat(port, 0, '0, words[7:4]);
+      end
+      waited = 0;
+      while ((beats[port].size() > 0 || pending[port].size() > 0) && waited < 200) begin
+        tick();
+        waited++;
+      end
+      tick(20);
+    endtask
+
+    // Slots that the port's lines hold: lines accepted and not yet pushed,
+    // and headers not yet answered
+    function int slots_in_use(int port);
+      return held[port] + pending[port].size();
+    endfunction
+
+    function int fabric_left(int push);
+      return 8 - int'(push_started[push]) + int'(push_credits[push]) + fabric_extra[push].size();
+    endfunction
+
+    // With the staging full and no fabric credit, free one slot with a
+    // credit on push 0, open a line in it and break that line with a first
+    // beat, which then has no slot. A second credit frees the next slot,
+    // either gap cycles after that first beat or lead cycles after the
+    // first credit. No slot can free before its credit, so a parked beat
+    // answered before the second credit was decided before it had a slot.
+    task park_sequence(int port, int window, int gap, int lead, output bit answer_first);
+      line_words_t words;
+      logic [47:0] header;
+      int tag;
+      int waited;
+      int unsigned started;
+      int unsigned first_at;
+      int unsigned credit_at;
+      int unsigned answer_at;
+      bit answered;
+
+      // Open a line in the one free slot and break it
+      started = push_started[0];
+      fabric_extra[0].push_back(cycle + 1);
+      if (lead > 0) begin
+        credit_at = cycle + 1 + lead;
+        fabric_extra[0].push_back(credit_at);
+      end
+      words = encode_line(random_data());
+      send_beat(port, 1, make_header(OPCODE_PASTE, window, take_tag(port)), words[3:0]);
+      words = encode_line(random_data());
+      tag = take_tag(port);
+      header = make_header(OPCODE_PASTE, window, tag);
+      send_beat(port, 1, header, words[3:0]);
+      waited = 0;
+      while (beats[port].size() > 0 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (beats[port].size() > 0) fail($sformatf("port %0d: first beats not taken after a slot freed (gap %0d, lead %0d)", port, gap, lead));
+      first_at = last_beat[port];
+
+      // Free the next slot and send the second beat
+      if (lead == 0) begin
+        credit_at = first_at + gap;
+        fabric_extra[0].push_back(credit_at);
+      end
+      send_beat(port, 0, header, words[7:4]);
+
+      answered = 0;
+      answer_at = 0;
+      waited = 0;
+      while ((!answered || beats[port].size() > 0) && waited < 200) begin
+        if (!answered && pins.rsp_valid[port] === 1'b1 && pins.rsp_tag[port] === tag[15:0]) begin
+          answered = 1;
+          answer_at = cycle;
+        end
+        tick();
+        waited++;
+      end
+      if (!answered) fail($sformatf("port %0d tag %h never answered (gap %0d, lead %0d)", port, tag[15:0], gap, lead));
+      if (beats[port].size() > 0) fail($sformatf("port %0d: second beat of tag %h not taken after a slot freed (gap %0d, lead %0d)", port, tag[15:0], gap, lead));
+      answer_first = answered && first_at < credit_at && answer_at < credit_at;
+      $display("[%0d] port %0d: breaking first beat in cycle %0d, answered in cycle %0d, second slot credit in cycle %0d, second beat in cycle %0d%s",
+               cycle, port, first_at, answer_at, credit_at, last_beat[port], answer_first ? ", answered before its slot could free" : "");
+
+      // The two credits stand for the fabric's own credits of the lines
+      // they let out, which it must not return again
+      waited = 0;
+      while (push_started[0] - started < 2 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (push_started[0] - started != 2) fail($sformatf("push 0 sent %0d lines for 2 fabric credits (gap %0d, lead %0d)", push_started[0] - started, gap, lead));
+      repeat (2) if (fabric_due[0].size() > 0) void'(fabric_due[0].pop_back());
+      tick(20);
+    endtask
+
+    task test_park_late();
+      int gaps [$];
+      int accepted_before [2];
+      int pushed_before [2];
+      int answer_first [2];
+      int sequences [2];
+      bit first;
+      gaps = '{2, 3, 4, 5, 6, 7, 9, 14, 25, 60};
+      start_run();
+      configure(150, page_of(150), 10, 150, MODE_OPEN, 65536);
+      configure(151, page_of(151), 10, 151, MODE_OPEN, 65536);
+      wait_idle();
+      accepted_before = accepted_port;
+      pushed_before = pushed_port;
+      begin_answers();
+
+      for (int port = 0; port < 2; port++) begin
+        phase($sformatf("ingress %0d: both push ports held until its staging is full", port));
+        fill_staging(port, 150 + port);
+        $display("[%0d] ingress %0d stopped with %0d slots in use, fabric credits left %0d and %0d", cycle, port, slots_in_use(port), fabric_left(0), fabric_left(1));
+        if (slots_in_use(port) != 128) fail($sformatf("ingress %0d stopped with %0d slots in use, the staging has 128", port, slots_in_use(port)));
+        if (fabric_left(0) != 0 || fabric_left(1) != 0) fail($sformatf("fabric credits left while both push ports are held: %0d and %0d", fabric_left(0), fabric_left(1)));
+        answer_first[port] = 0;
+        sequences[port] = 0;
+
+        phase($sformatf("ingress %0d: a first beat in place of a second beat, the next slot freed 2 to 60 cycles after it", port));
+        foreach (gaps[g]) begin
+          park_sequence(port, 150 + port, gaps[g], 0, first);
+          answer_first[port] += int'(first);
+          sequences[port]++;
+        end
+
+        phase($sformatf("ingress %0d: the same, the next slot freed 1 to 11 cycles after the first", port));
+        for (int lead = 1; lead < 12; lead++) begin
+          park_sequence(port, 150 + port, 0, lead, first);
+          answer_first[port] += int'(first);
+          sequences[port]++;
+        end
+        $display("FIGURE parked_answered_first_port%0d %0d", port, answer_first[port]);
+        if (answer_first[port] == 0) fail($sformatf("ingress %0d: no parked first beat was answered before its slot could free", port));
+        fabric_hold = '{0, 0};
+        wait_idle(4000);
+      end
+      answer_watch = 0;
+      $display("[%0d] %0d pastes timed, %0d contended", cycle, answers_timed, answers_contended);
+
+      phase("every line out once, and the breaks counted");
+      check_equal("breaks on ingress 0", breaks[0], sequences[0]);
+      check_equal("breaks on ingress 1", breaks[1], sequences[1]);
+      check_equal("lines pushed against lines accepted", pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1],
+                  accepted_port[0] + accepted_port[1] - accepted_before[0] - accepted_before[1]);
+      expect_status(STATUS_FRAMING, breaks[0]);
+      expect_status(STATUS_FRAMING + 1, breaks[1]);
+    endtask
+
+
+    // ------------------------------------------------------------------
+    // A full staging 0 that frees one slot below its last taken slot
+
+    // Wait until a push port has started a number of lines in all
+    task wait_pushes(int push, int count, string what);
+      int waited;
+      waited = 0;
+      while (int'(push_started[push]) < count && waited < 400) begin
+        tick();
+        waited++;
+      end
+      if (int'(push_started[push]) != count) fail($sformatf("%s: push %0d started %0d lines, expected %0d", what, push, push_started[push], count));
+    endtask
+
+    // Free one slot with a fabric credit on a held push port, then take it
+    // with one paste
+    task free_and_take(int push, int window, string what);
+      int target;
+      target = int'(push_started[push]) + 1;
+      fabric_extra[push].push_back(cycle + 1);
+      wait_pushes(push, target, what);
+      if (fabric_due[push].size() > 0) void'(fabric_due[push].pop_back());
+      paste(0, window);
+      wait_responses();
+      tick(20);
+      $display("[%0d] %s: %0d slots of staging 0 in use", cycle, what, slots_in_use(0));
+      if (slots_in_use(0) != 128) fail($sformatf("%s: %0d slots of staging 0 in use, expected all 128", what, slots_in_use(0)));
+    endtask
+
+    task test_slot_wrap();
+      int accepted_before [2];
+      int pushed_before [2];
+      int rejected_before [2];
+      start_run();
+
+      // Slots are taken in turn from reset on. The two packets take the
+      // first two, the 16 lines the push ports have credits for the next
+      // 16 and 38 rejected pastes the rest up to slot 55, so that the
+      // full staging has its oldest lines in slots 56 and 57.
+      phase("configure a window, then send lines through staging 0 until its next slot is 56");
+      configure(170, page_of(170), 10, 170, MODE_OPEN, 65536);
+      wait_idle();
+      accepted_before = accepted_port;
+      rejected_before = rejected_port;
+      pushed_before = pushed_port;
+      fabric_hold = '{1, 1};
+      for (int i = 0; i < 16; i++) paste(0, 170);
+      wait_responses();
+      wait_pushes(0, 8, "lines with the reset credits");
+      wait_pushes(1, 8, "lines with the reset credits");
+      for (int i = 0; i < 38; i++) paste(0, 171);
+      wait_responses();
+      tick(20);
+
+      phase("fill staging 0 with 128 lines for the held push ports");
+      for (int i = 0; i < 128; i++) paste(0, 170);
+      wait_responses(2000);
+      tick(20);
+      $display("[%0d] staging 0 holds %0d lines, fabric credits left %0d and %0d", cycle, slots_in_use(0), fabric_left(0), fabric_left(1));
+      if (slots_in_use(0) != 128) fail($sformatf("staging 0 holds %0d lines, expected all 128", slots_in_use(0)));
+
+      // The oldest line for push 1 leaves and a paste takes its slot above
+      // the last one taken. The oldest line for push 0 then leaves from the
+      // slot below it, which the next paste can only find from the bottom.
+      phase("free the slot of the oldest line for push 1 and take it, then the slot below it for push 0");
+      free_and_take(1, 170, "oldest line for push 1 out, one paste in");
+      free_and_take(0, 170, "oldest line for push 0 out, one paste in");
+
+      phase("release both push ports");
+      fabric_hold = '{0, 0};
+      wait_idle(4000);
+      expect_pastes("slot wrap", accepted_before, rejected_before, 146, 38, 0, 0);
+      check_equal("lines pushed against lines accepted", pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1], 146);
+    endtask
+
     task run_test(string name);
       case (name)
         "selftest": begin
@@ -1934,6 +2190,14 @@ package cps_runs_pkg;
         "full_break": begin
           cycle_limit = cycle + 8000;
           test_full_break();
+        end
+        "park_late": begin
+          cycle_limit = cycle + 12000;
+          test_park_late();
+        end
+        "slot_wrap": begin
+          cycle_limit = cycle + 8000;
+          test_slot_wrap();
         end
         "config_break": begin
           cycle_limit = cycle + 30000;
