@@ -424,15 +424,17 @@ different fields in each.
 one simulation, each from a reset of its own. The sign-off command takes at
 most twelve runs from ``design.json``, so the runs after the first eleven
 share its twelfth entry
-(``+test=line_wait,full_break,config_break,park_late,slot_wrap``), and the
-patched copies of the late change and the metal-only change append their
-runs to that entry. The runs ``line_wait``, ``full_break`` and
+(``+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read``),
+and the patched copies of the late change and the metal-only change append
+their runs to that entry. The runs ``line_wait``, ``full_break`` and
 ``config_break`` check the push ports' waits, the answers while a full
 staging takes broken lines, and a CONFIG packet behind a broken one.
 ``park_late`` parks a first beat on each port and frees its slot up to 60
 cycles after its answer. ``slot_wrap`` fills staging 0 and frees one slot
 below the last one taken, which the next line can only find by searching
-from slot 0.
+from slot 0. ``kept_read`` sends read packets right behind broken lines
+while staging 0 pushes in every frame, so that a packet is decided before
+its own line is written.
 
 Late change
 -----------

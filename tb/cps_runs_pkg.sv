@@ -2138,6 +2138,104 @@ package cps_runs_pkg;
       check_equal("lines pushed against lines accepted", pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1], 146);
     endtask
 
+    // ------------------------------------------------------------------
+    // Read packets behind a broken line while staging 0 streams
+
+    // From reset, let staging 0 take lines for both held push ports, then
+    // release them so that it pushes in every frame, and send a read
+    // packet right behind first beats that break one another. The
+    // staging's writes then lag behind, and the packet can be decided
+    // before its own line is written. A lost reply stops port 0, so every
+    // sequence starts from reset.
+    task read_behind_breaks(int operation, int breaks_ahead, int offset, output bit replied);
+      line_words_t words;
+      config_t packet;
+      int waited;
+      int streamed;
+      int unsigned ready_seen_at;
+      int unsigned second_at;
+      int unsigned answer_at;
+      int tag;
+      string name;
+      name = (operation == OP_READ_CONTEXT) ? "read context" : (operation == OP_READ_CREDIT) ? "read credit" : "read status";
+      reset_now(2);
+      start_run();
+      configure(160, page_of(160), 10, 160, MODE_OPEN, 65536);
+      wait_idle();
+      fabric_hold = '{1, 1};
+      for (int i = 0; i < 30; i++) paste(0, 160);
+      wait_responses();
+      tick(10);
+      fabric_hold = '{0, 0};
+      tick(offset);
+
+      // Send the breaking first beats, the packet and two pastes behind it
+      for (int k = 0; k < breaks_ahead; k++) begin
+        words = encode_line(random_data());
+        send_beat(0, 1, make_header(OPCODE_PASTE, 160, take_tag(0)), words[3:0]);
+      end
+      packet = read_packet(operation, 160, STATUS_FRAMING);
+      tag = take_tag(0);
+      words = encode_line(config_words(packet));
+      send_words(0, make_header(OPCODE_CONFIG, packet.window, tag), words);
+      paste(0, 160);
+      paste(0, 160);
+
+      // Follow the packet at the pins until its reply starts
+      second_at = 0;
+      answer_at = 0;
+      ready_seen_at = cycle;
+      streamed = 0;
+      waited = 0;
+      while (!reply_seen.exists(packet.reply_address) && waited < 400) begin
+        if (pins.ing_ready[0] === 1'b1) ready_seen_at = cycle;
+        if (second_at == 0 && pins.ing_ready[0] === 1'b1 && drive_ing_valid[0] === 1'b1 && drive_ing_first[0] === 1'b0 && drive_ing_data[0] === words[7:4]) second_at = cycle;
+        if (second_at != 0 && answer_at == 0) begin
+          for (int p = 0; p < 2; p++) streamed += int'(pins.push_valid[p] === 1'b1 && pins.push_first[p] === 1'b1);
+          if (pins.rsp_valid[0] === 1'b1 && pins.rsp_tag[0] === tag[15:0]) answer_at = cycle;
+        end
+        tick();
+        waited++;
+      end
+      replied = reply_seen.exists(packet.reply_address);
+      $display("[%0d] %s behind %0d breaking first beats, %0d cycles after the release: second beat in cycle %0d, answered in cycle %0d, %0d lines pushed between them, %s",
+               cycle, name, breaks_ahead, offset, second_at, answer_at, streamed, replied ? "reply pushed" : "no reply");
+      if (!replied) begin
+        fail($sformatf("%s (tag %h, reply address %h) behind %0d breaking first beats: answered in cycle %0d, %0d cycles after its second beat, but no reply within %0d cycles; ing0_ready low since cycle %0d, %0d beats and %0d headers of port 0 waiting",
+                       name, tag[15:0], packet.reply_address, breaks_ahead, answer_at, answer_at - second_at, waited, ready_seen_at + 1, beats[0].size(), pending[0].size()));
+        return;
+      end
+      wait_idle();
+    endtask
+
+    task test_kept_read();
+      int operations [3];
+      int sequences;
+      int replied_count;
+      bit replied;
+      operations = '{OP_READ_CONTEXT, OP_READ_CREDIT, OP_READ_STATUS};
+      sequences = 0;
+      replied_count = 0;
+      foreach (operations[o]) begin
+        phase($sformatf("read operation %0d behind 1 or 3 breaking first beats, 2 to 5 cycles after staging 0 starts to push", operations[o]));
+        for (int breaks_ahead = 1; breaks_ahead <= 3; breaks_ahead += 2) begin
+          for (int offset = 2; offset <= 5; offset++) begin
+            read_behind_breaks(operations[o], breaks_ahead, offset, replied);
+            sequences++;
+            replied_count += int'(replied);
+          end
+        end
+      end
+      $display("FIGURE read_behind_breaks_replied %0d", replied_count);
+      $display("[%0d] %0d of %0d read packets behind broken lines replied", cycle, replied_count, sequences);
+
+      // Free port 0 for the status reads that close the run
+      if (replied_count != sequences) begin
+        reset_now(2);
+        start_run();
+      end
+    endtask
+
     task run_test(string name);
       case (name)
         "selftest": begin
@@ -2198,6 +2296,10 @@ package cps_runs_pkg;
         "slot_wrap": begin
           cycle_limit = cycle + 8000;
           test_slot_wrap();
+        end
+        "kept_read": begin
+          cycle_limit = cycle + 30000;
+          test_kept_read();
         end
         "config_break": begin
           cycle_limit = cycle + 30000;
