@@ -239,8 +239,9 @@ S17 of `cps_meco` on M4 ended SIGNOFF PASS with 30 checks each, and record
 run S16 of `cps` on L7 with 29, all with their own checks passing (3,923,
 3,394, 4,051 and 3,477 s,
 [runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)). The release runs of
-all four are still to be made. `tb/pending` is empty, and the lock check
-passes.
+all four are still to be made. The lock check passes. `tb/pending` lists
+the bench run `kept_read`, which the RTL of every level fails, and the
+coverage and mutant checks, which are not judged while a run fails.
 
 Open:
 
@@ -249,13 +250,25 @@ Open:
   repair after routing put 597 changes outside the cones (buffers, pins
   behind them, tie cells, scan inputs), none of them in logic
   ([eco/README.rst](eco/README.rst), The ECO on L7).
-- The bench reaches neither a read packet decided while its line still
-  waits in the staging's write queue nor a parked first beat whose header is
-  still queued when its slot frees.
-- Four mutants survive the bench, 26 of 30 being caught, at the bar: a bit
-  of staging 0's free-slot round robin and one of its first-one tree, bank
-  0's read enable and bank 1's pending bit. None of them shows at the ports
-  within the bench's runs.
+- A read credit or read status packet on port 0 that is decided before its
+  line is written in staging 0 is accepted but never replied, and
+  `ing0_ready` stays 0 from then on. The bench run `kept_read` reaches it by
+  sending the packet right behind a first beat that breaks a line while
+  staging 0 pushes in every frame. A read context packet in the same place
+  is replied.
+- The bench does not reach a parked first beat whose header is still queued
+  when its slot frees. The runs `park_late` and `slot_wrap` reach a parked
+  beat decided before its slot frees on both ports, and a full staging 0
+  that finds its one free slot by the search from slot 0.
+- Four mutants survived the bench at the last judged run, 26 of 30 being
+  caught: a bit of staging 0's free-slot round robin and one of its
+  first-one tree, bank 0's read enable and bank 1's pending bit. In local
+  copies of the RTL, `slot_wrap` catches the first-one tree bit. The other
+  three leave every port of every bench run as it is, apart from the
+  unspecified words of poisoned lines for the round robin bit. Bank 1's
+  pending bit only stops drains of its higher windows, whose timing the
+  specification leaves free, and the read enable changes only reads whose
+  data no stage takes.
 - DRC has been judged only on the 113 of 561 windows that the command draws.
 - The cell count is well above the plan's 48,000 instances (90,694 cells at
   synthesis for L7, 94,004 for the faster grade); no unit or macro was cut.
