@@ -2147,7 +2147,7 @@ package cps_runs_pkg;
     // staging's writes then lag behind, and the packet can be decided
     // before its own line is written. A lost reply stops port 0, so every
     // sequence starts from reset.
-    task read_behind_breaks(int operation, int breaks_ahead, int offset, output bit replied);
+    task read_behind_breaks(int operation, int breaks_ahead, int offset);
       line_words_t words;
       config_t packet;
       int waited;
@@ -2156,6 +2156,7 @@ package cps_runs_pkg;
       int unsigned second_at;
       int unsigned answer_at;
       int tag;
+      bit replied;
       string name;
       name = (operation == OP_READ_CONTEXT) ? "read context" : (operation == OP_READ_CREDIT) ? "read credit" : "read status";
       reset_now(2);
@@ -2198,6 +2199,8 @@ package cps_runs_pkg;
         waited++;
       end
       replied = reply_seen.exists(packet.reply_address);
+      kept_sequences++;
+      kept_replied += int'(replied);
       $display("[%0d] %s behind %0d breaking first beats, %0d cycles after the release: second beat in cycle %0d, answered in cycle %0d, %0d lines pushed between them, %s",
                cycle, name, breaks_ahead, offset, second_at, answer_at, streamed, replied ? "reply pushed" : "no reply");
       if (!replied) begin
@@ -2208,29 +2211,31 @@ package cps_runs_pkg;
       wait_idle();
     endtask
 
+    // Counts of the run kept_read. Verilator 5.046 printed them as 0 after
+    // the loops when nothing displayed them inside the loops.
+    int kept_sequences;
+    int kept_replied;
+
     task test_kept_read();
       int operations [3];
-      int sequences;
-      int replied_count;
-      bit replied;
       operations = '{OP_READ_CONTEXT, OP_READ_CREDIT, OP_READ_STATUS};
-      sequences = 0;
-      replied_count = 0;
-      foreach (operations[o]) begin
+      kept_sequences = 0;
+      kept_replied = 0;
+      for (int o = 0; o < 3; o++) begin
         phase($sformatf("read operation %0d behind 1 or 3 breaking first beats, 2 to 5 cycles after staging 0 starts to push", operations[o]));
         for (int breaks_ahead = 1; breaks_ahead <= 3; breaks_ahead += 2) begin
           for (int offset = 2; offset <= 5; offset++) begin
-            read_behind_breaks(operations[o], breaks_ahead, offset, replied);
-            sequences++;
-            replied_count += int'(replied);
+            read_behind_breaks(operations[o], breaks_ahead, offset);
           end
         end
+        $display("[%0d] %0d of %0d read packets replied so far", cycle, kept_replied, kept_sequences);
       end
-      $display("FIGURE read_behind_breaks_replied %0d", replied_count);
-      $display("[%0d] %0d of %0d read packets behind broken lines replied", cycle, replied_count, sequences);
+      $display("FIGURE read_behind_breaks_replied %0d", kept_replied);
+      $display("[%0d] %0d of %0d read packets behind broken lines replied", cycle, kept_replied, kept_sequences);
+      if (kept_sequences != 24) fail($sformatf("%0d read sequences counted, the run sends 24", kept_sequences));
 
       // Free port 0 for the status reads that close the run
-      if (replied_count != sequences) begin
+      if (kept_replied != kept_sequences) begin
         reset_now(2);
         start_run();
       end
