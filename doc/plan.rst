@@ -113,8 +113,11 @@ beat whose macro no read uses, and the check bits of the oldest unfinished
 line once its beat is in and no read uses the check-bit macro. The ingress
 leaves the second cycle after a beat that breaks a line empty, and with that
 two entries always suffice (``make model``, staging write runs, which also
-show that one entry, or two without the empty cycle, overflow). Each beat is checked again and corrected on the way
-out. The base page and target come from the port's context copy. Each push port
+show that one entry, or two without the empty cycle, overflow). A read packet
+decided while its line still waits to be written keeps that line's slot for
+its reply; a reply released before the line closes is remembered, and the
+slot is ready for push at the close. Each beat is checked again and
+corrected on the way out. The base page and target come from the port's context copy. Each push port
 takes lines whose line address bit 0 matches its number, holds one line in a
 buffer and sends its two beats on consecutive cycles, as long as it holds a
 fabric credit.
