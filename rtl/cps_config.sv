@@ -51,6 +51,7 @@ module cps_config #(
   output logic [47:0]             reply_address,
   output logic [7:0]              reply_target,
   input  logic                    reply_done,
+  input  logic                    reply_wait,
 
   // status events
   input  logic [2:0]              ingress_corrected [2],
@@ -315,7 +316,10 @@ module cps_config #(
     .check (reply_check)
   );
 
-  assign reply_release = release_q & !dec_valid;
+  // A reply is released in a cycle without a decision, once its line has
+  // closed (reply_wait: a line decided before its close still waits to be
+  // written)
+  assign reply_release = release_q & !dec_valid & !reply_wait;
   assign reply_slot = slot_q;
   assign reply_value = value_q;
   assign reply_address = address_q[head_q];

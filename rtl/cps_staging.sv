@@ -47,6 +47,7 @@ module cps_staging #(
   input  logic [47:0]  reply_address,
   input  logic [7:0]   reply_target,
   output logic         reply_done,
+  output logic         reply_wait,
 
   // crossbar
   input  logic         phase,
@@ -694,7 +695,6 @@ module cps_staging #(
   logic [127:0] keep_open;
   logic         kept_q;
   logic [6:0]   kept_slot_q;
-  logic         kept_released_q;
 
   assign dec_take = decision_kind == KIND_PASTE & decision_accept;
   assign dec_keep = REPLY_PORT && decision_kind == KIND_CONFIG && decision_hold;
@@ -728,9 +728,8 @@ module cps_staging #(
   );
 
   // A read packet decided while its line waits in the write queue keeps
-  // its slot when the line closes. Its reply may be released before that
-  // close, in the same cycle or after it; a release before the close is
-  // remembered, and the slot is then ready at the close.
+  // its slot when the line closes. Its reply waits until then, so that it
+  // always finds the slot on hold.
   always_ff @(posedge clk) begin
     if (rst) begin
       kept_q <= 1'b0;
@@ -742,20 +741,12 @@ module cps_staging #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      kept_released_q <= 1'b0;
-    end else if (line_close & line_close_slot == kept_slot_q) begin
-      kept_released_q <= 1'b0;
-    end else if (REPLY_PORT && kept_q && reply_release && reply_slot == kept_slot_q) begin
-      kept_released_q <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (REPLY_PORT && |keep_open) begin
       kept_slot_q <= decision_slot;
     end
   end
+
+  assign reply_wait = REPLY_PORT && kept_q;
 
   cps_decoder u_kept_hits (
     .enable (REPLY_PORT && kept_q),
@@ -797,11 +788,7 @@ module cps_staging #(
             if (close_hit & dec_hit) begin
               state_q[i] <= dec_take ? SLOT_READY : (dec_keep ? SLOT_HOLD : SLOT_FREE);
             end else if (close_hit) begin
-              if (kept_hits[i]) begin
-                state_q[i] <= (release_hits[i] | kept_released_q) ? SLOT_READY : SLOT_HOLD;
-              end else begin
-                state_q[i] <= SLOT_DONE;
-              end
+              state_q[i] <= kept_hits[i] ? SLOT_HOLD : SLOT_DONE;
             end else if (dec_hit & !dec_keep) begin
               state_q[i] <= dec_take ? SLOT_OPEN_TAKEN : SLOT_OPEN_DROPPED;
             end
@@ -874,14 +861,9 @@ module cps_staging #(
     assign keep_open[i] = dec_hit & dec_keep & !close_hit & state_q[i] == SLOT_OPEN;
     assign free_vector[i] = state_q[i] == SLOT_FREE;
 
-    // Find the lines that become ready in this cycle, and their push port.
-    // A kept reply released before its close has its port recorded, and
-    // is ready at the close; one released at its close is ready by the
-    // release.
-    assign ready_by_close[i] = close_hit & (state_q[i] == SLOT_OPEN_TAKEN | (state_q[i] == SLOT_OPEN & dec_hit & dec_take)
-                             | (state_q[i] == SLOT_OPEN & !dec_hit & kept_hits[i] & kept_released_q));
-    assign ready_by_other[i] = (state_q[i] == SLOT_DONE & dec_hit & dec_take) | (state_q[i] == SLOT_HOLD & release_hits[i])
-                             | (state_q[i] == SLOT_OPEN & close_hit & kept_hits[i] & release_hits[i]);
+    // Find the lines that become ready in this cycle, and their push port
+    assign ready_by_close[i] = close_hit & (state_q[i] == SLOT_OPEN_TAKEN | (state_q[i] == SLOT_OPEN & dec_hit & dec_take));
+    assign ready_by_other[i] = (state_q[i] == SLOT_DONE & dec_hit & dec_take) | (state_q[i] == SLOT_HOLD & release_hits[i]);
     assign ready_port[i] = dec_hit ? decision_index[0] : index_q[i][0];
 
     // Link to the next line of the same push port

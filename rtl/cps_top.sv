@@ -122,6 +122,7 @@ module cps_top #(
   logic [7:0]   reply_target;
   logic         reply_done;
   logic [1:0]   staging_reply_done;
+  logic [1:0]   staging_reply_wait;
   logic [2:0]   cfg_op;
   logic [3:0]   cfg_size;
   logic [1:0]   cfg_mode;
@@ -340,6 +341,7 @@ module cps_top #(
       .reply_address       (reply_address),
       .reply_target        (reply_target),
       .reply_done          (staging_reply_done[s]),
+      .reply_wait          (staging_reply_wait[s]),
       .phase               (phase),
       .pair_now            (pair_now[s]),
       .pair_port_now       (pair_port_now[s]),
@@ -474,6 +476,7 @@ module cps_top #(
     .reply_address         (reply_address),
     .reply_target          (reply_target),
     .reply_done            (reply_done),
+    .reply_wait            (staging_reply_wait[0]),
     .ingress_corrected     (ingress_corrected),
     .ingress_uncorrectable (ingress_uncorrectable),
     .framing_error         (framing_error),
