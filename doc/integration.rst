@@ -9,21 +9,22 @@ Which database
 --------------
 
 Four databases are built from this repository, all from the RTL of commit
-34c9141. Layout L7 is the frozen design. The ECO database E2 is L7 with the
+dffeb4b. Layout L8 is the frozen design. The ECO database E3 is L8 with the
 late change, which drops credit returns to disabled windows and counts them
 in status counters 12 to 15 (interface specification, After the late
 change). Both have the same outline, pins, pin order, macro places and power
-grid. The faster grade F4 runs the late change's function at 1.25 GHz
+grid. The faster grade F5 runs the late change's function at 1.25 GHz
 (800 ps). It is a layout of its own with the outline, pins, pin order file
-and M8 and M9 supply straps of L7, so it fits the same slot and the same chip
+and M8 and M9 supply straps of L8, so it fits the same slot and the same chip
 grid; its macros may sit elsewhere, though in this layout they stand where
-L7 has them. M4 is F4 with the drop counters cleared on read, made on F4's
+L8 has them. M5 is F5 with the drop counters cleared on read, made on F5's
 spare cells alone. Take the ECO database for a chip at 1.125 GHz and the
-faster grade for one at 1.25 GHz. None of the four is signed off yet
-(README, Status). The figures below from sign-off runs
-are those of the databases of releases 1.0 and 1.1 (L6, its ECO and the
-faster grade without spares), built from the RTL before the mends, which
-had the same outline, pins, clock structure and grid.
+faster grade for one at 1.25 GHz. Their sign-off state is in the README,
+Status; none of the four has had its release run yet. The figures below
+from sign-off runs are those of the databases of releases 1.0 and 1.1 (L6,
+its ECO and the faster grade without spares), built from the RTL before the
+port fault mends, which had the same outline, pins, clock structure and
+grid.
 
 Placement and pins
 ------------------
@@ -177,12 +178,12 @@ faster grade's to ``build/fast/handoff`` (``make handoff-fast``):
      - the pin order file, the same for every database
 
 The LEF abstract, both timing models, both constraint files and the pin order
-file are delivered in the repository, under ``views/cps`` for L7,
-``views/cps_eco`` for E2, ``views/cps_fast`` for F4 and ``views/cps_meco``
-for M4 (about 8 MB each). The LEF abstracts differ only in their first
-line, which names the database. The GDS (198 MB for L7, 202 MB for E2 and
-210 MB for F4), the SPEF (173 and 179 MB for L7 and E2) and the netlist
-(37 MB for L7) are too large to commit, so you get them from
+file are delivered in the repository, under ``views/cps`` for L8,
+``views/cps_eco`` for E3, ``views/cps_fast`` for F5 and ``views/cps_meco``
+for M5 (about 8 MB each). The LEF abstracts differ only in their first
+line, which names the database. The GDS (200 MB for L8, 203 MB for E3 and
+209 MB for F5), the SPEF (175 and 180 MB for L8 and E3) and the netlist
+(37 MB for L8) are too large to commit, so you get them from
 ``make handoff``. Each ``make signoff`` rebuilds the views of the level it
 signs off and the sign-off command compares the delivered ones with them, so
 a sign-off passes only with views equal to those of its layout.

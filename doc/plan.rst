@@ -115,8 +115,7 @@ leaves the second cycle after a beat that breaks a line empty, and with that
 two entries always suffice (``make model``, staging write runs, which also
 show that one entry, or two without the empty cycle, overflow). A read packet
 decided while its line still waits to be written keeps that line's slot for
-its reply; a reply released before the line closes is remembered, and the
-slot is ready for push at the close. Each beat is checked again and
+its reply, and the reply is released only once the line has closed. Each beat is checked again and
 corrected on the way out. The base page and target come from the port's context copy. Each push port
 takes lines whose line address bit 0 matches its number, holds one line in a
 buffer and sends its two beats on consecutive cycles, as long as it holds a
@@ -287,7 +286,7 @@ Clock and power
 ---------------
 
 The clock enters at the north centre. The tree is built with wire estimates
-on M5 for 23,893 register sinks (layout L7). The SRAM clock pins are taken off the clock
+on M5 for 23,893 register sinks (layout L8). The SRAM clock pins are taken off the clock
 before the tree is built, and each SRAM is then fed by a buffer of its own
 beside its pins, one level above the nearest leaf, so that the macros don't
 load one branch of the register tree. The flops beside the south-edge pins
@@ -321,7 +320,7 @@ so shift paths get hold repair, and only the sign-off shift mode holds it at
 Scan chains
 ~~~~~~~~~~~
 
-The 23,893 flops of layout L7 form 16 chains of 1,493 or 1,494 flops. Each chain is
+The 23,893 flops of layout L8 form 16 chains of 1,493 or 1,494 flops. Each chain is
 stitched twice. After global placement the flops are cut into 16 strips of
 equal count from west to east, and each chain runs south down the western
 half of its strip and back north up the eastern half, so that it starts and
@@ -536,9 +535,9 @@ design's synthesis settings give these figures (``make synth`` and
      - Patched RTL
      - Change
    * - cells
-     - 90,694
-     - 90,984
-     - +290
+     - 90,259
+     - 91,045
+     - +786
    * - flops
      - 23,893
      - 23,965
@@ -548,17 +547,18 @@ design's synthesis settings give these figures (``make synth`` and
      - 831
      - 0
    * - cell area (um2)
-     - 29,408.9
-     - 29,477.0
-     - +68.1
+     - 29,355.0
+     - 29,469.4
+     - +114.4
    * - estimated margin at 888 ps
-     - 21 ps
-     - 16 ps
+     - 2 ps
+     - 3 ps
      -
 
-The margin of the patched synthesis is that of a path in ingress 1's check
-of the words, which the change doesn't touch; synthesis optimized the
-unchanged logic afresh.
+These are the figures of commit dffeb4b. The latest path of either
+synthesis runs inside a staging's free-slot search (staging 0 in the frozen
+RTL, staging 1 in the patched one), which the change doesn't touch;
+synthesis optimized the unchanged logic afresh.
 
 The protocol model checks the rule at the protocol level (runs
 ``model-protocol-drop`` and ``model-protocol-disable-first-drop``, see
