@@ -433,6 +433,37 @@ def main():
                 return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
             return None
 
+        # Logic depth of each start net: the cells between it and a register,
+        # a macro or an input. A net's value can stand in the start at several
+        # depths (a register output and its buffered copies deep in a path),
+        # and the patch takes the shallowest, whose arrival leaves its own
+        # cells the most time.
+        depth_of = {}
+
+        def depth(net):
+            stack = [net]
+            entered = set()
+            while stack:
+                current = stack[-1]
+                if current in depth_of:
+                    stack.pop()
+                    continue
+                if current in entered and any(n not in depth_of for _, n in start.inputs(start.driver[current][0])):
+                    raise CheckError(f"net {current} of the start netlist lies on a combinational loop")
+                entered.add(current)
+                driver = start.driver.get(current)
+                if not driver or driver[0] == "<port>" or start.kind(driver[0]) != "logic":
+                    depth_of[current] = 0
+                    stack.pop()
+                    continue
+                pending = [n for _, n in start.inputs(driver[0]) if n not in depth_of]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                depth_of[current] = 1 + max((depth_of[n] for _, n in start.inputs(driver[0])), default=0)
+                stack.pop()
+            return depth_of[net]
+
         # Find the patch by simulation, prove it, and simulate the proofs'
         # counterexamples too until every listed register is proved
         prover = Prover(start, patched, functions)
@@ -501,6 +532,7 @@ def main():
                     if informative(value) and value in by_value and net != d_net:
                         candidates = by_value[value]
                         cuts[net] = min(candidates, key=lambda candidate: (
+                            depth(candidate),
                             abs((net_place(candidate) or (0, 0))[0] - targets[name][0]) +
                             abs((net_place(candidate) or (0, 0))[1] - targets[name][1])))
                         continue
@@ -562,7 +594,30 @@ def main():
         unreached = [name for name in patch if name not in level]
         if unreached:
             raise CheckError(f"patch cell {unreached[0]} reaches no changed register")
-        order = sorted(patch, key=lambda name: (level[name], name))
+        # Within a level, the cells on the deepest paths (logic depth of the
+        # start nets they read, through the patch) take the nearest spares
+        # first, since their paths end latest
+        arrival = {}
+
+        def arrival_of(name):
+            stack = [name]
+            while stack:
+                current = stack[-1]
+                if current in arrival:
+                    stack.pop()
+                    continue
+                sources = [patch_outputs.get(net) for _, net in patched.inputs(current)]
+                pending = [source for source in sources if source is not None and source not in arrival]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                arrival[current] = 1 + max((arrival[source] if source is not None else
+                                            (depth(cuts[net]) if net in cuts else 0)
+                                            for source, (_, net) in zip(sources, patched.inputs(current))), default=0)
+                stack.pop()
+            return arrival[name]
+
+        order = sorted(patch, key=lambda name: (level[name], -arrival_of(name), name))
         aim = {}
         spare_masters = sorted(spares)
         forms = {master: substitutes(functions, master, spare_masters) for master in {cell[0] for cell in patch.values()}}
