@@ -140,16 +140,116 @@ inside the cones of the 64 changed registers.
 Record run S16 of ``cps`` on L7 ended SIGNOFF PASS with 29 checks (setup
 +36.8 ps at SS, hold +8.1 ps at FF, 145.4 mW, IR drop 1.76% and 1.49%).
 
+A read reply lost behind a broken line
+--------------------------------------
+
+The write queue of the mend lets a read packet on port 0 be decided while
+its own line still waits to be written, and the staging then keeps the slot
+for the reply. The reply of a read credit or read status packet is released
+one cycle after its decision, and it came in the cycle of the line's close.
+In the open state the release was ignored, the close put the slot on hold,
+and no other release came: the reply was never pushed, and since the
+configuration block waits for it, ``ing0_ready`` stayed 0. The RTL before
+the mend had no kept slot. The bench run ``kept_read`` sends read context,
+read credit and read status packets right behind one or three first beats
+that break one another while staging 0 pushes in every frame (24
+sequences, each from reset). On the RTL of commit 34c9141 the read credit
+packet behind one breaking beat, 3 cycles after staging 0 starts to push,
+is accepted in cycle 4273 and no reply comes in 400 cycles; the read context
+packets, whose replies wait for the context read, are all replied.
+
+A first mend (commit 41f375b) remembered a release that came before the
+close and made the slot ready at the close. Its record run on the layouts
+rebuilt from it (S18) was stopped after the mutant check failed with 24 of
+30 caught, below the 85% bar: two new survivors lay in the early-release
+path. A sweep of ``kept_read`` in a local copy of the bench (one to six
+breaking beats, the packet 0 to 15 cycles after staging 0 starts to push,
+288 sequences with 63 kept lines) closed every kept line exactly one cycle
+after its decision, so no release ever came before the close and no run
+could reach that path. Commit dffeb4b instead holds the reply back
+(``reply_wait``, from staging 0 into the configuration block) while a kept
+line is open, so the reply always finds its slot on hold, and the slot
+states are those of the mend again. ``kept_read`` passes, 24 of 24 replied,
+and ``make bench``, ``eco-bench`` and ``meco-bench`` pass their 17, 18 and
+25 runs. The sign-off command's checks of the bench on commit dffeb4b
+(``signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants``,
+run C2, 439 s):
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 124 s
+   PASS  mutants      2 of 2 items passed, 439 s
+   lines 99.219 % (at least 90), 889 of 896 covered
+   branches 98.232 % (at least 90), 389 of 396 covered
+   86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   100 % (at least 70), 20 of 20 caught
+
+The four survivors are those of the earlier runs: bit 59 of staging 0's
+free-slot round robin, bank 0's read enable, bank 1's pending bit 19 and
+bit 28 of the first level of staging 0's first-one tree.
+
+Layouts of commit dffeb4b
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four databases were built again by their scripts: L8 by ``make gds``,
+E3 by ``make eco`` on L8, F5 by ``make fast-gds`` and M5 by ``make meco``
+on F5. Figures from each final report and final netlist (cells placed
+without the tap cells; hold buffers are the cells that the repair names
+``hold``):
+
+==========================  ==========  ==========  ===========  ===========
+Figure                      L8          E3          F5           M5
+==========================  ==========  ==========  ===========  ===========
+cells at synthesis          90,259      91,045      93,985       94 spares
+standard cells placed       108,735     110,391     122,359      122,359
+hold buffers                7,489       7,671       11,333       11,333
+cell area                   18,034 um2  18,209 um2  19,132 um2   19,132 um2
+setup WNS, flow             +34.8 ps    +6.4 ps     +26.8 ps     +1.2 ps
+hold WNS, flow              +8.9 ps     +11.0 ps    +10.2 ps     +10.2 ps
+spares                                              3,920        3,920
+==========================  ==========  ==========  ===========  ===========
+
+E3 moves no start cell and adds 1,755 cells; ``make eco-cone-check``
+passes on its netlist update (2,839 differences inside the cones of the 504
+changed registers) and fails on its final netlist with 367 of 3,551 outside,
+all from the repair after routing (142 buffers added or removed, 86 pins
+behind them, 49 tie cells with their pins, 38 scan inputs and 3 cells and
+pins of the scan enable tree).
+
+The metal-only change on F5 first missed setup by 206.9 ps in the flow.
+The patch read the drop counter adder's carry from a buffered copy deep in
+a path, arriving at 816 ps of the 800, since it took the nearest of the
+start nets that carried the value, and an XNOR2x1 spare drove 16 loads
+behind it. The patch now takes the start net with the fewest logic cells
+back to a register, a macro or an input, with distance breaking ties
+(-9.1 ps). The worst path then ended in an AO22 spare of staging 1's cluster,
+20.4 um from its aim, because the cells of one level took spares in name
+order; they now take them by the logic depth of their paths, deepest first.
+M5 uses 94 spares (55 AND2, 22 AO22, 9 INV, 3 OR2, 2 AOI21, 2 XNOR2, 1
+NOR2), at most 21.7 um from their aim, and routes 198 nets again, 94 of them
+new, with the base layers unchanged. ``make meco-paths`` reads +99.8 ps of
+setup at SS and +23.8 ps of hold at FF into the 64 changed registers before
+the change, and +1.2 ps and +35.8 ps after it. The worst path runs from the
+configuration block's packet pointer through five spares of the context 0
+and engine clusters into a drop counter.
+
 What failed or was not run
 --------------------------
 
-- ``make eco-cone-check`` passes on E2's netlist update but fails on its
-  final netlist, with 597 of 3,739 differences outside the cones, all from
+- ``make eco-cone-check`` passes on E3's netlist update but fails on its
+  final netlist, with 367 of 3,551 differences outside the cones, all from
   the timing repair after routing (buffers, pins behind them, tie cells,
-  scan inputs); none is in logic.
-- The bench reaches neither a read packet decided while its line waits in
-  the write queue, nor a parked beat whose header is still queued when its
-  slot frees. Both paths stay untested.
-- At 2 and 8 credit banks the new runs pass, and the runs whose model
-  holds four banks (``shared``, ``windows``, ``random``) fail as they do on
-  the RTL before the mend.
+  scan inputs); none is in logic. On E2 it was 597 of 3,739.
+- The bench does not reach a parked beat whose header is still queued when
+  its slot frees; that path stays untested. ``kept_read`` reaches a read
+  packet decided while its line waits in the write queue.
+- No run reaches a reply released before its kept line closes, and the
+  sweep above never saw one; the reply's wait covers that case as well, by
+  reasoning on the RTL, not by a run.
+- The metal-only change keeps +1.2 ps of setup into its changed registers
+  in the flow, less than the 10 ps that the plan keeps for each path group.
+- At 2 and 8 credit banks (local copies of commit dffeb4b with the bank
+  count of the RTL and of the reference model changed), all 17 runs pass at
+  2 banks; at 8, ``shared`` fails (no bank meeting seen among windows
+  chosen for four banks) and the 16 others pass.
