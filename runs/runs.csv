@@ -65,7 +65,7 @@ signoff,S14,34c9141+eco,26.7,0.0,7.2,,0,18850,120079,make signoff-fast SIGNOFF_F
 signoff,S15,34c9141+eco,26.1,0.0,8.1,,0,18147,110903,make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on E2 (commit 04ed3ec); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass; goals 6 of 6 (0 moved 1766 added 139 removed 3233 nets rerouted); 145.1 mW; IR 1.76% VDD 1.49% VSS; port skew 12.0 ps; 3394 s
 signoff,S16,34c9141,36.8,0.0,8.1,,0,17971,109243,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on L7 (commit 58739c8); SIGNOFF PASS 29 checks; 14 figures recorded; own checks all pass; 145.4 mW; IR 1.76% VDD 1.49% VSS; port skew 12.4 ps; 3477 s
 signoff,S17,34c9141+eco+meco,24.0,0.0,7.2,,0,18850,120079,make signoff-meco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on M4 (commit 8366d9c); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass (base equal to the record; 360 netlist differences all inside the cones of 64 changed registers); goals 7 of 7 (0 cells added removed moved resized; 200 nets rerouted); 162.6 mW; IR 1.95% VDD 1.65% VSS; port skew 10.1 ps; coverage 98.5% lines 97.0% branches; mutants 26 of 30 and 19 of 20; 4051 s
-signoff,S18,41f375b,,,,,,,,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on the layout rebuilt from commit 41f375b (reply released before its kept line's close remembered); stopped after the mutant check failed: 24 of 30 caught (80%; at least 85) with two survivors in the early-release path; 23 checks had passed; no figures recorded
+signoff,S18,41f375b,,,,,,,,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on the layout rebuilt from commit 41f375b (reply released before its kept line's close remembered); stopped after the mutant check failed: 24 of 30 caught (80%; at least 85) with two survivors in the early-release path; 22 checks had passed by then; no figures recorded
 signoff,C2,dffeb4b,,,,,,,,signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants -j 4: PASS; lines 99.2% branches 98.2%; mutants 26 of 30 (86.7%) and 20 of 20; 439 s
 route,L8,dffeb4b,34.8,0.0,8.9,,0,18034,108735,make gds on commit dffeb4b (a read reply waits for its kept line's close): 90259 cells at synthesis; 7489 hold buffers; flow figures from 6_finish and 6_report
 eco,E3,dffeb4b+eco,6.4,0.0,11.0,,0,18209,110391,make eco on L8: 0 start cells moved 1755 added; setup +6.4 ps hold +11.0 ps after repair on the routed wires; 7671 hold buffers; make eco-cone-check passes on the update (2839 differences inside 504 registers) and finds 367 of 3551 outside on the final netlist from routed repair
