@@ -1,18 +1,21 @@
 name,figure,value
 cps,bench_cycles,3259
 cps,bench_line_rate_pct,100
-cps,cell_area_um2,17971.4
+cps,bench_parked_answered_first_port0,6
+cps,bench_parked_answered_first_port1,6
+cps,bench_read_behind_breaks_replied,24
+cps,cell_area_um2,17860.6
 cps,core_area_um2,52662.5
 cps,die_area_um2,53719.9
 cps,excepted_endpoints,0
 cps,exceptions,2
-cps,hold_slack_ns,0.008111
+cps,hold_slack_ns,0.007025
 cps,period_ns,0.888
-cps,power_mw,145.425
-cps,setup_slack_ns,0.036819
-cps,synth_cells,90678
+cps,power_mw,145.06
+cps,setup_slack_ns,0.045697
+cps,synth_cells,90243
 cps,timed_endpoints,103786
-cps,wire_length_um,1.07188e+06
+cps,wire_length_um,1.07642e+06
 cps_eco,bench_cycles,3331
 cps_eco,bench_line_rate_pct,100
 cps_eco,cell_area_um2,18147.5
