@@ -1,6 +1,59 @@
 Sign-off excerpts
 =================
 
+Record run S19 of the frozen design (L8, ``make gds`` on the RTL of commit
+dffeb4b): ``make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on
+commit cbb3ef3 (with the metal-only change's views and picture not yet
+committed), 17:01 to 18:10 (3,722 s). The own checks passed::
+
+    fpcheck: PASS
+    slvt: PASS 1.4% of 108735 cells, at most 32%
+    skew: PASS every port register within 44.4 ps of the mean
+    scan: PASS build/flow/export/6_final.v [205 s]
+    reset: PASS build/flow/export/6_final.v [7 s]
+
+The sign-off command wrote its 14 figures to ``runs/signoff.csv``::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  size         2 of 2 items passed, 34 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  placement    4 of 4 items passed, 92 s
+    PASS  bench        15 of 15 items passed, 94 s
+    PASS  design       14 of 14 items passed, 109 s
+    PASS  crossings    2 of 2 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 134 s
+    PASS  equiv        6 of 6 items passed, 334 s
+    PASS  grid         7 of 7 items passed, 392 s
+    PASS  lvs          7 of 7 items passed, 516 s
+    PASS  electrical   13 of 13 items passed, 864 s
+    PASS  parasitics   3 of 3 items passed, 866 s
+    PASS  slack        36 of 36 items passed, 868 s
+    PASS  corners      11 of 11 items passed, 868 s
+    PASS  macros       19 of 19 items passed, 870 s
+    PASS  gatesim      24 of 24 items passed, 876 s
+    PASS  power        3 of 3 items passed, 904 s
+    PASS  rtl          7 of 7 items passed, 943 s
+    PASS  drc          3 of 3 items passed, 1097 s
+    PASS  ir           2 of 2 items passed, 1170 s
+    PASS  mutants      2 of 2 items passed, 1222 s
+    PASS  exceptions   3 of 3 items passed, 3073 s
+    PASS  clocks       10 of 10 items passed, 3074 s
+    PASS  constrained  19 of 19 items passed, 3074 s
+    PASS  sdc          20 of 20 items passed, 3076 s
+    PASS  routing      6 of 6 items passed, 3401 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       5 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup +45.7 ps at SS, hold +7.0 ps at FF, 145.1 mW, IR drop 1.75% of VDD
+and 1.49% of VSS, port-flop skew 11.2 ps of 44.4 ps, lines 99.2% and
+branches 98.2% covered, mutants 26 of 30 and 20 of 20.
+
 Record run S17 of the metal-only change (M4, the drop counters cleared on
 read by spares on F4): ``make signoff-meco SIGNOFF_FLAGS=--record
 SIGNOFF_JOBS=8`` on commit 8366d9c, 12:44 to 13:52 (4,051 s). The own checks
