@@ -916,8 +916,12 @@ register's D input, its fan-in is taken into the patch until a net is
 reached whose function a net of the layout already has, found by simulating
 both netlists under the same random states and proved, with the rest of the
 patch, by an SMT solver; a counterexample of a failed proof is simulated in
-the next round. Each patch cell is then mapped onto the nearest free spare
-that gives its function, from the registers back, the changed nets are
+the next round. Of the layout's nets with that function, the patch takes the
+one with the fewest logic cells back to a register, a macro or an input, so
+that a buffered copy deep in a path is not read. Each patch cell is then
+mapped onto the nearest free spare that gives its function, from the
+registers back, and within one level the cells on the deepest paths first;
+the changed nets are
 routed again, and the result must keep every instance of the base. A change
 that does not fit the spares or their places changes the spare plan of the
 faster grade, not the change, as long as that base is not taped out.

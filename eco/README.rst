@@ -228,27 +228,28 @@ cell added in front of ``u_config.value_q[3]``, and fails on a copy with
 one cell of ingress 1's check path given another threshold voltage. These
 runs use the list without its ``new`` registers, which L6 lacks.
 
-The ECO on L7
+The ECO on L8
 ~~~~~~~~~~~~~
 
-The ECO database of the mended RTL (E2, ``make eco`` on layout L7) keeps
-its netlist update to the cones: ``eco/eco_cones.py`` writes L7's netlist
+The ECO database of the mended RTL (E3, ``make eco`` on layout L8) keeps
+its netlist update to the cones: ``eco/eco_cones.py`` writes L8's netlist
 with the changed registers' cones taken from the patched synthesis, and the
-check passes on that netlist:
+check passes on that netlist (commit dffeb4b):
 
 ::
 
-    eco_cone_check: PASS all 2795 differences lie inside the cones of 504 changed registers [9 s]
+    eco_cone_check: PASS all 2839 differences lie inside the cones of 504 changed registers [9 s]
 
 The list names 504 registers, the 496 of the 1.0 ECO and eight that the
 mended ingress adds on the header pop (``missing_stage_q[0]``,
 ``parked_queued_q``, and ingress 1's ``queue_missing_q``). On the final
-database the check still fails, with 597 of 3,739 differences outside,
-every one of them from the timing repair after routing: 285 pins moved
-behind new buffers, 197 hold and repair buffers on paths outside the cones,
-66 tie cells that the router gave the macros anew, 46 scan inputs and 3
-buffers of the scan enable tree. No logic cell outside the cones changed.
-Keeping the repair to the cones' nets is still to be done.
+database the check still fails, with 367 of 3,551 differences outside,
+every one of them from the timing repair after routing: 142 hold and repair
+buffers added or removed on paths outside the cones, 86 pins moved behind
+new buffers, 49 tie cells that the router gave the macros anew with their
+pins, 38 scan inputs and 3 cells and pins of the scan enable tree. No logic
+cell outside the cones changed. Keeping the repair to the cones' nets is
+still to be done.
 
 Metal-only change
 -----------------

@@ -12,33 +12,36 @@ a faster grade at 1.25 GHz (800 ps) in the same outline and pins.
 
 ![Routed layout of the ECO database, its 16 macros by function over the standard-cell density](doc/layout_eco.png)
 
-*The ECO database E2, drawn without its routing from its routed DEF by
+*The ECO database E3, drawn without its routing from its routed DEF by
 `scripts/pictures.py` (`make pictures
-PICTURES_DEF=build/flow/eco_export/6_final.def`); layout L7 of the frozen
+PICTURES_DEF=build/flow/eco_export/6_final.def`); layout L8 of the frozen
 RTL, from which it is made, is in [doc/layout.png](doc/layout.png), and the
 faster grade with spares in
 [doc/layout_fast_spares.png](doc/layout_fast_spares.png).*
 
 ## Port faults mended
 
-The RTL of every level is mended at commit 34c9141 for three rules of the
-interface specification that failed at the ports: a staged line could be
-skipped by the staging's read schedule and wait without bound, a first beat
-let in with no free slot was answered late, and a CONFIG broken by another
-CONFIG's first beat stopped port 0. Bench runs `line_wait`, `full_break` and
-`config_break` check them and pass at every level, and the four databases
-are built again from that RTL by their own scripts
+The RTL of every level is mended for four faults at the ports. Three rules
+of the interface specification failed: a staged line could be skipped by
+the staging's read schedule and wait without bound, a first beat let in with
+no free slot was answered late, and a CONFIG broken by another CONFIG's
+first beat stopped port 0 (commit 34c9141). The write queue of that mend
+then let a read packet be decided before its own line was written, and the
+reply of a read credit or read status packet was lost, which stopped port 0
+too; the reply now waits until its line has closed (commit dffeb4b). Bench
+runs `line_wait`, `full_break`, `config_break` and `kept_read` check them
+and pass at every level, and the four databases are built again from the
+RTL of commit dffeb4b by their own scripts
 ([runs/10_port_faults.rst](runs/10_port_faults.rst)):
 
 | Database | Level | Built by | Flow figures |
 |---|---|---|---|
-| L7, the frozen RTL, 888 ps | `cps` | `make gds` | setup +32.0 ps, hold +8.1 ps, 109,243 cells; SIGNOFF PASS in record run S16 |
-| E2, L7 with the late change, 888 ps | `cps_eco` | `make eco` on L7 | setup +1.8 ps, hold +8.1 ps after routed repair; no start cell moved, 1,766 added, 139 removed; SIGNOFF PASS in record run S15 |
-| F4, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +24.4 ps, hold +10.4 ps, 120,079 cells, 3,920 of them spares; SIGNOFF PASS in record run S14 |
-| M4, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F4 | 97 spares rewired, 197 nets routed again, base layers unchanged; SIGNOFF PASS in record run S17 |
+| L8, the frozen RTL, 888 ps | `cps` | `make gds` | setup +34.8 ps, hold +8.9 ps, 108,735 cells; SIGNOFF PASS in record run S19 |
+| E3, L8 with the late change, 888 ps | `cps_eco` | `make eco` on L8 | setup +6.4 ps, hold +11.0 ps after routed repair; no start cell moved, 1,755 added; record run S20 to come |
+| F5, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +26.8 ps, hold +10.2 ps, 122,359 cells, 3,920 of them spares; record run S21 to come |
+| M5, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F5 | 94 spares rewired, 198 nets routed again, base layers unchanged; setup +1.2 ps, hold +10.2 ps; record run S22 to come |
 
-L7, E2, F4 and M4 have passed their record runs; no database is signed off as a
-release yet (see Status below).
+No database of this RTL is signed off as a release yet (see Status below).
 
 ## Release 1.2
 
@@ -51,7 +54,7 @@ without them stays buildable (`make fast-gds FAST_SPARES=0`, in
 compared its views with those delivered in `views/cps_fast_1.1`
 (`make signoff-fast11`, which holds at that commit only). The delivered
 base of `cps_fast` is recorded in `views/cps_fast/base_layers.txt`, now
-that of F4. The new level `cps_meco`
+that of F5. The new level `cps_meco`
 clears the drop counters on read (interface specification, Cleared on
 read) by a metal-only ECO on the routed `cps_fast`: 95 spares rewired, 186
 nets routed again, no cell added, removed, moved or resized, and only M2 to
@@ -79,7 +82,7 @@ release 1.1's faster grade are as released:
 | Delivered views | `views/cps` | `views/cps_eco` | `views/cps_fast`, base record `views/cps_fast/base_layers.txt`; release 1.1's in `views/cps_fast_1.1`, rebuilt equal by `make fast11-check` (R3F) | `views/cps_meco` |
 
 Spare capacity of each unit instance in release 1.2, from the floorplan and
-scan check on the layout of run S13 (F4 has 28 clusters in staging 1, nine
+scan check on the layout of run S13 (F4 and F5 have 28 clusters in staging 1, nine
 in ingress 1 and seven in push 1): combinational spares within 30 um of the unit's flops
 at the tenth percentile and the median, against the plan's 100 and 200 (plan,
 Spare cells):
@@ -189,95 +192,91 @@ again, so the table below names both runs. CI passed on commit 6fafba7 in
 
 The RTL was frozen at commit 48920bf; from then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
-mends of commits 8017df8 and 34c9141 name the failing bench runs
-`line_wait`, `full_break` and `config_break`. The outline was fixed from
-the frozen netlist in commit 3e97a1d and is kept. Layout L7 is built from
-the mended frozen RTL with the scan chains stitched in clock-tree leaf
-order. The ECO database E2 is L7 with the late change (returns to disabled
-windows dropped and counted), made by `make eco` on the routed L7. The
-faster grade F4 is built by `make fast-gds` from the same patched RTL at
-800 ps with spares, and M4 is the metal-only change on it. Flow figures are
-from the flow's final reports, and own checks from `make own-checks`,
-`own-checks-eco`, `own-checks-fast` and `own-checks-meco`. Slack on paths through the SRAMs
-and register files is an estimate, because the kit gives them typical
-timing views only; power and IR drop are estimates too, with the macros'
-power taken from the specification (scaled by 888/800 for the faster
-grade).
+mends of commits 8017df8, 34c9141 and dffeb4b name the failing bench runs
+`line_wait`, `full_break`, `config_break` and `kept_read`. The outline was
+fixed from the frozen netlist in commit 3e97a1d and is kept. Layout L8 is
+built from the mended frozen RTL with the scan chains stitched in
+clock-tree leaf order. The ECO database E3 is L8 with the late change
+(returns to disabled windows dropped and counted), made by `make eco` on the
+routed L8. The faster grade F5 is built by `make fast-gds` from the same
+patched RTL at 800 ps with spares, and M5 is the metal-only change on it.
+Flow figures are from the flow's final reports, and own checks from `make
+own-checks`, `own-checks-eco`, `own-checks-fast` and `own-checks-meco`.
+Slack on paths through the SRAMs and register files is an estimate, because
+the kit gives them typical timing views only; power and IR drop are
+estimates too, with the macros' power taken from the specification (scaled
+by 888/800 for the faster grade).
 
-| Target | Limit | L7, frozen RTL, 888 ps | E2, ECO database, 888 ps | F4, faster grade, 800 ps | M4, cleared on read, 800 ps |
+| Target | Limit | L8, frozen RTL, 888 ps | E3, ECO database, 888 ps | F5, faster grade, 800 ps | M5, cleared on read, 800 ps |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in record run S16 (29 passed; not applicable: frozen, antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S15 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S14 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S17 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass, the base equal to the record and every netlist difference inside the changed registers' cones |
-| Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E2 | 100.0% |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in record run S19 (29 passed; not applicable: frozen, antenna, levels, faults, record); own checks all pass | @E_SIGNOFF@ | @F_SIGNOFF@ | @M_SIGNOFF@ |
+| Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E3 | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
-| Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow | the same | the same | the same |
+| Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow; every read reply pushed (`kept_read`, 24 of 24) | the same | the same | the same |
 | Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops` | the same | the same, cleared on read |
-| Size | about 48,000 instances | 90,694 cells at synthesis; 109,243 placed, 7,323 of them hold buffers | 90,984 at synthesis; 110,903 placed, 7,490 hold buffers | 94,004 at synthesis; 120,079 placed, 3,920 spares, 10,115 hold buffers | the same cells, in the same places |
-| Setup, SS, func | 0 ps | +32.0 ps in the flow; +36.8 ps in sign-off (S16) | +1.8 ps in the flow; +26.1 ps in sign-off (S15) | +24.4 ps in the flow; +26.7 ps in sign-off (S14) | +24.4 ps in the flow; +24.0 ps in sign-off (S17) |
-| Hold, FF | 0 ps | +8.1 ps in the flow; +8.1 ps in sign-off (S16) | +8.1 ps in the flow; +8.1 ps in sign-off (S15) | +10.4 ps in the flow; +7.2 ps in sign-off (S14) | +10.4 ps in the flow; +7.2 ps in sign-off (S17) |
-| Port flops against the mean clock arrival | 5% of the period | 12.4 ps of 44.4 ps (own check) | 12.0 ps of 44.4 ps in sign-off (S15) | 10.1 ps of 40 ps in sign-off (S14) | 10.1 ps of 40 ps in sign-off (S17) |
-| SLVT share | at most 32% | 2.4% of cells | 2.9% of cells | 3.0% of cells | the same |
-| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um; the frozen netlist fills the core to 53.0% and the mended one to 57.0% (floorplan check) | the same outline, macros and pins as L7 | the same outline, pins and supply straps as L7 | the same |
+| Size | about 48,000 instances | 90,259 cells at synthesis; 108,735 placed, 7,489 of them hold buffers | 91,045 at synthesis; 110,391 placed, 7,671 hold buffers | 93,985 at synthesis; 122,359 placed, 3,920 spares, 11,333 hold buffers | the same cells, in the same places |
+| Setup, SS, func | 0 ps | +34.8 ps in the flow; +45.7 ps in sign-off (S19) | +6.4 ps in the flow; @E_SETUP@ | +26.8 ps in the flow; @F_SETUP@ | +1.2 ps in the flow; @M_SETUP@ |
+| Hold, FF | 0 ps | +8.9 ps in the flow; +7.0 ps in sign-off (S19) | +11.0 ps in the flow; @E_HOLD@ | +10.2 ps in the flow; @F_HOLD@ | +10.2 ps in the flow; @M_HOLD@ |
+| Port flops against the mean clock arrival | 5% of the period | 11.2 ps of 44.4 ps in sign-off (S19) | @E_SKEW@ | @F_SKEW@ | @M_SKEW@ |
+| SLVT share | at most 32% | 1.4% of cells (own check) | @E_SLVT@ | @F_SLVT@ | the same |
+| Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um; the frozen netlist fills the core to 53.0% (floorplan check) | the same outline, macros and pins as L8 | the same outline, pins and supply straps as L8 | the same |
 | Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,503 signal pins; pin order file identical | the same | the same |
-| Static IR drop | 3% per rail | VDD 1.76%, VSS 1.49% (S16) | VDD 1.76%, VSS 1.49% (S15) | VDD 1.95%, VSS 1.65% (S14) | VDD 1.95%, VSS 1.65% (S17) |
-| Power | | 145.4 mW on the workload, TT (S16) | 145.1 mW on the workload, TT (S15) | 162.6 mW on the workload, TT (S14) | 162.6 mW on the workload, TT (S17) |
-| Routing | no violation | 0 violations in the flow's route | 0 | 0; sign-off's routing check passes (S14) | 0 |
-| Coverage | 90% lines and branches | 98.8% lines, 97.0% branches (sign-off's coverage check, commit 4c52952) | 98.5% lines, 97.0% branches on the late change's RTL (S15) | 98.5% lines, 97.0% branches on the late change's RTL (S14) | 98.5% lines, 97.0% branches on the change's RTL (S17) |
-| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20), commit 8017df8 | 86.7% (26 of 30) and 95% (19 of 20) (S15) | 86.7% (26 of 30) and 95% (19 of 20) (S14) | 86.7% (26 of 30) and 95% (19 of 20) (S17) |
-| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 0 moved, 1,766 added, 139 removed, 3,233 nets rerouted (S15, goals 6 of 6) | | 0 cells added, removed, moved or resized; 200 nets rerouted (at most 250) in sign-off (S17, goals 7 of 7) |
+| Static IR drop | 3% per rail | VDD 1.75%, VSS 1.49% (S19) | @E_IR@ | @F_IR@ | @M_IR@ |
+| Power | | 145.1 mW on the workload, TT (S19) | @E_POWER@ | @F_POWER@ | @M_POWER@ |
+| Routing | no violation | 0 violations; sign-off's routing check passes (S19) | @E_ROUTE@ | @F_ROUTE@ | @M_ROUTE@ |
+| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches (S19) | @E_COV@ | @F_COV@ | @M_COV@ |
+| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20) (S19) | @E_MUT@ | @F_MUT@ | @M_MUT@ |
+| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | @E_GOALS@ | | @M_GOALS@ |
 
 The figures of releases 1.0, 1.1 and 1.2, built from the RTL before the
-mends, are in their sections below and in the run records.
+mends, are in their sections below and in the run records; those of the
+databases of commit 34c9141 (L7, E2, F4 and M4, record runs S14 to S17) are
+in [runs/10_port_faults.rst](runs/10_port_faults.rst).
 
 ## Status
 
-No database of the mended RTL is signed off yet. Each needs a whole
-sign-off run with `--record` for its new figures and then its release run,
-one clean checkout of one commit per level with `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`. Record run
-S14 of `cps_fast` on F4, record run S15 of `cps_eco` on E2 and record run
-S17 of `cps_meco` on M4 ended SIGNOFF PASS with 30 checks each, and record
-run S16 of `cps` on L7 with 29, all with their own checks passing (3,923,
-3,394, 4,051 and 3,477 s,
-[runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)). The release runs of
-all four are still to be made. The lock check passes. `tb/pending` lists
-the bench run `kept_read`, which the RTL of every level fails, and the
-coverage and mutant checks, which are not judged while a run fails.
+No database of the mended RTL is signed off as a release yet. Each needs a
+whole sign-off run with `--record` for its figures and then its release
+run, one clean checkout of one commit per level with `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`. @STATUS@ The
+lock check passes, and `tb/pending` is empty.
 
 Open:
 
-- `make eco-cone-check` passes on E2's netlist update, which keeps to the
+- `make eco-cone-check` passes on E3's netlist update, which keeps to the
   changed registers' cones, but fails on its final netlist: the timing
-  repair after routing put 597 changes outside the cones (buffers, pins
+  repair after routing put 367 changes outside the cones (buffers, pins
   behind them, tie cells, scan inputs), none of them in logic
-  ([eco/README.rst](eco/README.rst), The ECO on L7).
-- A read credit or read status packet on port 0 that is decided before its
-  line is written in staging 0 is accepted but never replied, and
-  `ing0_ready` stays 0 from then on. The bench run `kept_read` reaches it by
-  sending the packet right behind a first beat that breaks a line while
-  staging 0 pushes in every frame. A read context packet in the same place
-  is replied.
+  ([eco/README.rst](eco/README.rst), The ECO on L8).
+- No run reaches a read reply released before its kept line closes; a sweep
+  of `kept_read` never saw one, and the reply's wait covers that case by
+  reasoning on the RTL, not by a run.
 - The bench does not reach a parked first beat whose header is still queued
   when its slot frees. The runs `park_late` and `slot_wrap` reach a parked
   beat decided before its slot frees on both ports, and a full staging 0
   that finds its one free slot by the search from slot 0.
-- Four mutants survived the bench at the last judged run, 26 of 30 being
-  caught: a bit of staging 0's free-slot round robin and one of its
-  first-one tree, bank 0's read enable and bank 1's pending bit. In local
-  copies of the RTL, `slot_wrap` catches the first-one tree bit. The other
-  three leave every port of every bench run as it is, apart from the
-  unspecified words of poisoned lines for the round robin bit. Bank 1's
+- Four mutants survive the bench, 26 of 30 being caught, at the bar: bit 59
+  of staging 0's free-slot round robin, bit 28 of the first level of its
+  first-one tree, bank 0's read enable and bank 1's pending bit 19. The
+  round robin bit, the read enable and the pending bit left every port of
+  every bench run as it was in local copies of the RTL, apart from the
+  unspecified words of poisoned lines for the round robin bit; bank 1's
   pending bit only stops drains of its higher windows, whose timing the
   specification leaves free, and the read enable changes only reads whose
   data no stage takes.
-- DRC has been judged only on the 113 of 561 windows that the command draws.
-- The cell count is well above the plan's 48,000 instances (90,694 cells at
-  synthesis for L7, 94,004 for the faster grade); no unit or macro was cut.
+- The metal-only change keeps +1.2 ps of setup into its changed registers
+  in the flow, against the 10 ps that the plan keeps for each path group.
+- DRC has been judged only on the 113 of 561 windows that the command
+  draws (S19).
+- The cell count is well above the plan's 48,000 instances (90,259 cells at
+  synthesis for L8, 93,985 for the faster grade); no unit or macro was cut.
 - The bench's reference model has no drain of held returns before a context
   write ([runs/07_eco_late_change.rst](runs/07_eco_late_change.rst),
-  Weaknesses of the bench for the late change).
+  Weaknesses of the bench for the late change). At 8 credit banks the run
+  `shared` finds no bank meeting among windows chosen for four banks.
 - Hold repair's surplus buffers were traced on L6 only
   ([runs/06_hold_buffers.rst](runs/06_hold_buffers.rst)).
-- The metal-only script has no hold fix; none was needed in M1 or M4.
+- The metal-only script has no hold fix; none was needed in M1, M4 or M5.
 - Slack on paths through the macros, power and IR drop are estimates: the
   kit's SRAMs and register files have typical timing views and no power
   model ([doc/integration.rst](doc/integration.rst), Estimates).
