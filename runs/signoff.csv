@@ -18,18 +18,21 @@ cps,timed_endpoints,103786
 cps,wire_length_um,1.07642e+06
 cps_eco,bench_cycles,3331
 cps_eco,bench_line_rate_pct,100
-cps_eco,cell_area_um2,18147.5
+cps_eco,bench_parked_answered_first_port0,6
+cps_eco,bench_parked_answered_first_port1,6
+cps_eco,bench_read_behind_breaks_replied,24
+cps_eco,cell_area_um2,18035.2
 cps_eco,core_area_um2,52662.5
 cps_eco,die_area_um2,53719.9
 cps_eco,excepted_endpoints,0
 cps_eco,exceptions,2
-cps_eco,hold_slack_ns,0.00811
+cps_eco,hold_slack_ns,0.00932
 cps_eco,period_ns,0.888
-cps_eco,power_mw,145.131
-cps_eco,setup_slack_ns,0.026148
-cps_eco,synth_cells,90968
+cps_eco,power_mw,144.766
+cps_eco,setup_slack_ns,0.020255
+cps_eco,synth_cells,91029
 cps_eco,timed_endpoints,104074
-cps_eco,wire_length_um,1.11227e+06
+cps_eco,wire_length_um,1.11785e+06
 cps_fast,bench_cycles,3331
 cps_fast,bench_line_rate_pct,100
 cps_fast,cell_area_um2,18850.2
