@@ -74,3 +74,4 @@ meco,M5a,dffeb4b+eco+meco,-206.9,-9439.9,10.2,,,19132,122359,make meco on F5 wit
 meco,M5b,dffeb4b+eco+meco,-9.1,,10.2,,,19132,122359,make meco on F5 with the shallowest start net of each value taken: worst path into drop_count[49] through an AO22 spare 20.4 um from its aim
 meco,M5,dffeb4b+eco+meco,1.2,0.0,10.2,,,19132,122359,make meco on F5 with the cells on the deepest paths given the nearest spares first (commit 799398d): 94 spares at most 21.7 um from their aim; 198 nets rerouted (94 new); base layers unchanged; make meco-paths +99.8 -> +1.2 ps setup at SS and +23.8 -> +35.8 ps hold at FF into the 64 changed registers
 signoff,S19,dffeb4b,45.7,0.0,7.0,,0,17861,108735,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on L8 (commit cbb3ef3); SIGNOFF PASS 29 checks; 14 figures recorded; own checks all pass; 145.1 mW; IR 1.75% VDD 1.49% VSS; port skew 11.2 ps; coverage 99.2% lines 98.2% branches; mutants 26 of 30 and 20 of 20; 3722 s
+signoff,S20,dffeb4b+eco,20.3,0.0,9.3,,0,18035,110391,make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on E3 (commit 99954df); SIGNOFF PASS 30 checks; figures recorded; own checks all pass; goals 6 of 6 (0 moved 1755 added 148 removed 3290 nets rerouted); 144.8 mW; IR 1.75% VDD 1.49% VSS; port skew 15.7 ps; coverage 99.2% lines 98.3% branches; mutants 26 of 30 and 20 of 20; 4182 s

@@ -1,6 +1,62 @@
 Sign-off excerpts
 =================
 
+Record run S20 of the ECO database (E3, ``make eco`` on L8): ``make
+signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on commit 99954df (with
+README edits not yet committed), 18:11 to 19:23 (4,182 s). The own checks
+passed::
+
+    fpcheck: PASS
+    slvt: PASS 1.8% of 110391 cells, at most 32%
+    skew: PASS every port register within 44.4 ps of the mean
+    scan: PASS build/flow/eco_export/6_final.v [287 s]
+    reset: PASS build/flow/eco_export/6_final.v [10 s]
+    frozen: PASS 16 macros and 1505 pins in their frozen places
+
+The sign-off command wrote its figures to ``runs/signoff.csv``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 3 s
+    PASS  size         2 of 2 items passed, 63 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 133 s
+    PASS  placement    4 of 4 items passed, 138 s
+    PASS  bench        15 of 15 items passed, 152 s
+    PASS  design       14 of 14 items passed, 258 s
+    PASS  equiv        6 of 6 items passed, 367 s
+    PASS  coverage     3 of 3 items passed, 400 s
+    PASS  frozen       3 of 3 items passed, 543 s
+    PASS  lvs          7 of 7 items passed, 834 s
+    PASS  crossings    2 of 2 items passed, 978 s
+    PASS  parasitics   3 of 3 items passed, 1051 s
+    PASS  electrical   13 of 13 items passed, 1051 s
+    PASS  slack        36 of 36 items passed, 1055 s
+    PASS  corners      11 of 11 items passed, 1055 s
+    PASS  grid         7 of 7 items passed, 1084 s
+    PASS  gatesim      24 of 24 items passed, 1267 s
+    PASS  power        3 of 3 items passed, 1312 s
+    PASS  rtl          7 of 7 items passed, 1550 s
+    PASS  ir           2 of 2 items passed, 1679 s
+    PASS  macros       19 of 19 items passed, 1694 s
+    PASS  drc          3 of 3 items passed, 1754 s
+    PASS  mutants      2 of 2 items passed, 1892 s
+    PASS  exceptions   3 of 3 items passed, 3415 s
+    PASS  clocks       10 of 10 items passed, 3417 s
+    PASS  constrained  19 of 19 items passed, 3417 s
+    PASS  sdc          20 of 20 items passed, 3418 s
+    PASS  routing      6 of 6 items passed, 3737 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       7 faults are planted only at a release; no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cps_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup +20.3 ps at SS, hold +9.3 ps at FF, 144.8 mW, IR drop 1.75% of VDD
+and 1.49% of VSS, port-flop skew 15.7 ps of 44.4 ps, lines 99.2% and
+branches 98.3% covered, mutants 26 of 30 and 20 of 20. Goals: 0 start cells
+moved, 1,755 added, 148 removed, 3,290 nets rerouted, and one line a cycle
+in the bench.
+
 Record run S19 of the frozen design (L8, ``make gds`` on the RTL of commit
 dffeb4b): ``make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8`` on
 commit cbb3ef3 (with the metal-only change's views and picture not yet
