@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_cone_check import CheckError, Netlist, read_lef, read_registers, register_name  # noqa: E402
 
 RANDOM_WIDTH = 16384
+FANOUT = 6
 EXTRA = []
 WIDTH = RANDOM_WIDTH
 MASK = (1 << WIDTH) - 1
@@ -565,6 +566,40 @@ def main():
             if sources == {"<const0>"} and name in places:
                 spares[master].append(name)
         say(f"{sum(len(names) for names in spares.values())} free spares of {len(spares)} masters")
+
+        # No buffer can join the base, so a patch cell with more loads than
+        # FANOUT is split into copies of itself, each on the same inputs and
+        # with FANOUT loads at most, and the patch is proved again
+        split = 0
+        for name in sorted(patch):
+            master, pins = patched.cells[name]
+            for pin, net in patched.outputs(name):
+                loads = [(load, load_pin) for load, load_pin in patched.loads.get(net, ())
+                         if load in patch or (load != "<port>" and register_name(load) in listed)]
+                if len(loads) <= FANOUT:
+                    continue
+                loads.sort(key=lambda item: places.get(start_registers.get(register_name(item[0]), ""), (0.0, 0.0)))
+                chunks = [loads[i:i + FANOUT] for i in range(FANOUT, len(loads), FANOUT)]
+                for k, chunk in enumerate(chunks, start=1):
+                    copy = f"{name}_copy{k}"
+                    copy_net = f"{net}_copy{k}"
+                    copy_pins = dict(pins)
+                    copy_pins[pin] = copy_net
+                    patched.cells[copy] = (master, copy_pins)
+                    patched.driver[copy_net] = (copy, pin)
+                    for input_pin, input_net in patched.inputs(copy):
+                        patched.loads[input_net].append((copy, input_pin))
+                    for load, load_pin in chunk:
+                        patched.cells[load][1][load_pin] = copy_net
+                        patched.loads[net].remove((load, load_pin))
+                        patched.loads[copy_net].append((load, load_pin))
+                    patch[copy] = patched.cells[copy]
+                    split += 1
+        if split:
+            failures = prover.prove(sorted(listed), patched_registers, cuts, constants)
+            if failures:
+                raise CheckError(f"{len(failures)} registers not proved after the split, such as {failures[0][0]}")
+            say(f"{split} copies of patch cells split off for {FANOUT} loads at most; the patch is proved again")
 
         # Place the patch from the registers back: a cell that drives a
         # changed register aims at it, and every other cell at the spares
