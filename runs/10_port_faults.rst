@@ -201,13 +201,13 @@ without the tap cells; hold buffers are the cells that the repair names
 ==========================  ==========  ==========  ===========  ===========
 Figure                      L8          E3          F5           M5
 ==========================  ==========  ==========  ===========  ===========
-cells at synthesis          90,259      91,045      93,985       94 spares
-standard cells placed       108,735     110,391     122,359      122,359
-hold buffers                7,489       7,671       11,333       11,333
-cell area                   18,034 um2  18,209 um2  19,132 um2   19,132 um2
-setup WNS, flow             +34.8 ps    +6.4 ps     +26.8 ps     +1.2 ps
-hold WNS, flow              +8.9 ps     +11.0 ps    +10.2 ps     +10.2 ps
-spares                                              3,920        3,920
+cells at synthesis          90,259      91,045      93,985       102 spares
+standard cells placed       108,735     110,391     122,765      122,765
+hold buffers                7,489       7,671       11,446       11,446
+cell area                   18,034 um2  18,209 um2  19,219 um2   19,219 um2
+setup WNS, flow             +34.8 ps    +6.4 ps     +20.3 ps     +13.7 ps
+hold WNS, flow              +8.9 ps     +11.0 ps    +10.7 ps     +10.7 ps
+spares                                              4,116        4,116
 ==========================  ==========  ==========  ===========  ===========
 
 E3 moves no start cell and adds 1,755 cells; ``make eco-cone-check``
@@ -217,7 +217,15 @@ all from the repair after routing (142 buffers added or removed, 86 pins
 behind them, 49 tie cells with their pins, 38 scan inputs and 3 cells and
 pins of the scan enable tree).
 
-The metal-only change on F5 first missed setup by 206.9 ps in the flow.
+The first F5, with the spare plan of F4, failed the floorplan and scan
+check's spare reach for staging 0 (104 combinational spares within 30 um
+at its tenth-percentile flop and 162 at its median, against 100 and 200)
+and ingress 0 (median 198). Staging 0 at 30 clusters with 12 in the pin
+band gave a median of 156, since its flops lie away from the band; staging
+0 at 32 clusters with 3 in the band and ingress 0 at 11 with 9 pass (151
+and 210, 163 and 213), and the table gives that F5 (147 clusters).
+
+The metal-only change on the first F5 missed setup by 206.9 ps in the flow.
 The patch read the drop counter adder's carry from a buffered copy deep in
 a path, arriving at 816 ps of the 800, since it took the nearest of the
 start nets that carried the value, and an XNOR2x1 spare drove 16 loads
@@ -225,14 +233,17 @@ behind it. The patch now takes the start net with the fewest logic cells
 back to a register, a macro or an input, with distance breaking ties
 (-9.1 ps). The worst path then ended in an AO22 spare of staging 1's cluster,
 20.4 um from its aim, because the cells of one level took spares in name
-order; they now take them by the logic depth of their paths, deepest first.
-M5 uses 94 spares (55 AND2, 22 AO22, 9 INV, 3 OR2, 2 AOI21, 2 XNOR2, 1
-NOR2), at most 21.7 um from their aim, and routes 198 nets again, 94 of them
-new, with the base layers unchanged. ``make meco-paths`` reads +99.8 ps of
-setup at SS and +23.8 ps of hold at FF into the 64 changed registers before
-the change, and +1.2 ps and +35.8 ps after it. The worst path runs from the
-configuration block's packet pointer through five spares of the context 0
-and engine clusters into a drop counter.
+order; they now take them by the logic depth of their paths, deepest first
+(+1.2 ps). On the final F5 the XNOR2x1 spare that drives the clear term of
+16 drop counter bits left +0.2 ps (228 ps of slew), and since no buffer can
+join the base, a patch cell with more than six loads is now split into
+copies of itself on the same inputs, after which the patch is proved
+again. M5 uses 102 spares (54 AND2, 23 AO22, 10 INV, 5 XNOR2, 3 AOI21, 3
+NOR2, 3 OR2, 1 NAND2; 8 of them copies), at most 25.9 um from their aim,
+and routes 203 nets again, 102 of them new, with the base layers unchanged.
+``make meco-paths`` reads +113.1 ps of setup at SS and +29.9 ps of hold at
+FF into the 64 changed registers before the change, and +29.8 ps and +32.2
+ps after it.
 
 What failed or was not run
 --------------------------
@@ -247,8 +258,6 @@ What failed or was not run
 - No run reaches a reply released before its kept line closes, and the
   sweep above never saw one; the reply's wait covers that case as well, by
   reasoning on the RTL, not by a run.
-- The metal-only change keeps +1.2 ps of setup into its changed registers
-  in the flow, less than the 10 ps that the plan keeps for each path group.
 - At 2 and 8 credit banks (local copies of commit dffeb4b with the bank
   count of the RTL and of the reference model changed), all 17 runs pass at
   2 banks; at 8, ``shared`` fails (no bank meeting seen among windows

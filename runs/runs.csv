@@ -69,9 +69,13 @@ signoff,S18,41f375b,,,,,,,,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JO
 signoff,C2,dffeb4b,,,,,,,,signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants -j 4: PASS; lines 99.2% branches 98.2%; mutants 26 of 30 (86.7%) and 20 of 20; 439 s
 route,L8,dffeb4b,34.8,0.0,8.9,,0,18034,108735,make gds on commit dffeb4b (a read reply waits for its kept line's close): 90259 cells at synthesis; 7489 hold buffers; flow figures from 6_finish and 6_report
 eco,E3,dffeb4b+eco,6.4,0.0,11.0,,0,18209,110391,make eco on L8: 0 start cells moved 1755 added; setup +6.4 ps hold +11.0 ps after repair on the routed wires; 7671 hold buffers; make eco-cone-check passes on the update (2839 differences inside 504 registers) and finds 367 of 3551 outside on the final netlist from routed repair
-route,F5,dffeb4b+eco,26.8,0.0,10.2,,0,19132,122359,make fast-gds on commit dffeb4b with 140 spare clusters (3920 spares): 93985 cells at synthesis; 11333 hold buffers; flow figures from 6_finish and 6_report
-meco,M5a,dffeb4b+eco+meco,-206.9,-9439.9,10.2,,,19132,122359,make meco on F5 with the patch of commit cbb3ef3: 94 spares at most 21.9 um from their aim; the adder's carry taken from a buffered copy arriving at 816 ps and an XNOR2x1 spare with 16 loads
-meco,M5b,dffeb4b+eco+meco,-9.1,,10.2,,,19132,122359,make meco on F5 with the shallowest start net of each value taken: worst path into drop_count[49] through an AO22 spare 20.4 um from its aim
-meco,M5,dffeb4b+eco+meco,1.2,0.0,10.2,,,19132,122359,make meco on F5 with the cells on the deepest paths given the nearest spares first (commit 799398d): 94 spares at most 21.7 um from their aim; 198 nets rerouted (94 new); base layers unchanged; make meco-paths +99.8 -> +1.2 ps setup at SS and +23.8 -> +35.8 ps hold at FF into the 64 changed registers
+route,F5a,dffeb4b+eco,26.8,0.0,10.2,,0,19132,122359,make fast-gds on commit dffeb4b with 140 spare clusters (3920 spares): 93985 cells at synthesis; 11333 hold buffers; flow figures from 6_finish and 6_report; the floorplan and scan check failed the spare reach of staging 0 (tenth percentile 104 median 162) and ingress 0 (median 198)
+meco,M5a,dffeb4b+eco+meco,-206.9,-9439.9,10.2,,,19132,122359,make meco on F5a with the patch of commit cbb3ef3: 94 spares at most 21.9 um from their aim; the adder's carry taken from a buffered copy arriving at 816 ps and an XNOR2x1 spare with 16 loads
+meco,M5b,dffeb4b+eco+meco,-9.1,,10.2,,,19132,122359,make meco on F5a with the shallowest start net of each value taken: worst path into drop_count[49] through an AO22 spare 20.4 um from its aim
+meco,M5c,dffeb4b+eco+meco,1.2,0.0,10.2,,,19132,122359,make meco on F5a with the cells on the deepest paths given the nearest spares first (commit 799398d): 94 spares at most 21.7 um from their aim; 198 nets rerouted (94 new); base layers unchanged; make meco-paths +99.8 -> +1.2 ps setup at SS and +23.8 -> +35.8 ps hold at FF into the 64 changed registers
 signoff,S19,dffeb4b,45.7,0.0,7.0,,0,17861,108735,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on L8 (commit cbb3ef3); SIGNOFF PASS 29 checks; 14 figures recorded; own checks all pass; 145.1 mW; IR 1.75% VDD 1.49% VSS; port skew 11.2 ps; coverage 99.2% lines 98.2% branches; mutants 26 of 30 and 20 of 20; 3722 s
 signoff,S20,dffeb4b+eco,20.3,0.0,9.3,,0,18035,110391,make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on E3 (commit 99954df); SIGNOFF PASS 30 checks; figures recorded; own checks all pass; goals 6 of 6 (0 moved 1755 added 148 removed 3290 nets rerouted); 144.8 mW; IR 1.75% VDD 1.49% VSS; port skew 15.7 ps; coverage 99.2% lines 98.3% branches; mutants 26 of 30 and 20 of 20; 4182 s
+route,F5b,dffeb4b+eco,,,,,,,,make fast-gds with staging 0 at 30 clusters (12 in the pin band) and ingress 0 at 11 (9): staging 0's reach still failed (tenth percentile 104 median 156) since its flops lie away from the band
+route,F5,dffeb4b+eco,20.3,0.0,10.7,,0,19219,122765,make fast-gds with staging 0 at 32 clusters (3 in the pin band) and ingress 0 at 11 (9) (commit 2e5943d): 147 clusters (4116 spares); 93985 cells at synthesis; 11446 hold buffers; floorplan and scan check passes (staging 0 tenth percentile 151 median 210; ingress 0 163 and 213)
+meco,M5d,dffeb4b+eco+meco,0.2,0.0,10.7,,,19219,122765,make meco on F5 with the patch of commit 799398d: 94 spares; an XNOR2x1 spare drove 16 loads with 228 ps of slew
+meco,M5,dffeb4b+eco+meco,13.7,0.0,10.7,,,19219,122765,make meco on F5 with patch cells of more than six loads split into copies (commit c7e2c11): 102 spares at most 25.9 um from their aim; 203 nets rerouted (102 new); base layers unchanged; make meco-paths +113.1 -> +29.8 ps setup at SS and +29.9 -> +32.2 ps hold at FF into the 64 changed registers

@@ -38,8 +38,8 @@ RTL of commit dffeb4b by their own scripts
 |---|---|---|---|
 | L8, the frozen RTL, 888 ps | `cps` | `make gds` | setup +34.8 ps, hold +8.9 ps, 108,735 cells; SIGNOFF PASS in record run S19 |
 | E3, L8 with the late change, 888 ps | `cps_eco` | `make eco` on L8 | setup +6.4 ps, hold +11.0 ps after routed repair; no start cell moved, 1,755 added; SIGNOFF PASS in record run S20 |
-| F5, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +26.8 ps, hold +10.2 ps, 122,359 cells, 3,920 of them spares; record run S21 to come |
-| M5, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F5 | 94 spares rewired, 198 nets routed again, base layers unchanged; setup +1.2 ps, hold +10.2 ps; record run S22 to come |
+| F5, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +20.3 ps, hold +10.7 ps, 122,765 cells, 4,116 of them spares; record run S21 to come |
+| M5, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F5 | 102 spares rewired, 203 nets routed again, base layers unchanged; setup +13.7 ps, hold +10.7 ps; record run S22 to come |
 
 No database of this RTL is signed off as a release yet (see Status below).
 
@@ -83,7 +83,7 @@ release 1.1's faster grade are as released:
 
 Spare capacity of each unit instance in release 1.2, from the floorplan and
 scan check on the layout of run S13 (F4 and F5 have 28 clusters in staging 1, nine
-in ingress 1 and seven in push 1): combinational spares within 30 um of the unit's flops
+in ingress 1 and seven in push 1; F5 has 32 in staging 0 and 11 in ingress 0): combinational spares within 30 um of the unit's flops
 at the tenth percentile and the median, against the plan's 100 and 200 (plan,
 Spare cells):
 
@@ -214,9 +214,9 @@ by 888/800 for the faster grade).
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
 | Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow; every read reply pushed (`kept_read`, 24 of 24) | the same | the same | the same |
 | Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops` | the same | the same, cleared on read |
-| Size | about 48,000 instances | 90,259 cells at synthesis; 108,735 placed, 7,489 of them hold buffers | 91,045 at synthesis; 110,391 placed, 7,671 hold buffers | 93,985 at synthesis; 122,359 placed, 3,920 spares, 11,333 hold buffers | the same cells, in the same places |
-| Setup, SS, func | 0 ps | +34.8 ps in the flow; +45.7 ps in sign-off (S19) | +6.4 ps in the flow; +20.3 ps in sign-off (S20) | +26.8 ps in the flow; record run S21 to come | +1.2 ps in the flow; record run S22 to come |
-| Hold, FF | 0 ps | +8.9 ps in the flow; +7.0 ps in sign-off (S19) | +11.0 ps in the flow; +9.3 ps in sign-off (S20) | +10.2 ps in the flow; record run S21 to come | +10.2 ps in the flow; record run S22 to come |
+| Size | about 48,000 instances | 90,259 cells at synthesis; 108,735 placed, 7,489 of them hold buffers | 91,045 at synthesis; 110,391 placed, 7,671 hold buffers | 93,985 at synthesis; 122,765 placed, 4,116 spares, 11,446 hold buffers | the same cells, in the same places |
+| Setup, SS, func | 0 ps | +34.8 ps in the flow; +45.7 ps in sign-off (S19) | +6.4 ps in the flow; +20.3 ps in sign-off (S20) | +20.3 ps in the flow; record run S21 to come | +13.7 ps in the flow; record run S22 to come |
+| Hold, FF | 0 ps | +8.9 ps in the flow; +7.0 ps in sign-off (S19) | +11.0 ps in the flow; +9.3 ps in sign-off (S20) | +10.7 ps in the flow; record run S21 to come | +10.7 ps in the flow; record run S22 to come |
 | Port flops against the mean clock arrival | 5% of the period | 11.2 ps of 44.4 ps in sign-off (S19) | 15.7 ps of 44.4 ps in sign-off (S20) | record run S21 to come | record run S22 to come |
 | SLVT share | at most 32% | 1.4% of cells (own check) | 1.8% of cells | record run S21 to come | the same |
 | Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um; the frozen netlist fills the core to 53.0% (floorplan check) | the same outline, macros and pins as L8 | the same outline, pins and supply straps as L8 | the same |
@@ -264,8 +264,6 @@ Open:
   pending bit only stops drains of its higher windows, whose timing the
   specification leaves free, and the read enable changes only reads whose
   data no stage takes.
-- The metal-only change keeps +1.2 ps of setup into its changed registers
-  in the flow, against the 10 ps that the plan keeps for each path group.
 - DRC has been judged only on the 113 of 561 windows that the command
   draws (S19).
 - The cell count is well above the plan's 48,000 instances (90,259 cells at
