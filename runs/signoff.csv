@@ -35,18 +35,21 @@ cps_eco,timed_endpoints,104074
 cps_eco,wire_length_um,1.11785e+06
 cps_fast,bench_cycles,3331
 cps_fast,bench_line_rate_pct,100
-cps_fast,cell_area_um2,18850.2
+cps_fast,bench_parked_answered_first_port0,6
+cps_fast,bench_parked_answered_first_port1,6
+cps_fast,bench_read_behind_breaks_replied,24
+cps_fast,cell_area_um2,19045
 cps_fast,core_area_um2,52662.5
 cps_fast,die_area_um2,53719.9
 cps_fast,excepted_endpoints,0
 cps_fast,exceptions,2
-cps_fast,hold_slack_ns,0.007207
+cps_fast,hold_slack_ns,0.012049
 cps_fast,period_ns,0.8
-cps_fast,power_mw,162.643
-cps_fast,setup_slack_ns,0.0267
-cps_fast,synth_cells,93988
+cps_fast,power_mw,164.006
+cps_fast,setup_slack_ns,0.014996
+cps_fast,synth_cells,93969
 cps_fast,timed_endpoints,104074
-cps_fast,wire_length_um,1.17602e+06
+cps_fast,wire_length_um,1.199e+06
 cps_meco,bench_cycles,3331
 cps_meco,bench_line_rate_pct,100
 cps_meco,cell_area_um2,18850.2
