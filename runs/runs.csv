@@ -79,3 +79,4 @@ route,F5b,dffeb4b+eco,,,,,,,,make fast-gds with staging 0 at 30 clusters (12 in 
 route,F5,dffeb4b+eco,20.3,0.0,10.7,,0,19219,122765,make fast-gds with staging 0 at 32 clusters (3 in the pin band) and ingress 0 at 11 (9) (commit 2e5943d): 147 clusters (4116 spares); 93985 cells at synthesis; 11446 hold buffers; floorplan and scan check passes (staging 0 tenth percentile 151 median 210; ingress 0 163 and 213)
 meco,M5d,dffeb4b+eco+meco,0.2,0.0,10.7,,,19219,122765,make meco on F5 with the patch of commit 799398d: 94 spares; an XNOR2x1 spare drove 16 loads with 228 ps of slew
 meco,M5,dffeb4b+eco+meco,13.7,0.0,10.7,,,19219,122765,make meco on F5 with patch cells of more than six loads split into copies (commit c7e2c11): 102 spares at most 25.9 um from their aim; 203 nets rerouted (102 new); base layers unchanged; make meco-paths +113.1 -> +29.8 ps setup at SS and +29.9 -> +32.2 ps hold at FF into the 64 changed registers
+signoff,S21,dffeb4b+eco,15.0,0.0,12.0,,0,19045,122765,make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on F5 (commit 2e5943d); SIGNOFF PASS 30 checks; figures recorded; own checks all pass (floorplan and scan with the raised spare counts); 164.0 mW; IR 1.95% VDD 1.65% VSS; port skew 12.5 ps; coverage 99.2% lines 98.3% branches; mutants 26 of 30 and 20 of 20; 4423 s
