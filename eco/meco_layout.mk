@@ -15,6 +15,7 @@ MECO_LEFS        = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_
                    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 MECO_LIBS        = $(foreach vt,LVT SLVT RVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
                      AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz))
+MECO_LOAD_LIBS   = $(foreach vt,LVT SLVT RVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
 MECO_ORFS        = $(ORFS) FLOW_VARIANT=meco
 
 .PHONY: base-record base-check meco meco-spare-synth meco-patch meco-layout meco-final meco-gds
@@ -54,7 +55,7 @@ meco-patch: meco-spare-synth meco-synth fast-src
 	  $(MECO_SPARE_SYNTH)/cps_top.v $(MECO_REGISTERS) $(SPARE_PLAN) scripts/meco_patch.py scripts/eco_cone_check.py -- \
 	python3 scripts/meco_patch.py --start $(FAST_DIR)/export/6_final.v --start-def $(FAST_DIR)/export/6_final.def \
 	  --patched $(MECO_SPARE_SYNTH)/cps_top.v --registers $(MECO_REGISTERS) --reach $(SPARE_REACH) \
-	  $(addprefix --lef ,$(MECO_LEFS)) $(addprefix --lib ,$(MECO_LIBS)) \
+	  $(addprefix --lef ,$(MECO_LEFS)) $(addprefix --lib ,$(MECO_LIBS)) $(addprefix --load-lib ,$(MECO_LOAD_LIBS)) \
 	  --edits $(MECO_FLOW_DIR)/edits.tcl --report $(MECO_FLOW_DIR)/patch.txt
 
 # The edits on the routed database, the changed nets routed again; the run

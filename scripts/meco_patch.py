@@ -17,6 +17,12 @@ from eco_cone_check import CheckError, Netlist, read_lef, read_registers, regist
 
 RANDOM_WIDTH = 16384
 FANOUT = 6
+# Estimated wire capacitance, fF per um of the nets' spanning tree, and the
+# share of a driver's Liberty max_capacitance that a net may load it with
+# once the patch has joined it
+WIRE_CAP = 0.15
+LOAD_SHARE = 0.6
+PIN_CAP = 1.0
 EXTRA = []
 WIDTH = RANDOM_WIDTH
 MASK = (1 << WIDTH) - 1
@@ -52,6 +58,49 @@ def read_functions(paths):
     if not functions:
         raise CheckError("no cell functions in the Liberty files")
     return functions
+
+
+# Input pin capacitance and output max_capacitance of every cell, in the
+# Liberty files' unit (fF for the kit)
+def read_electrical(paths):
+    electrical = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        try:
+            text = opener(path, "rt").read()
+        except OSError as error:
+            raise CheckError(f"can't read {path}: {error}")
+        for block in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = block.split(")", 1)[0].strip().strip('"')
+            pins = electrical.setdefault(name, {})
+            for pin, body in re.findall(r"\n\s*pin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{(.*?)\n\s*\}", block, re.S):
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", body)
+                if not direction:
+                    continue
+                key = "max_capacitance" if direction.group(1) == "output" else "capacitance"
+                value = re.search(r"\n\s*" + key + r"\s*:\s*([0-9.eE+-]+)", body)
+                if value:
+                    pins[pin] = (direction.group(1), float(value.group(1)))
+    if not electrical:
+        raise CheckError("no cell pins in the Liberty files")
+    return electrical
+
+
+# Length of the rectilinear spanning tree over points, um
+def tree_length(points):
+    points = list(points)
+    if len(points) < 2:
+        return 0.0
+    far = {index: abs(points[index][0] - points[0][0]) + abs(points[index][1] - points[0][1])
+           for index in range(1, len(points))}
+    total = 0.0
+    while far:
+        index = min(far, key=far.get)
+        total += far.pop(index)
+        x, y = points[index]
+        for other in far:
+            far[other] = min(far[other], abs(points[other][0] - x) + abs(points[other][1] - y))
+    return total
 
 
 def compile_function(expression):
@@ -158,7 +207,8 @@ def informative(value):
 def read_places(path):
     places = {}
     masters = {}
-    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    # A repair or hold buffer carries "+ SOURCE TIMING" ahead of its place
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\w+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     try:
         handle = open(path)
     except OSError as error:
@@ -390,6 +440,8 @@ def main():
     parser.add_argument("--registers", required=True, help="list of the registers that the change alters")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--load-lib", action="append", default=[], help="further Liberty files read for pin loads only")
+    parser.add_argument("--load-limit", type=float, default=0.8, help="most estimated load of a joined net, as a share of its driver's max_capacitance")
     parser.add_argument("--reach", type=float, required=True, help="most distance from a spare to the box around the pins it connects, um")
     parser.add_argument("--scan-outputs", default="scan_out", help="outputs that scan stitching drives")
     parser.add_argument("--edits", required=True, help="Tcl edits to write")
@@ -400,6 +452,7 @@ def main():
     try:
         masters = read_lef(args.lef)
         functions = read_functions(args.lib)
+        electrical = read_electrical(args.lib + args.load_lib)
         say(f"{len(functions)} combinational cells read from {len(args.lib)} Liberty files")
         start = Netlist(args.start, masters)
         say(f"start: {len(start.cells)} cells in {args.start}")
@@ -433,6 +486,44 @@ def main():
             if spots:
                 return (sum(x for x, _ in spots) / len(spots), sum(y for _, y in spots) / len(spots))
             return None
+
+        # Estimated load of a start net on its driver, with the pins that the
+        # patch adds to it, against the driver's max_capacitance. Output
+        # ports count no load here; a net that an input port drives has no
+        # limit in the cells' Liberty and counts as unfit.
+        def pin_cap(master, pin):
+            entry = electrical.get(master, {}).get(pin)
+            if entry is None or entry[0] != "input":
+                raise CheckError(f"no input capacitance for {master}/{pin} in the Liberty files")
+            return entry[1]
+
+        def driver_limit(net):
+            driver = start.driver.get(net)
+            if driver is None or driver[0] == "<port>":
+                return None
+            entry = electrical.get(start.cells[driver[0]][0], {}).get(driver[1])
+            return entry[1] if entry and entry[0] == "output" else None
+
+        def start_load(net, added):
+            points = []
+            cap = 0.0
+            driver = start.driver.get(net)
+            if driver and driver[0] in places:
+                points.append(places[driver[0]])
+            for load, pin in start.loads.get(net, ()):
+                if load == "<port>":
+                    continue
+                cap += pin_cap(start.cells[load][0], pin)
+                if load in places:
+                    points.append(places[load])
+            for point, load_cap in added:
+                points.append(point)
+                cap += load_cap
+            return cap + WIRE_CAP * tree_length(points)
+
+        def fits(net, added):
+            limit = driver_limit(net)
+            return limit is not None and start_load(net, added) <= LOAD_SHARE * limit
 
         # Logic depth of each start net: the cells between it and a register,
         # a macro or an input. A net's value can stand in the start at several
@@ -499,7 +590,7 @@ def main():
                 if driver[0] == "<port>":
                     continue
                 value = start_sim.value(net)
-                if informative(value) and len(by_value[value]) < 16:
+                if informative(value) and len(by_value[value]) < 64:
                     by_value[value].append(net)
             for port, direction in start.ports.items():
                 if direction == "input":
@@ -511,6 +602,8 @@ def main():
             cuts = {}
             constants = {}
             targets = {}
+            added = collections.defaultdict(list)
+            unfit = 0
             for name in sorted(listed):
                 flop = start_registers[name]
                 targets[name] = places[flop]
@@ -531,17 +624,27 @@ def main():
                         continue
                     value = patched_sim.value(net)
                     if informative(value) and value in by_value and net != d_net:
-                        candidates = by_value[value]
+                        # Of the start nets that carry the value, those whose
+                        # drivers keep within their load share with the new
+                        # pin near the register; the shallowest, then the
+                        # nearest of them
+                        candidates = [candidate for candidate in by_value[value]
+                                      if fits(candidate, added[candidate] + [(targets[name], PIN_CAP)])]
+                        if not candidates:
+                            candidates = by_value[value]
+                            unfit += 1
                         cuts[net] = min(candidates, key=lambda candidate: (
                             depth(candidate),
                             abs((net_place(candidate) or (0, 0))[0] - targets[name][0]) +
                             abs((net_place(candidate) or (0, 0))[1] - targets[name][1])))
+                        added[cuts[net]].append((targets[name], PIN_CAP))
                         continue
                     if driver is None or driver[0] == "<port>" or patched.kind(driver[0]) != "logic":
                         raise CheckError(f"net {net} of the patched netlist has no equal in the start netlist")
                     patch[driver[0]] = patched.cells[driver[0]]
                     queue.extend(input_net for _, input_net in patched.inputs(driver[0]))
-            say(f"round {attempt}: patch of {len(patch)} cells, {len(cuts)} start nets taken in, {len(constants)} constants")
+            say(f"round {attempt}: patch of {len(patch)} cells, {len(cuts)} start nets taken in "
+                f"({unfit} with no start net within its load share), {len(constants)} constants")
 
             # Prove each listed register's new D equal to the patch on the start
             failures = prover.prove(sorted(listed), patched_registers, cuts, constants)
@@ -700,6 +803,40 @@ def main():
             taken.add(spare)
         far = [name for name in patch if reaches[name] > args.reach]
 
+        # Loads of the nets that the patch joins: each start net taken in,
+        # with the spare pins added to it, and each new net, from its spare
+        # to the spares and register D pins that it drives
+        joins = collections.defaultdict(list)
+        new_loads = collections.defaultdict(list)
+        for name in patch:
+            spare = used[name]
+            spare_master = start.cells[spare][0]
+            for pin, net in patched.inputs(name):
+                load = (places[spare], pin_cap(spare_master, mappings[name][pin]))
+                if net in cuts:
+                    joins[cuts[net]].append(load)
+                elif net in patch_outputs:
+                    new_loads[net].append(load)
+        for register in sorted(listed):
+            net = patched.cells[patched_registers[register]][1]["D"]
+            flop = start_registers[register]
+            if net in patch_outputs:
+                new_loads[net].append((places[flop], pin_cap(start.cells[flop][0], "D")))
+        loads = []
+        for net, pins in sorted(joins.items()):
+            limit = driver_limit(net)
+            loads.append((start_load(net, pins), limit, net))
+        for net, pins in sorted(new_loads.items()):
+            spare = used[patch_outputs[net]]
+            entry = electrical.get(start.cells[spare][0], {}).get(mappings[patch_outputs[net]][patched.driver[net][1]])
+            if not entry or entry[0] != "output":
+                raise CheckError(f"no max_capacitance for the output of spare {spare}")
+            cap = sum(load_cap for _, load_cap in pins) + WIRE_CAP * tree_length([places[spare]] + [point for point, _ in pins])
+            loads.append((cap, entry[1], f"{net} ({spare})"))
+        unlimited = [name for _, limit, name in loads if limit is None]
+        ratios = sorted(((cap / limit, cap, limit, name) for cap, limit, name in loads if limit is not None), reverse=True)
+        overloaded = [entry for entry in ratios if entry[0] > args.load_limit]
+
         # Write the edits: each used spare's pins onto its nets, and each
         # changed register's D onto the patch
         net_names = {}
@@ -744,6 +881,11 @@ def main():
             handle.write(f"distance_max_um {max(distances.values()):.1f}\n")
             handle.write(f"distance_mean_um {sum(distances.values()) / len(distances):.1f}\n")
             handle.write(f"outside_max_um {max(reaches.values()):.1f}\n")
+            handle.write(f"load_share_max {ratios[0][0]:.2f}\n")
+            for ratio, cap, limit, name in ratios[:10]:
+                handle.write(f"load {name} {cap:.1f} {limit:.1f} {ratio:.2f}\n")
+            for name in unlimited:
+                handle.write(f"load {name} no_limit\n")
             for name in order:
                 handle.write(f"spare {used[name]} {start.cells[used[name]][0]} for {patch[name][0]} {distances[name]:.1f} "
                              f"{aim[name][0]:.1f} {aim[name][1]:.1f} {reaches[name]:.1f}\n")
@@ -751,6 +893,11 @@ def main():
         say(f"by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(by_unit.items())))
         say(f"distance from the aim: at most {max(distances.values()):.1f} um, mean {sum(distances.values()) / len(distances):.1f} um")
         say(f"distance outside the box of a spare's connections: at most {max(reaches.values()):.1f} um")
+        say(f"estimated loads: {len(ratios)} nets, at most {ratios[0][0]:.2f} of the driver's max_capacitance "
+            f"({ratios[0][3]}, {ratios[0][1]:.1f} of {ratios[0][2]:.1f} fF); {len(unlimited)} driven by ports")
+        if overloaded:
+            raise CheckError(f"{len(overloaded)} nets load their drivers beyond {args.load_limit} of max_capacitance, "
+                             f"such as {overloaded[0][3]} ({overloaded[0][1]:.1f} of {overloaded[0][2]:.1f} fF)")
         if far:
             raise CheckError(f"{len(far)} spares lie beyond the reach of {args.reach} um, such as {used[far[0]]}")
         say(f"edits written to {args.edits} in {time.time() - began:.0f} s")
