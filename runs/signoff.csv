@@ -52,15 +52,18 @@ cps_fast,timed_endpoints,104074
 cps_fast,wire_length_um,1.199e+06
 cps_meco,bench_cycles,3331
 cps_meco,bench_line_rate_pct,100
-cps_meco,cell_area_um2,18850.2
+cps_meco,bench_parked_answered_first_port0,6
+cps_meco,bench_parked_answered_first_port1,6
+cps_meco,bench_read_behind_breaks_replied,24
+cps_meco,cell_area_um2,19045
 cps_meco,core_area_um2,52662.5
 cps_meco,die_area_um2,53719.9
 cps_meco,excepted_endpoints,0
 cps_meco,exceptions,2
-cps_meco,hold_slack_ns,0.007206
+cps_meco,hold_slack_ns,0.012049
 cps_meco,period_ns,0.8
-cps_meco,power_mw,162.645
-cps_meco,setup_slack_ns,0.023962
-cps_meco,synth_cells,94204
+cps_meco,power_mw,164.015
+cps_meco,setup_slack_ns,0.015302
+cps_meco,synth_cells,94221
 cps_meco,timed_endpoints,104074
-cps_meco,wire_length_um,1.17783e+06
+cps_meco,wire_length_um,1.20259e+06
