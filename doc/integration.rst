@@ -17,7 +17,7 @@ grid. The faster grade F5 runs the late change's function at 1.25 GHz
 (800 ps). It is a layout of its own with the outline, pins, pin order file
 and M8 and M9 supply straps of L8, so it fits the same slot and the same chip
 grid; its macros may sit elsewhere, though in this layout they stand where
-L8 has them. M5 is F5 with the drop counters cleared on read, made on F5's
+L8 has them. M6 is F5 with the drop counters cleared on read, made on F5's
 spare cells alone. Take the ECO database for a chip at 1.125 GHz and the
 faster grade for one at 1.25 GHz. Their sign-off state is in the README,
 Status; none of the four has had its release run yet. The figures below
@@ -180,7 +180,7 @@ faster grade's to ``build/fast/handoff`` (``make handoff-fast``):
 The LEF abstract, both timing models, both constraint files and the pin order
 file are delivered in the repository, under ``views/cps`` for L8,
 ``views/cps_eco`` for E3, ``views/cps_fast`` for F5 and ``views/cps_meco``
-for M5 (about 8 MB each). The LEF abstracts differ only in their first
+for M6 (about 8 MB each). The LEF abstracts differ only in their first
 line, which names the database. The GDS (200 MB for L8, 203 MB for E3 and
 209 MB for F5), the SPEF (175 and 180 MB for L8 and E3) and the netlist
 (37 MB for L8) are too large to commit, so you get them from

@@ -287,3 +287,14 @@ The patch generator checks every register's next state and every output of
 the patched synthesis against the routed start by simulation, fails on a
 change that the register list doesn't name, and proves each listed register
 with the SMT solver before it maps a cell onto a spare.
+
+Since no buffer can join the base layers, the patch keeps its loads within
+what the base's drivers and the spares can drive. Of the start nets that
+carry a value it takes the one with the fewest logic cells back to a
+register, a macro or an input, then the nearest, among those whose
+estimated load (Liberty pin capacitance and 0.15 fF per um of the nets'
+spanning tree) stays within 0.6 of the driver's ``max_capacitance`` with
+the new pin. A patch cell with more than six loads is split into copies of
+itself on the same inputs, and the patch is proved again. Once the spares
+are placed, it fails if any net that it joins or makes is estimated beyond
+0.8 of its driver's ``max_capacitance`` (``--load-limit``).

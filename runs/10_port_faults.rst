@@ -245,9 +245,50 @@ and routes 203 nets again, 102 of them new, with the base layers unchanged.
 FF into the 64 changed registers before the change, and +29.8 ps and +32.2
 ps after it.
 
+Record runs of the four layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level had a whole sign-off run with ``--record`` (``make signoff-LEVEL
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8``; verdict lines and own checks in
+the sign-off excerpts): S19 of ``cps`` on L8, S20 of ``cps_eco`` on E3 and
+S21 of ``cps_fast`` on F5 ended SIGNOFF PASS with their own checks passing.
+
+Record run S22 of ``cps_meco`` on M5 ended SIGNOFF FAIL on ``electrical``,
+its 29 other checks passing: slew above 0.32 ns on three pins at SS, the
+worst spare_ingress1_08_and2_8/B at 0.527 ns and hold34712/A at 0.516 ns,
+and 27.2 fF on hold27957/Y against its 23.04 fF max_capacitance. The patch
+had taken the output net of hold27957, an HB2xp67 hold buffer on the scan
+path behind the reset register, as the start net of an AND2 spare about 180
+um away. It read no place for the cells whose DEF entry carries ``+ SOURCE
+TIMING``, the repair's and hold buffers, so their nets seemed near, and it
+weighed no load. M5's final report lists the same three slew misses and the
+capacitance miss; that report was not read before the run.
+
+The patch of commit 8fdfcc5 reads those places and estimates each net's
+load from Liberty pin capacitance and 0.15 fF per um of the nets' spanning
+tree. It takes a start net only within 0.6 of its driver's max_capacitance
+with the new pin, and fails when a net that it joins or makes is estimated
+beyond 0.8 once the spares are placed; with the limit set to 0.3 it failed
+on two nets, as it should. M6, ``make meco`` on F5 with it, uses 102 spares
+(55 AND2, 22 AO22, 10 INV, 5 XNOR2, 3 AOI21, 3 NOR2, 3 OR2, 1 NAND2), at
+most 28.7 um from their aim, and routes 207 nets again, 102 of them new,
+with the base layers unchanged. The most loaded net reaches 0.44 of its
+driver's max_capacitance by the estimate. The flow's final report has no
+slew or capacitance miss (slack 51.4 ps and 8.5 fF), setup +20.3 ps and
+hold +10.7 ps, and ``make meco-paths`` reads +24.3 ps of setup at SS and
++30.1 ps of hold at FF into the 64 changed registers. The hand-off views of
+all four databases, built again, equal those committed. Record run S23 of
+``cps_meco`` on M6 (commit 8fdfcc5) ended SIGNOFF PASS with 30 checks, its
+goals 7 of 7 (no cell added, removed, moved or resized; 208 nets rerouted)
+and its own checks passing: setup +15.3 ps at SS, hold +12.0 ps at FF,
+164.0 mW, IR drop 1.95% and 1.65%.
+
 What failed or was not run
 --------------------------
 
+- Record run S22 of ``cps_meco`` on M5 failed ``electrical`` (above); M6
+  replaced M5, and its figures stand in for it. The patch's load figures
+  are estimates, not extracted values.
 - ``make eco-cone-check`` passes on E3's netlist update but fails on its
   final netlist, with 367 of 3,551 differences outside the cones, all from
   the timing repair after routing (buffers, pins behind them, tie cells,

@@ -44,7 +44,7 @@ signoff,R2L,48920bf,44.6,0.0,5.4,,0,15666,96705,release 1.1: make signoff SIGNOF
 route,F1r,48920bf+eco,27.1,0.0,5.1,,,15956,100961,two rebuilds of release 1.1's faster grade from commit cd24683 (make fast-gds FAST_DIR=build/fast_rep1 and build/fast_rep2): DEF and netlists equal to F1 byte for byte; route stage line +27.1/+5.1 ps; make fast-path-groups PATHS_STAGE=6_final +29.0 ps
 route,F2a,48920bf+eco,19.9,0.0,8.3,,,,,faster grade with the first spare plan (125 clusters of 23 spares by flop density); route stage line; the metal-only patch did not fit it (29 spares beyond 30 um)
 route,F2b,48920bf+eco,16.4,0.0,9.0,,,,,111 clusters of 26 spares with more AND2 and AO22; the patch fit (at most 22.3 um) but the floorplan and scan check failed the reach in every unit (channel flops with no spare)
-route,F2,48920bf+eco,18.4,0.0,5.6,,,16396,104585,final spare plan: 134 clusters over each unit's area, staging channels open; floorplan and scan check passes; 6_finish figures
+route,F2,48920bf+eco,18.4,0.0,5.6,,,16396,104585,"final spare plan: 134 clusters over each unit's area, staging channels open; floorplan and scan check passes; 6_finish figures"
 signoff,S12,48920bf+eco,17.1,0.0,0.7,,0,16396,104585,signoff run signoff/cps_fast.toml --record -j 8 on F2; SIGNOFF PASS 30 checks; hold +0.7 ps at FF on staging 0 write data into a data macro; led to 10 ps hold margin
 route,F3,48920bf+eco,23.7,0.0,12.5,,,16522,106436,F2 with hold repair to 10 ps (flow/config_fast.mk); 9431 hold buffers; path groups worst +20.9 ps (accumulator); 6_finish figures
 signoff,S13,48920bf+eco,19.7,0.0,11.8,,0,16522,106436,signoff run signoff/cps_fast.toml --record -j 8 on F3 (commit 89ae43f); SIGNOFF PASS 30 checks; 14 figures recorded; 159.1 mW; IR 1.95% VDD 1.65% VSS; port skew 14.8 ps; 2877 s
@@ -56,9 +56,9 @@ signoff,M2,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,make signoff-meco SIGN
 signoff,M3,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,signoff run signoff/cps_meco.toml --record -j 8 on M1 (commit c43cd9c); SIGNOFF PASS 30 checks; 14 figures recorded; 159.1 mW; IR 1.95% VDD 1.65% VSS; 2769 s
 signoff,R3M,48920bf+eco+meco,19.7,0.0,11.7,,0,16522,106436,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps_meco 32 checks (faults 10 of 10 caught; record 16 of 16; rebuilt 6 of 6); own checks all pass; the rebuilt faster grade equal to the base record; 4226 s
 signoff,R3L,48920bf,44.6,0.0,5.4,,0,15666,96705,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps 31 checks (faults 5 of 5 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of R1F again; 8301 s
-signoff,R3F,48920bf+eco,19.7,0.0,11.8,,0,16522,106436,release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS="fast fast11" SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps_fast 32 checks (faults 10 of 10 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of S13 again; fast11-check PASS (6 of 6 delivered views of release 1.1 rebuilt equal); 9102 s
+signoff,R3F,48920bf+eco,19.7,0.0,11.8,,0,16522,106436,"release 1.2: make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=""fast fast11"" SIGNOFF_JOBS=8 on a clean clone of 0e41c39; SIGNOFF PASS cps_fast 32 checks (faults 10 of 10 caught; rebuilt 6 of 6; record 16 of 16); own checks all pass; figures of S13 again; fast11-check PASS (6 of 6 delivered views of release 1.1 rebuilt equal); 9102 s"
 route,L7,34c9141,32.0,0.0,8.1,,0,18145,109243,make gds on the mended RTL (commit 34c9141; outline check and spare plan of 38d16eb and 4f17d38): 90694 cells at synthesis (79636 before); flow figures from 6_finish and 6_report (design area 33657 um2 less 15512 um2 of macros; 64% of the core); 7323 hold buffers; own checks pass (fpcheck scan reset slvt 2.4% skew)
-eco,E2,34c9141+eco,1.8,0.0,8.1,,0,18321,110903,make eco on L7 with the netlist update kept to the cones (eco/eco_cones.py; 504 changed registers): 0 start cells moved 1766 added 139 removed 3233 nets rerouted (signoff --only frozen,goals); equivalence passes (signoff --only equiv); 7490 hold buffers; make eco-cone-check passes on the update (2795 differences inside) and finds 597 outside on the final netlist, all from routed repair; the first build (whole patched synthesis) moved 17 start cells
+eco,E2,34c9141+eco,1.8,0.0,8.1,,0,18321,110903,"make eco on L7 with the netlist update kept to the cones (eco/eco_cones.py; 504 changed registers): 0 start cells moved 1766 added 139 removed 3233 nets rerouted (signoff --only frozen,goals); equivalence passes (signoff --only equiv); 7490 hold buffers; make eco-cone-check passes on the update (2795 differences inside) and finds 597 outside on the final netlist, all from routed repair; the first build (whole patched synthesis) moved 17 start cells"
 route,F4,34c9141+eco,24.4,0.0,10.4,,0,19024,120079,make fast-gds with 140 spare clusters (3920 spares): 94004 cells at synthesis (82049 before); design area 34536 um2 less macros; 66% of the core; fpcheck passes with the raised counts (staging 1 tenth percentile 104 median 238)
 meco,M4,34c9141+eco+meco,24.4,0.0,10.4,,0,19024,120079,make meco on F4: 97 spares used (56 AND2 26 AO22 6 INV 4 AOI21 2 XNOR2 1 NOR2 1 OAI21 1 OR2) at most 20.4 um from their aim and 20.1 um outside the box of their connections; 197 nets rerouted (97 new); base layers unchanged
 signoff,S14,34c9141+eco,26.7,0.0,7.2,,0,18850,120079,make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on F4 (commit a53853b); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass; 162.6 mW; IR 1.95% VDD 1.65% VSS; port skew 10.1 ps; coverage 98.5% lines 97.0% branches; mutants 26 of 30 and 19 of 20; 3923 s (a first start was killed for lack of memory beside a CI run)
@@ -66,7 +66,7 @@ signoff,S15,34c9141+eco,26.1,0.0,8.1,,0,18147,110903,make signoff-eco SIGNOFF_FL
 signoff,S16,34c9141,36.8,0.0,8.1,,0,17971,109243,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on L7 (commit 58739c8); SIGNOFF PASS 29 checks; 14 figures recorded; own checks all pass; 145.4 mW; IR 1.76% VDD 1.49% VSS; port skew 12.4 ps; 3477 s
 signoff,S17,34c9141+eco+meco,24.0,0.0,7.2,,0,18850,120079,make signoff-meco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on M4 (commit 8366d9c); SIGNOFF PASS 30 checks; 14 figures recorded; own checks all pass (base equal to the record; 360 netlist differences all inside the cones of 64 changed registers); goals 7 of 7 (0 cells added removed moved resized; 200 nets rerouted); 162.6 mW; IR 1.95% VDD 1.65% VSS; port skew 10.1 ps; coverage 98.5% lines 97.0% branches; mutants 26 of 30 and 19 of 20; 4051 s
 signoff,S18,41f375b,,,,,,,,make signoff-frozen SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on the layout rebuilt from commit 41f375b (reply released before its kept line's close remembered); stopped after the mutant check failed: 24 of 30 caught (80%; at least 85) with two survivors in the early-release path; 22 checks had passed by then; no figures recorded
-signoff,C2,dffeb4b,,,,,,,,signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants -j 4: PASS; lines 99.2% branches 98.2%; mutants 26 of 30 (86.7%) and 20 of 20; 439 s
+signoff,C2,dffeb4b,,,,,,,,"signoff run signoff/cps.toml --only lock,design,bench,coverage,mutants -j 4: PASS; lines 99.2% branches 98.2%; mutants 26 of 30 (86.7%) and 20 of 20; 439 s"
 route,L8,dffeb4b,34.8,0.0,8.9,,0,18034,108735,make gds on commit dffeb4b (a read reply waits for its kept line's close): 90259 cells at synthesis; 7489 hold buffers; flow figures from 6_finish and 6_report
 eco,E3,dffeb4b+eco,6.4,0.0,11.0,,0,18209,110391,make eco on L8: 0 start cells moved 1755 added; setup +6.4 ps hold +11.0 ps after repair on the routed wires; 7671 hold buffers; make eco-cone-check passes on the update (2839 differences inside 504 registers) and finds 367 of 3551 outside on the final netlist from routed repair
 route,F5a,dffeb4b+eco,26.8,0.0,10.2,,0,19132,122359,make fast-gds on commit dffeb4b with 140 spare clusters (3920 spares): 93985 cells at synthesis; 11333 hold buffers; flow figures from 6_finish and 6_report; the floorplan and scan check failed the spare reach of staging 0 (tenth percentile 104 median 162) and ingress 0 (median 198)
@@ -80,3 +80,6 @@ route,F5,dffeb4b+eco,20.3,0.0,10.7,,0,19219,122765,make fast-gds with staging 0 
 meco,M5d,dffeb4b+eco+meco,0.2,0.0,10.7,,,19219,122765,make meco on F5 with the patch of commit 799398d: 94 spares; an XNOR2x1 spare drove 16 loads with 228 ps of slew
 meco,M5,dffeb4b+eco+meco,13.7,0.0,10.7,,,19219,122765,make meco on F5 with patch cells of more than six loads split into copies (commit c7e2c11): 102 spares at most 25.9 um from their aim; 203 nets rerouted (102 new); base layers unchanged; make meco-paths +113.1 -> +29.8 ps setup at SS and +29.9 -> +32.2 ps hold at FF into the 64 changed registers
 signoff,S21,dffeb4b+eco,15.0,0.0,12.0,,0,19045,122765,make signoff-fast SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on F5 (commit 2e5943d); SIGNOFF PASS 30 checks; figures recorded; own checks all pass (floorplan and scan with the raised spare counts); 164.0 mW; IR 1.95% VDD 1.65% VSS; port skew 12.5 ps; coverage 99.2% lines 98.3% branches; mutants 26 of 30 and 20 of 20; 4423 s
+signoff,S22,dffeb4b+eco+meco,,,,,,,122765,make signoff-meco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on M5 (scripts and views of commit 35d3ce7); SIGNOFF FAIL: 29 passed and electrical failed (slew 0.527 ns on spare_ingress1_08_and2_8/B and 0.516 ns on hold34712/A at SS; 27.2 fF on hold27957/Y against 23.04 at every corner); goals 7 of 7; figures not kept; 4984 s
+meco,M6,dffeb4b+eco+meco,20.3,0.0,10.7,,,19219,122765,make meco on F5 with the patch of commit 8fdfcc5 (places of repair and hold buffers read; start nets within 0.6 of their drivers' max_capacitance by estimate): 102 spares at most 28.7 um from their aim; 207 nets rerouted (102 new); base layers unchanged; at most 0.44 of a driver's max_capacitance by estimate; final report with no slew or capacitance miss (slew slack 51.4 ps; capacitance slack 8.5 fF); make meco-paths +113.1 -> +24.3 ps setup at SS and +29.9 -> +30.1 ps hold at FF into the 64 changed registers
+signoff,S23,dffeb4b+eco+meco,15.3,0.0,12.0,,0,19045,122765,make signoff-meco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on M6 (commit 8fdfcc5); SIGNOFF PASS 30 checks; figures recorded; own checks all pass (base equal to the record; 366 differences inside the cones of 64 registers); goals 7 of 7 (0 added removed moved or resized; 208 nets rerouted); 164.0 mW; IR 1.95% VDD 1.65% VSS; port skew 12.4 ps; coverage 99.2% lines 98.3% branches; mutants 26 of 30 and 20 of 20; 4734 s

@@ -39,9 +39,10 @@ RTL of commit dffeb4b by their own scripts
 | L8, the frozen RTL, 888 ps | `cps` | `make gds` | setup +34.8 ps, hold +8.9 ps, 108,735 cells; SIGNOFF PASS in record run S19 |
 | E3, L8 with the late change, 888 ps | `cps_eco` | `make eco` on L8 | setup +6.4 ps, hold +11.0 ps after routed repair; no start cell moved, 1,755 added; SIGNOFF PASS in record run S20 |
 | F5, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +20.3 ps, hold +10.7 ps, 122,765 cells, 4,116 of them spares; SIGNOFF PASS in record run S21 |
-| M5, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F5 | 102 spares rewired, 203 nets routed again, base layers unchanged; setup +13.7 ps, hold +10.7 ps; record run S22 to come |
+| M6, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F5 | 102 spares rewired, 207 nets routed again, base layers unchanged; setup +20.3 ps, hold +10.7 ps, no slew or capacitance miss; SIGNOFF PASS in record run S23 |
 
-No database of this RTL is signed off as a release yet (see Status below).
+All four passed a whole record sign-off; none of them has had its release
+run yet (see Status below).
 
 ## Release 1.2
 
@@ -199,7 +200,7 @@ built from the mended frozen RTL with the scan chains stitched in
 clock-tree leaf order. The ECO database E3 is L8 with the late change
 (returns to disabled windows dropped and counted), made by `make eco` on the
 routed L8. The faster grade F5 is built by `make fast-gds` from the same
-patched RTL at 800 ps with spares, and M5 is the metal-only change on it.
+patched RTL at 800 ps with spares, and M6 is the metal-only change on it.
 Flow figures are from the flow's final reports, and own checks from `make
 own-checks`, `own-checks-eco`, `own-checks-fast` and `own-checks-meco`.
 Slack on paths through the SRAMs and register files is an estimate, because
@@ -207,26 +208,26 @@ the kit gives them typical timing views only; power and IR drop are
 estimates too, with the macros' power taken from the specification (scaled
 by 888/800 for the faster grade).
 
-| Target | Limit | L8, frozen RTL, 888 ps | E3, ECO database, 888 ps | F5, faster grade, 800 ps | M5, cleared on read, 800 ps |
+| Target | Limit | L8, frozen RTL, 888 ps | E3, ECO database, 888 ps | F5, faster grade, 800 ps | M6, cleared on read, 800 ps |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in record run S19 (29 passed; not applicable: frozen, antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S20 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S21 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | record run S22 to come |
+| Sign-off | SIGNOFF PASS, own checks pass | SIGNOFF PASS in record run S19 (29 passed; not applicable: frozen, antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S20 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S21 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass | SIGNOFF PASS in record run S23 (30 passed; not applicable: antenna, levels, faults, record); own checks all pass |
 | Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E3 | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
 | Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow; every read reply pushed (`kept_read`, 24 of 24) | the same | the same | the same |
 | Returns to disabled windows | dropped and counted (the late change) | applied, as the frozen specification states | dropped and counted; bench run `drops` | the same | the same, cleared on read |
 | Size | about 48,000 instances | 90,259 cells at synthesis; 108,735 placed, 7,489 of them hold buffers | 91,045 at synthesis; 110,391 placed, 7,671 hold buffers | 93,985 at synthesis; 122,765 placed, 4,116 spares, 11,446 hold buffers | the same cells, in the same places |
-| Setup, SS, func | 0 ps | +34.8 ps in the flow; +45.7 ps in sign-off (S19) | +6.4 ps in the flow; +20.3 ps in sign-off (S20) | +20.3 ps in the flow; +15.0 ps in sign-off (S21) | +13.7 ps in the flow; record run S22 to come |
-| Hold, FF | 0 ps | +8.9 ps in the flow; +7.0 ps in sign-off (S19) | +11.0 ps in the flow; +9.3 ps in sign-off (S20) | +10.7 ps in the flow; +12.0 ps in sign-off (S21) | +10.7 ps in the flow; record run S22 to come |
-| Port flops against the mean clock arrival | 5% of the period | 11.2 ps of 44.4 ps in sign-off (S19) | 15.7 ps of 44.4 ps in sign-off (S20) | 12.5 ps of 40 ps in sign-off (S21) | record run S22 to come |
+| Setup, SS, func | 0 ps | +34.8 ps in the flow; +45.7 ps in sign-off (S19) | +6.4 ps in the flow; +20.3 ps in sign-off (S20) | +20.3 ps in the flow; +15.0 ps in sign-off (S21) | +20.3 ps in the flow; +15.3 ps in sign-off (S23) |
+| Hold, FF | 0 ps | +8.9 ps in the flow; +7.0 ps in sign-off (S19) | +11.0 ps in the flow; +9.3 ps in sign-off (S20) | +10.7 ps in the flow; +12.0 ps in sign-off (S21) | +10.7 ps in the flow; +12.0 ps in sign-off (S23) |
+| Port flops against the mean clock arrival | 5% of the period | 11.2 ps of 44.4 ps in sign-off (S19) | 15.7 ps of 44.4 ps in sign-off (S20) | 12.5 ps of 40 ps in sign-off (S21) | 12.4 ps of 40 ps in sign-off (S23) |
 | SLVT share | at most 32% | 1.4% of cells (own check) | 1.8% of cells | 8.4% of cells | the same |
 | Outline | 2:1, 53%, fixed at RTL freeze | die 327.78 x 163.89 um; the frozen netlist fills the core to 53.0% (floorplan check) | the same outline, macros and pins as L8 | the same outline, pins and supply straps as L8 | the same |
 | Pins | the stop's order, south edge | 1,468 pins south and 35 north in order | the same 1,503 signal pins; pin order file identical | the same | the same |
-| Static IR drop | 3% per rail | VDD 1.75%, VSS 1.49% (S19) | VDD 1.75%, VSS 1.49% (S20) | VDD 1.95%, VSS 1.65% (S21) | record run S22 to come |
-| Power | | 145.1 mW on the workload, TT (S19) | 144.8 mW on the workload, TT (S20) | 164.0 mW on the workload, TT (S21) | record run S22 to come |
-| Routing | no violation | 0 violations; sign-off's routing check passes (S19) | 0; sign-off's routing check passes (S20) | 0; sign-off's routing check passes (S21) | record run S22 to come |
-| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches (S19) | 99.2% lines, 98.3% branches on the late change's RTL (S20) | 99.2% lines, 98.3% branches on the late change's RTL (S21) | record run S22 to come |
-| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20) (S19) | 86.7% (26 of 30) and 100% (20 of 20) (S20) | 86.7% (26 of 30) and 100% (20 of 20) (S21) | record run S22 to come |
-| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 0 moved, 1,755 added, 148 removed, 3,290 nets rerouted (S20, goals 6 of 6) | | record run S22 to come |
+| Static IR drop | 3% per rail | VDD 1.75%, VSS 1.49% (S19) | VDD 1.75%, VSS 1.49% (S20) | VDD 1.95%, VSS 1.65% (S21) | VDD 1.95%, VSS 1.65% (S23) |
+| Power | | 145.1 mW on the workload, TT (S19) | 144.8 mW on the workload, TT (S20) | 164.0 mW on the workload, TT (S21) | 164.0 mW on the workload, TT (S23) |
+| Routing | no violation | 0 violations; sign-off's routing check passes (S19) | 0; sign-off's routing check passes (S20) | 0; sign-off's routing check passes (S21) | 0; sign-off's routing check passes (S23) |
+| Coverage | 90% lines and branches | 99.2% lines, 98.2% branches (S19) | 99.2% lines, 98.3% branches on the late change's RTL (S20) | 99.2% lines, 98.3% branches on the late change's RTL (S21) | 99.2% lines, 98.3% branches on the change's RTL (S23) |
+| Mutants | 85% of all, 70% in control | 86.7% (26 of 30) and 100% (20 of 20) (S19) | 86.7% (26 of 30) and 100% (20 of 20) (S20) | 86.7% (26 of 30) and 100% (20 of 20) (S21) | 86.7% (26 of 30) and 100% (20 of 20) (S23) |
+| ECO goals | at most 10 start cells moved, 2,900 added, 950 removed, 8,000 nets rerouted | | 0 moved, 1,755 added, 148 removed, 3,290 nets rerouted (S20, goals 6 of 6) | | none added, removed, moved or resized, and 208 nets rerouted, against its own limits of none and 250 (S23, goals 7 of 7) |
 
 The figures of releases 1.0, 1.1 and 1.2, built from the RTL before the
 mends, are in their sections below and in the run records; those of the
@@ -238,7 +239,11 @@ in [runs/10_port_faults.rst](runs/10_port_faults.rst).
 No database of the mended RTL is signed off as a release yet. Each needs a
 whole sign-off run with `--record` for its figures and then its release
 run, one clean checkout of one commit per level with `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`. Record run S19 of `cps` on L8 ended SIGNOFF PASS with 29 checks and its own checks passing (3,722 s, [runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)); record run S20 of `cps_eco` on E3 ended SIGNOFF PASS with 30 checks, its goals met and its own checks passing (4,182 s); record run S21 of `cps_fast` on F5 ended SIGNOFF PASS with 30 checks and its own checks passing (4,423 s); record run S22 of `cps_meco` is still to be made, and the release runs of all four. The
+SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`. Record run S19 of `cps` on L8 ended SIGNOFF PASS with 29 checks and its own checks passing (3,722 s, [runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)); record run S20 of `cps_eco` on E3 ended SIGNOFF PASS with 30 checks, its goals met and its own checks passing (4,182 s); record run S21 of `cps_fast` on F5 ended SIGNOFF PASS with 30 checks and its own checks passing (4,423 s); record run S22 of `cps_meco` on M5 ended SIGNOFF FAIL on `electrical` (slew
+up to 0.527 ns and 27.2 fF on a hold buffer's net that the metal-only patch
+had led to a far spare), and record run S23 on M6, built by the mended
+patch, ended SIGNOFF PASS with 30 checks, its goals met and its own checks
+passing (4,734 s). The release runs of all four are still to be made. The
 lock check passes, and `tb/pending` is empty.
 
 Open:
@@ -274,7 +279,10 @@ Open:
   `shared` finds no bank meeting among windows chosen for four banks.
 - Hold repair's surplus buffers were traced on L6 only
   ([runs/06_hold_buffers.rst](runs/06_hold_buffers.rst)).
-- The metal-only script has no hold fix; none was needed in M1, M4 or M5.
+- The metal-only script has no hold fix; none was needed in M1, M4, M5 or
+  M6. Its load check is an estimate from pin capacitance and the spanning
+  tree, not an extracted value; the flow's final report and sign-off judge
+  slew and capacitance.
 - Slack on paths through the macros, power and IR drop are estimates: the
   kit's SRAMs and register files have typical timing views and no power
   model ([doc/integration.rst](doc/integration.rst), Estimates).
