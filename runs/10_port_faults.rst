@@ -283,6 +283,16 @@ goals 7 of 7 (no cell added, removed, moved or resized; 208 nets rerouted)
 and its own checks passing: setup +15.3 ps at SS, hold +12.0 ps at FF,
 164.0 mW, IR drop 1.95% and 1.65%.
 
+Release run R4L, a clean clone of commit f651068 with an empty build
+folder (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen
+SIGNOFF_JOBS=8``), rebuilt L8 from the RTL and ended SIGNOFF PASS for
+``cps`` with 30 checks, faults 5 of 5 and its 19 recorded figures equal to
+S19's, the own checks passing (5,933 s). It ran outside the project's
+folder, where no locked limits are found, so its ``lock`` check was not
+applicable; ``signoff run signoff/cps.toml --only lock`` on the same commit
+inside the folder passed. No release run of ``cps_eco``, ``cps_fast`` or
+``cps_meco`` was made.
+
 What failed or was not run
 --------------------------
 

@@ -41,8 +41,8 @@ RTL of commit dffeb4b by their own scripts
 | F5, the faster grade with spares, 800 ps | `cps_fast` | `make fast-gds` | setup +20.3 ps, hold +10.7 ps, 122,765 cells, 4,116 of them spares; SIGNOFF PASS in record run S21 |
 | M6, the drop counters cleared on read, 800 ps | `cps_meco` | `make meco` on F5 | 102 spares rewired, 207 nets routed again, base layers unchanged; setup +20.3 ps, hold +10.7 ps, no slew or capacitance miss; SIGNOFF PASS in record run S23 |
 
-All four passed a whole record sign-off; none of them has had its release
-run yet (see Status below).
+All four passed a whole record sign-off, and L8 its release run R4L; the
+other three have had no release run yet (see Status below).
 
 ## Release 1.2
 
@@ -243,8 +243,14 @@ SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`. Record run S19 of 
 up to 0.527 ns and 27.2 fF on a hold buffer's net that the metal-only patch
 had led to a far spare), and record run S23 on M6, built by the mended
 patch, ended SIGNOFF PASS with 30 checks, its goals met and its own checks
-passing (4,734 s). The release runs of all four are still to be made. The
-lock check passes, and `tb/pending` is empty.
+passing (4,734 s). Release run R4L, a clean clone of commit f651068 with
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8`,
+rebuilt L8 from the RTL and ended SIGNOFF PASS for `cps` with 30 checks,
+faults 5 of 5 and its 19 recorded figures equal, its own checks passing
+(5,933 s). The clone stood outside the project's folder, so that run had
+no locked limits to compare; the lock check alone on the same commit inside
+the folder passed. The release runs of `cps_eco`, `cps_fast` and `cps_meco`
+are still to be made. The lock check passes, and `tb/pending` is empty.
 
 Open:
 
