@@ -19,8 +19,8 @@ and M8 and M9 supply straps of L8, so it fits the same slot and the same chip
 grid; its macros may sit elsewhere, though in this layout they stand where
 L8 has them. M6 is F5 with the drop counters cleared on read, made on F5's
 spare cells alone. Take the ECO database for a chip at 1.125 GHz and the
-faster grade for one at 1.25 GHz. Their sign-off state is in the README,
-Status; of the four, only L8 has had its release run. The figures below
+faster grade for one at 1.25 GHz. Their sign-off state is stated in the README,
+Status. The figures below
 from sign-off runs are those of the databases of releases 1.0 and 1.1 (L6,
 its ECO and the faster grade without spares), built from the RTL before the
 port fault mends, which had the same outline, pins, clock structure and
