@@ -290,8 +290,16 @@ SIGNOFF_JOBS=8``), rebuilt L8 from the RTL and ended SIGNOFF PASS for
 S19's, the own checks passing (5,933 s). It ran outside the project's
 folder, where no locked limits are found, so its ``lock`` check was not
 applicable; ``signoff run signoff/cps.toml --only lock`` on the same commit
-inside the folder passed. No release run of ``cps_eco``, ``cps_fast`` or
-``cps_meco`` was made.
+inside the folder passed.
+
+Release run R4E, a clean clone of commit db88715 inside the project's folder
+with an empty build folder (``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8``), rebuilt L8 from the RTL and E3 from it
+and ended SIGNOFF PASS for ``cps_eco`` with 32 checks: lock 3 of 3, frozen
+3 of 3, goals 6 of 6, faults 7 of 7, rebuilt 6 of 6 and its 19 recorded
+figures equal to S20's (setup +20.3 ps at SS, hold +9.3 ps at FF, 144.8 mW,
+IR drop 1.75%, port-flop skew 15.7 ps; 1,755 cells added, 148 removed, none
+moved, 3,290 nets rerouted), its own checks passing (5,511 s).
 
 What failed or was not run
 --------------------------
