@@ -301,6 +301,14 @@ figures equal to S20's (setup +20.3 ps at SS, hold +9.3 ps at FF, 144.8 mW,
 IR drop 1.75%, port-flop skew 15.7 ps; 1,755 cells added, 148 removed, none
 moved, 3,290 nets rerouted), its own checks passing (5,511 s).
 
+Release run R4F, a clean clone of the same commit inside the project's
+folder (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast
+SIGNOFF_JOBS=8``), rebuilt F5 from the RTL and ended SIGNOFF PASS for
+``cps_fast`` with 32 checks: lock 3 of 3, frozen 3 of 3, faults 10 of 10,
+rebuilt 6 of 6 and its 19 recorded figures equal to S21's (setup +15.0 ps at
+SS, hold +12.0 ps at FF, 164.0 mW, IR drop 1.95%, port-flop skew 12.5 ps),
+its own checks passing (5,788 s).
+
 What failed or was not run
 --------------------------
 

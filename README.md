@@ -45,7 +45,7 @@ by 888/800 for the faster grade).
 
 | Target | Limit | L8, frozen RTL, 888 ps | E3, ECO database, 888 ps | F5, faster grade, 800 ps | M6, cleared on read, 800 ps |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in a release run, own checks pass | SIGNOFF PASS in release run R4L (30 passed; not applicable: lock, frozen, antenna, levels; the lock checked apart); own checks all pass | SIGNOFF PASS in release run R4E (32 passed; not applicable: antenna, levels); own checks all pass | no release run yet; SIGNOFF PASS in record run S21 (30 passed); own checks all pass | no release run yet; SIGNOFF PASS in record run S23 (30 passed); own checks all pass |
+| Sign-off | SIGNOFF PASS in a release run, own checks pass | SIGNOFF PASS in release run R4L (30 passed; not applicable: lock, frozen, antenna, levels; the lock checked apart); own checks all pass | SIGNOFF PASS in release run R4E (32 passed; not applicable: antenna, levels); own checks all pass | SIGNOFF PASS in release run R4F (32 passed; not applicable: antenna, levels); own checks all pass | no release run yet; SIGNOFF PASS in record run S23 (30 passed); own checks all pass |
 | Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E3 | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
 | Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow; every read reply pushed (`kept_read`, 24 of 24) | the same | the same | the same |
@@ -69,10 +69,9 @@ port fault mends, are in [runs/11_releases.rst](runs/11_releases.rst).
 
 ## Status
 
-`cps` (L8) and `cps_eco` (E3) are signed off by their release runs R4L
-and R4E. `cps_fast` (F5) and `cps_meco` (M6) have passed record runs and
-no release run, so they are **not signed off** until their release runs
-pass. A release run is a clean clone, inside the
+`cps` (L8), `cps_eco` (E3) and `cps_fast` (F5) are signed off by their
+release runs R4L, R4E and R4F. `cps_meco` (M6) has passed a record run and
+no release run, so it is **not signed off** until its release run passes. A release run is a clean clone, inside the
 project's folder, of one commit per level with `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`, with only
 records landing in between ([runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)).
