@@ -85,4 +85,4 @@ meco,M6,dffeb4b+eco+meco,20.3,0.0,10.7,,,19219,122765,make meco on F5 with the p
 signoff,S23,dffeb4b+eco+meco,15.3,0.0,12.0,,0,19045,122765,make signoff-meco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8 on M6 (commit 8fdfcc5); SIGNOFF PASS 30 checks; figures recorded; own checks all pass (base equal to the record; 366 differences inside the cones of 64 registers); goals 7 of 7 (0 added removed moved or resized; 208 nets rerouted); 164.0 mW; IR 1.95% VDD 1.65% VSS; port skew 12.4 ps; coverage 99.2% lines 98.3% branches; mutants 26 of 30 and 20 of 20; 4734 s
 signoff,R4L,dffeb4b,45.7,0.0,7.0,,0,17861,108735,release run: clean clone of f651068 outside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8; SIGNOFF PASS 30 checks (lock not applicable there; signoff run --only lock on the same commit inside the project folder: PASS 3 of 3); faults 5 of 5; record 19 of 19; own checks all pass; S19's figures again; 5933 s
 signoff,R4E,dffeb4b+eco,20.3,0.0,9.3,,0,18035,110391,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8; SIGNOFF PASS cps_eco 32 checks (lock 3 of 3; goals 6 of 6; faults 7 of 7; record 19 of 19; rebuilt 6 of 6); own checks all pass; S20's figures again; 5511 s
-signoff,R4F,dffeb4b+eco+spares,15.0,0.0,12.0,,0,19045,122765,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8; SIGNOFF PASS cps_fast 32 checks (lock 3 of 3; faults 10 of 10; record 19 of 19; rebuilt 6 of 6); own checks all pass; S21's figures again; 5788 s
+signoff,R4F,dffeb4b+eco,15.0,0.0,12.0,,0,19045,122765,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8; SIGNOFF PASS cps_fast 32 checks (lock 3 of 3; faults 10 of 10; record 19 of 19; rebuilt 6 of 6); own checks all pass; S21's figures again; 5788 s
