@@ -309,6 +309,18 @@ rebuilt 6 of 6 and its 19 recorded figures equal to S21's (setup +15.0 ps at
 SS, hold +12.0 ps at FF, 164.0 mW, IR drop 1.95%, port-flop skew 12.5 ps),
 its own checks passing (5,788 s).
 
+Release run R4M, a clean clone of the same commit inside the project's
+folder (``make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco
+SIGNOFF_JOBS=8``), rebuilt F5 from the RTL, found its base layers equal to
+the record, made M6 on it and ended SIGNOFF PASS for ``cps_meco`` with 32
+checks: lock 3 of 3, frozen 5 of 5, goals 7 of 7 (no cell added, removed,
+moved or resized; 208 nets rerouted), faults 10 of 10, rebuilt 6 of 6 and
+its 19 recorded figures equal to S23's (setup +15.3 ps at SS, hold +12.0 ps
+at FF, 164.0 mW, IR drop 1.95%, port-flop skew 12.4 ps), its own checks
+passing, the cone check among them (5,193 s). With R4L on commit f651068,
+whose tree differs from db88715 in documents and records alone, every level
+has passed a release run from a clean checkout.
+
 What failed or was not run
 --------------------------
 

@@ -86,3 +86,4 @@ signoff,S23,dffeb4b+eco+meco,15.3,0.0,12.0,,0,19045,122765,make signoff-meco SIG
 signoff,R4L,dffeb4b,45.7,0.0,7.0,,0,17861,108735,release run: clean clone of f651068 outside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=frozen SIGNOFF_JOBS=8; SIGNOFF PASS 30 checks (lock not applicable there; signoff run --only lock on the same commit inside the project folder: PASS 3 of 3); faults 5 of 5; record 19 of 19; own checks all pass; S19's figures again; 5933 s
 signoff,R4E,dffeb4b+eco,20.3,0.0,9.3,,0,18035,110391,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8; SIGNOFF PASS cps_eco 32 checks (lock 3 of 3; goals 6 of 6; faults 7 of 7; record 19 of 19; rebuilt 6 of 6); own checks all pass; S20's figures again; 5511 s
 signoff,R4F,dffeb4b+eco,15.0,0.0,12.0,,0,19045,122765,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8; SIGNOFF PASS cps_fast 32 checks (lock 3 of 3; faults 10 of 10; record 19 of 19; rebuilt 6 of 6); own checks all pass; S21's figures again; 5788 s
+signoff,R4M,dffeb4b+eco+meco,15.3,0.0,12.0,,0,19045,122765,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco SIGNOFF_JOBS=8; SIGNOFF PASS cps_meco 32 checks (lock 3 of 3; goals 7 of 7; faults 10 of 10; record 19 of 19; rebuilt 6 of 6); own checks all pass; the rebuilt F5 equal to the base record; S23's figures again; 5193 s

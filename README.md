@@ -45,7 +45,7 @@ by 888/800 for the faster grade).
 
 | Target | Limit | L8, frozen RTL, 888 ps | E3, ECO database, 888 ps | F5, faster grade, 800 ps | M6, cleared on read, 800 ps |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in a release run, own checks pass | SIGNOFF PASS in release run R4L (30 passed; not applicable: lock, frozen, antenna, levels; the lock checked apart); own checks all pass | SIGNOFF PASS in release run R4E (32 passed; not applicable: antenna, levels); own checks all pass | SIGNOFF PASS in release run R4F (32 passed; not applicable: antenna, levels); own checks all pass | no release run yet; SIGNOFF PASS in record run S23 (30 passed); own checks all pass |
+| Sign-off | SIGNOFF PASS in a release run, own checks pass | SIGNOFF PASS in release run R4L (30 passed; not applicable: lock, frozen, antenna, levels; the lock checked apart); own checks all pass | SIGNOFF PASS in release run R4E (32 passed; not applicable: antenna, levels); own checks all pass | SIGNOFF PASS in release run R4F (32 passed; not applicable: antenna, levels); own checks all pass | SIGNOFF PASS in release run R4M (32 passed; not applicable: antenna, levels); own checks all pass |
 | Throughput | 1 line per cycle (100%) | 100.0% (bench `workload`) | 100.0% | the same RTL as E3 | 100.0% |
 | Response | within 6 cycles | exactly cycle 5 when uncontended, asserted in every bench run, a paste that breaks a line with every slot in use included (`full_break`) | the same | the same | the same |
 | Staged lines | pushed exactly once, no push port waiting while a staging holds a line for it | bench `line_wait`: longest wait 10 cycles under irregular traffic and 949 under a backlog, no line later than the lines held ahead of it allow; every read reply pushed (`kept_read`, 24 of 24) | the same | the same | the same |
@@ -69,9 +69,10 @@ port fault mends, are in [runs/11_releases.rst](runs/11_releases.rst).
 
 ## Status
 
-`cps` (L8), `cps_eco` (E3) and `cps_fast` (F5) are signed off by their
-release runs R4L, R4E and R4F. `cps_meco` (M6) has passed a record run and
-no release run, so it is **not signed off** until its release run passes. A release run is a clean clone, inside the
+Every level is signed off by a release run from a clean checkout: `cps_eco`
+(E3), `cps_fast` (F5) and `cps_meco` (M6) by runs R4E, R4F and R4M on
+commit db88715, and `cps` (L8) by run R4L on commit f651068, whose tree
+differs from db88715 in documents and records alone. A release run is a clean clone, inside the
 project's folder, of one commit per level with `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=LEVEL SIGNOFF_JOBS=8`, with only
 records landing in between ([runs/signoff_excerpt.rst](runs/signoff_excerpt.rst)).
@@ -80,6 +81,10 @@ empty.
 
 Open:
 
+- The release runs are not all of one commit: `cps`'s run R4L was made on
+  commit f651068, before the README was restated in db88715, and in a clone
+  outside the project's folder, so its lock check was run apart on the same
+  commit (and passed). A release run of `cps` on db88715 was not made.
 - `make eco-cone-check` passes on E3's netlist update, which keeps to the
   changed registers' cones, but fails on its final netlist: the timing
   repair after routing put 367 changes outside the cones (buffers, pins
