@@ -4,8 +4,8 @@
        "+test=windows",
        "+test=random +seed=1",
        "+test=random +seed=2",
--      "+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read"
-+      "+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read,drops"
+-      "+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read,park_queued"
++      "+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read,park_queued,drops"
      ],
      "timescale": "1ns/1ps"
    },

@@ -1,6 +1,7 @@
 name,figure,value
 cps,bench_cycles,3259
 cps,bench_line_rate_pct,100
+cps,bench_park_queued_config_waited,69
 cps,bench_parked_answered_first_port0,6
 cps,bench_parked_answered_first_port1,6
 cps,bench_read_behind_breaks_replied,24
@@ -18,6 +19,7 @@ cps,timed_endpoints,103786
 cps,wire_length_um,1.07642e+06
 cps_eco,bench_cycles,3331
 cps_eco,bench_line_rate_pct,100
+cps_eco,bench_park_queued_config_waited,69
 cps_eco,bench_parked_answered_first_port0,6
 cps_eco,bench_parked_answered_first_port1,6
 cps_eco,bench_read_behind_breaks_replied,24
@@ -35,6 +37,7 @@ cps_eco,timed_endpoints,104074
 cps_eco,wire_length_um,1.11785e+06
 cps_fast,bench_cycles,3331
 cps_fast,bench_line_rate_pct,100
+cps_fast,bench_park_queued_config_waited,69
 cps_fast,bench_parked_answered_first_port0,6
 cps_fast,bench_parked_answered_first_port1,6
 cps_fast,bench_read_behind_breaks_replied,24
@@ -52,6 +55,7 @@ cps_fast,timed_endpoints,104074
 cps_fast,wire_length_um,1.199e+06
 cps_meco,bench_cycles,3331
 cps_meco,bench_line_rate_pct,100
+cps_meco,bench_park_queued_config_waited,69
 cps_meco,bench_parked_answered_first_port0,6
 cps_meco,bench_parked_answered_first_port1,6
 cps_meco,bench_read_behind_breaks_replied,24

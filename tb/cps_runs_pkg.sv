@@ -2062,6 +2062,170 @@ package cps_runs_pkg;
       expect_status(STATUS_FRAMING + 1, breaks[1]);
     endtask
 
+    // ------------------------------------------------------------------
+    // Two parked first beats on ingress 0, the first of them a CONFIG
+    // header that waits in the header queue until its packet is decided
+
+    // With staging 0 full and no fabric credit, give one push port a
+    // credit, which frees one slot, and open a line L in it. A CONFIG first
+    // beat A breaks L and, when its slot has not yet freed, waits for it;
+    // its header waits for its packet. A second credit lead_a cycles after
+    // the first frees A's slot. In the cycle in which the port then waits
+    // for A's second beat, a paste first beat B breaks A and, when no slot
+    // is free, waits as well; a third credit lead_b cycles after the second
+    // frees B's slot, and B's second beat follows. A is rejected as a
+    // broken packet; L and B are pushed. The credits go to the push port
+    // with more of staging 0's lines waiting.
+    //
+    // At the pins, a first beat that waits for a slot holds ready low from
+    // the cycle after it until its slot frees; the port then gives ready
+    // for a second beat, which B takes. B therefore goes in gap = 2 + k
+    // cycles after A when A waited k cycles. A beat that breaks a line is
+    // followed by a cycle without ready, so a gap of 4 is also seen when A
+    // found its slot at once; a gap of 3 shows a wait of one cycle, and a
+    // gap of 5 or more a wait of three cycles or more. B's wait is not seen
+    // at the pins, as the broken packet holds ready low after B.
+    task park_queued_sequence(int window, int lead_a, int lead_b, output int gap);
+      line_words_t words_l;
+      line_words_t words_a;
+      line_words_t words_b;
+      logic [47:0] header_b;
+      int tag_a;
+      int tag_b;
+      int waited;
+      int unsigned started;
+      int unsigned a_at;
+      int unsigned b_at;
+      int unsigned credit_l;
+      int push;
+      bit answered_a;
+      bit answered_b;
+
+      push = (waiting(0, 0) >= waiting(0, 1)) ? 0 : 1;
+      if (waiting(0, push) < 3) fail($sformatf("lead %0d/%0d: %0d lines of staging 0 wait for push %0d, the sequence lets out 3", lead_a, lead_b, waiting(0, push), push));
+      started = push_started[push];
+      credit_l = cycle + 1;
+      fabric_extra[push].push_back(credit_l);
+      fabric_extra[push].push_back(credit_l + lead_a);
+      fabric_extra[push].push_back(credit_l + lead_a + lead_b);
+      words_l = encode_line(random_data());
+      send_beat(0, 1, make_header(OPCODE_PASTE, window, take_tag(0)), words_l[3:0]);
+      words_a = encode_line(config_words(broken_packet(OP_WRITE_CREDIT, window)));
+      tag_a = take_tag(0);
+      send_beat(0, 1, make_header(OPCODE_CONFIG, window, tag_a), words_a[3:0]);
+      words_b = encode_line(random_data());
+      tag_b = take_tag(0);
+      header_b = make_header(OPCODE_PASTE, window, tag_b);
+      send_beat(0, 1, header_b, words_b[3:0]);
+      send_beat(0, 0, header_b, words_b[7:4]);
+
+      // The cycles in which A and B go in
+      waited = 0;
+      while (beats[0].size() > 2 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      a_at = last_beat[0];
+      while (beats[0].size() > 1 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      b_at = last_beat[0];
+      if (beats[0].size() > 1) fail($sformatf("lead %0d/%0d: %0d first beats not taken after three credits", lead_a, lead_b, beats[0].size() - 1));
+
+      gap = int'(b_at) - int'(a_at);
+
+      // Every beat in, both headers answered
+      answered_a = 0;
+      answered_b = 0;
+      waited = 0;
+      while ((!answered_a || !answered_b || beats[0].size() > 0) && waited < 300) begin
+        if (pins.rsp_valid[0] === 1'b1 && pins.rsp_tag[0] === tag_a[15:0]) begin
+          answered_a = 1;
+          if (pins.rsp_accept[0] !== 1'b0) fail($sformatf("lead %0d/%0d: broken CONFIG tag %h accepted", lead_a, lead_b, tag_a[15:0]));
+        end
+        if (pins.rsp_valid[0] === 1'b1 && pins.rsp_tag[0] === tag_b[15:0]) answered_b = 1;
+        tick();
+        waited++;
+      end
+      if (!answered_a || !answered_b || beats[0].size() > 0)
+        fail($sformatf("lead %0d/%0d: A %s, B %s, %0d beats not taken", lead_a, lead_b,
+                       answered_a ? "answered" : "not answered", answered_b ? "answered" : "not answered", beats[0].size()));
+
+      // The three credits let out three lines; they stand for the fabric's
+      // own credits of those lines, which it must not return again
+      waited = 0;
+      while (push_started[push] - started < 3 && waited < 200) begin
+        tick();
+        waited++;
+      end
+      if (push_started[push] - started != 3) fail($sformatf("lead %0d/%0d: push %0d sent %0d lines for 3 fabric credits", lead_a, lead_b, push, push_started[push] - started));
+      repeat (3) if (fabric_due[push].size() > 0) void'(fabric_due[push].pop_back());
+      tick(20);
+      $display("[%0d] credits to push %0d in cycles %0d, %0d, %0d; A in cycle %0d, B in cycle %0d (gap %0d); %0d slots of staging 0 in use",
+               cycle, push, credit_l, credit_l + lead_a, credit_l + lead_a + lead_b, a_at, b_at, gap, slots_in_use(0));
+
+      // A's slot is free again: fill it
+      if (slots_in_use(0) == 127) begin
+        paste(0, window);
+        wait_responses();
+        tick(20);
+      end
+      if (slots_in_use(0) != 128) fail($sformatf("lead %0d/%0d: %0d slots of staging 0 in use after the sequence, expected 128", lead_a, lead_b, slots_in_use(0)));
+    endtask
+
+    task test_park_queued();
+      int accepted_before [2];
+      int pushed_before [2];
+      int sequences;
+      int waited_seen;
+      int gap;
+      int gaps [int];
+      string text;
+      start_run();
+      configure(155, page_of(155), 10, 155, MODE_OPEN, 65536);
+      wait_idle();
+      accepted_before = accepted_port;
+      pushed_before = pushed_port;
+      begin_answers();
+      config_rejects = 0;
+
+      phase("ingress 0: both push ports held until its staging is full");
+      fill_staging(0, 155);
+      if (slots_in_use(0) != 128) fail($sformatf("ingress 0 stopped with %0d slots in use, the staging has 128", slots_in_use(0)));
+      if (fabric_left(0) != 0 || fabric_left(1) != 0) fail($sformatf("fabric credits left while both push ports are held: %0d and %0d", fabric_left(0), fabric_left(1)));
+
+      phase("ingress 0: a CONFIG first beat in place of a second beat, broken by a paste first beat in place of its own second beat, with credits 4 to 13 and 1 to 10 cycles after the one before");
+      sequences = 0;
+      waited_seen = 0;
+      for (int lead_a = 4; lead_a <= 13; lead_a++) begin
+        for (int lead_b = 1; lead_b <= 10; lead_b++) begin
+          park_queued_sequence(155, lead_a, lead_b, gap);
+          sequences++;
+          config_rejects++;
+          if (gaps.exists(gap)) gaps[gap]++;
+          else gaps[gap] = 1;
+          if (gap >= 5) waited_seen++;
+        end
+      end
+      text = "";
+      foreach (gaps[g]) text = {text, $sformatf(" %0d (%0d times)", g, gaps[g])};
+      $display("[%0d] cycles from A to B:%s", cycle, text);
+      $display("FIGURE park_queued_config_waited %0d", waited_seen);
+      if (waited_seen == 0) fail("no CONFIG first beat was seen to wait three cycles or more for its slot");
+      fabric_hold = '{0, 0};
+      wait_idle(4000);
+      answer_watch = 0;
+      $display("[%0d] %0d pastes timed, %0d contended", cycle, answers_timed, answers_contended);
+
+      phase("every line out once, and the breaks and rejects counted");
+      check_equal("breaks on ingress 0", breaks[0], 2 * sequences);
+      check_equal("lines pushed against lines accepted", pushed_port[0] + pushed_port[1] - pushed_before[0] - pushed_before[1],
+                  accepted_port[0] + accepted_port[1] - accepted_before[0] - accepted_before[1]);
+      expect_status(STATUS_FRAMING, breaks[0]);
+      expect_status(STATUS_CONFIG_REJECT, config_rejects);
+    endtask
+
 
     // ------------------------------------------------------------------
     // A full staging 0 that frees one slot below its last taken slot
@@ -2297,6 +2461,10 @@ package cps_runs_pkg;
         "park_late": begin
           cycle_limit = cycle + 12000;
           test_park_late();
+        end
+        "park_queued": begin
+          cycle_limit = cycle + 12000;
+          test_park_queued();
         end
         "slot_wrap": begin
           cycle_limit = cycle + 8000;
