@@ -426,7 +426,7 @@ different fields in each.
 one simulation, each from a reset of its own. The sign-off command takes at
 most twelve runs from ``design.json``, so the runs after the first eleven
 share its twelfth entry
-(``+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read``),
+(``+test=line_wait,full_break,config_break,park_late,slot_wrap,kept_read,park_queued``),
 and the patched copies of the late change and the metal-only change append
 their runs to that entry. The runs ``line_wait``, ``full_break`` and
 ``config_break`` check the push ports' waits, the answers while a full
@@ -436,7 +436,10 @@ cycles after its answer. ``slot_wrap`` fills staging 0 and frees one slot
 below the last one taken, which the next line can only find by searching
 from slot 0. ``kept_read`` sends read packets right behind broken lines
 while staging 0 pushes in every frame, so that a packet is decided before
-its own line is written.
+its own line is written. ``park_queued`` parks a CONFIG first beat on a
+full staging 0, whose header waits in the queue for its packet, breaks it
+with a paste first beat that parks in turn, and frees the two slots at 100
+pairs of delays.
 
 Late change
 -----------

@@ -331,9 +331,11 @@ What failed or was not run
   final netlist, with 367 of 3,551 differences outside the cones, all from
   the timing repair after routing (buffers, pins behind them, tie cells,
   scan inputs); none is in logic. On E2 it was 597 of 3,739.
-- The bench does not reach a parked beat whose header is still queued when
-  its slot frees; that path stays untested. ``kept_read`` reaches a read
-  packet decided while its line waits in the write queue.
+- The runs of this record do not reach a parked beat whose header is still
+  queued when its slot frees; the run ``park_queued`` reaches it on
+  ingress 0 (run record A parked first beat whose header waits in the
+  queue). ``kept_read`` reaches a read packet decided while its line waits
+  in the write queue.
 - No run reaches a reply released before its kept line closes, and the
   sweep above never saw one; the reply's wait covers that case as well, by
   reasoning on the RTL, not by a run.

@@ -93,10 +93,13 @@ Open:
 - No run reaches a read reply released before its kept line closes; a sweep
   of `kept_read` never saw one, and the reply's wait covers that case by
   reasoning on the RTL, not by a run.
-- The bench does not reach a parked first beat whose header is still queued
-  when its slot frees. The runs `park_late` and `slot_wrap` reach a parked
-  beat decided before its slot frees on both ports, and a full staging 0
-  that finds its one free slot by the search from slot 0.
+- A parked first beat whose header is still queued when its slot frees is
+  reached on ingress 0 only, by the run `park_queued`; on ingress 1 no run
+  reaches it, and by reasoning on the RTL a header there waits one cycle at
+  most ([runs/12_parked_header.rst](runs/12_parked_header.rst)). The runs
+  `park_late` and `slot_wrap` reach a parked beat decided before its slot
+  frees on both ports, and a full staging 0 that finds its one free slot by
+  the search from slot 0.
 - Four mutants survive the bench, 26 of 30 being caught, at the bar: bit 59
   of staging 0's free-slot round robin, bit 28 of the first level of its
   first-one tree, bank 0's read enable and bank 1's pending bit 19. The
