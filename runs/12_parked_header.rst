@@ -83,6 +83,37 @@ bench
 figures of each level were recorded again with ``--only bench --record``,
 since the new figure was not in ``runs/signoff.csv``.
 
+On the netlists
+---------------
+
+The release runs of the four levels (R4L on commit f651068, R4E, R4F and
+R4M on db88715) were made before the run was added, so their gate-level
+check did not run it. On commit e573600 each database was rebuilt from
+the committed files (``make gds``, ``make eco``, ``make fast-gds``, ``make
+meco``, then ``make handoff``) and the sign-off command's gate-level check
+run alone on each, ``signoff run signoff/NAME.toml --only gatesim -j 6``,
+two levels side by side, on 2026-12-25:
+
+.. code-block:: text
+
+   G1L  cps       L8  PASS  gatesim  24 of 24 items passed, 337 s
+   G1E  cps_eco   E3  PASS  gatesim  24 of 24 items passed, 465 s
+   G1F  cps_fast  F5  PASS  gatesim  24 of 24 items passed, 452 s
+   G1M  cps_meco  M6  PASS  gatesim  24 of 24 items passed, 514 s
+
+Each check runs the twelve entries of the level's ``design.json`` on the
+synthesized and on the final netlist, from three random starts and from
+all ones; ``park_queued`` is in the twelfth entry at every level, and each
+of its items reads ``passes from seed1, seed2, seed3, ones``. The rebuilt
+databases are those that the release runs signed off: the flow's final
+setup slack is +34.8, +6.4, +20.3 and +20.3 ps as in the README's table,
+F5's base layers equal ``views/cps_fast/base_layers.txt``, and every hand-off
+view of the four levels is byte for byte the committed one in ``views/``
+(``signoff run ... --only rebuilt``: 6 of 6 at each level).
+
+No release run, and no whole sign-off run of any level, has yet included
+``park_queued``; its coverage and mutant checks ran on ``cps`` alone.
+
 What is not reached
 -------------------
 

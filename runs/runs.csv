@@ -87,3 +87,7 @@ signoff,R4L,dffeb4b,45.7,0.0,7.0,,0,17861,108735,release run: clean clone of f65
 signoff,R4E,dffeb4b+eco,20.3,0.0,9.3,,0,18035,110391,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=eco SIGNOFF_JOBS=8; SIGNOFF PASS cps_eco 32 checks (lock 3 of 3; goals 6 of 6; faults 7 of 7; record 19 of 19; rebuilt 6 of 6); own checks all pass; S20's figures again; 5511 s
 signoff,R4F,dffeb4b+eco,15.0,0.0,12.0,,0,19045,122765,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=fast SIGNOFF_JOBS=8; SIGNOFF PASS cps_fast 32 checks (lock 3 of 3; faults 10 of 10; record 19 of 19; rebuilt 6 of 6); own checks all pass; S21's figures again; 5788 s
 signoff,R4M,dffeb4b+eco+meco,15.3,0.0,12.0,,0,19045,122765,release run: clean clone of db88715 inside the project folder; make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVELS=meco SIGNOFF_JOBS=8; SIGNOFF PASS cps_meco 32 checks (lock 3 of 3; goals 7 of 7; faults 10 of 10; record 19 of 19; rebuilt 6 of 6); own checks all pass; the rebuilt F5 equal to the base record; S23's figures again; 5193 s
+signoff,G1L,dffeb4b,,,,,,,,signoff run signoff/cps.toml --only gatesim -j 6 on L8 rebuilt from commit e573600 (views byte-identical to views/cps; rebuilt 6 of 6): PASS 24 of 24 with park_queued on the synthesized and final netlists from three random starts and all ones; 337 s
+signoff,G1E,dffeb4b+eco,,,,,,,,signoff run signoff/cps_eco.toml --only gatesim -j 6 on E3 rebuilt from commit e573600 (views byte-identical to views/cps_eco; rebuilt 6 of 6): PASS 24 of 24 with park_queued on the synthesized and final netlists from three random starts and all ones; 465 s
+signoff,G1F,dffeb4b+eco,,,,,,,,signoff run signoff/cps_fast.toml --only gatesim -j 6 on F5 rebuilt from commit e573600 (views byte-identical to views/cps_fast; rebuilt 6 of 6): PASS 24 of 24 with park_queued on the synthesized and final netlists from three random starts and all ones; 452 s
+signoff,G1M,dffeb4b+eco+meco,,,,,,,,signoff run signoff/cps_meco.toml --only gatesim -j 6 on M6 rebuilt from commit e573600 (base layers equal the record; views byte-identical to views/cps_meco; rebuilt 6 of 6): PASS 24 of 24 with park_queued on the synthesized and final netlists from three random starts and all ones; 514 s

@@ -93,6 +93,14 @@ Open:
 - No run reaches a read reply released before its kept line closes; a sweep
   of `kept_read` never saw one, and the reply's wait covers that case by
   reasoning on the RTL, not by a run.
+- The release runs predate the bench run `park_queued`. It has passed the
+  sign-off command's bench check on the RTL of every level and its
+  gate-level check on every level's synthesized and final netlists (runs
+  G1L, G1E, G1F and G1M on commit e573600), but no release run or whole
+  sign-off run of any level includes it, and its coverage and mutant
+  checks ran on `cps` alone
+  ([runs/12_parked_header.rst](runs/12_parked_header.rst), On the
+  netlists).
 - A parked first beat whose header is still queued when its slot frees is
   reached on ingress 0 only, by the run `park_queued`; on ingress 1 no run
   reaches it, and by reasoning on the RTL a header there waits one cycle at
